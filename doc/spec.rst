@@ -1,0 +1,480 @@
+===============================================================================
+Pantino-ROI specification
+===============================================================================
+
+.. ============================================================================
+.. spec.rst    Function, formats, floorplan and clocking of Pantino-ROI
+.. ============================================================================
+
+1. Design
+=========
+
+Pantino-ROI is the region-of-interest (ROI) hit concentrator at the core of a
+pixel-detector module controller. It takes hits from 16 front-end links, files
+them by time into overlapping 512 ns slices, and when a slice is old enough to
+be complete it corrects, orders and filters the slice's hits against a table
+of ROI windows. Every slice gives one frame on a 64-bit uplink. A 16-bit
+downlink carries configuration and ROI requests. The process is IHP SG13G2,
+the clock is 115 MHz, and the size is about 84,000 placed cells and 18 SRAMs.
+
+The design has two levels. The lane partition ``roi_lane`` is hardened once
+and placed four times (``u_lane0`` to ``u_lane3``). The top ``roi_top`` holds
+the shared logic, the frame buffer and the four lanes. Lane L owns links 4L to
+4L+3.
+
+The hit word follows the Topix readout word (Calvo et al., "Epitaxial hybrid
+pixel with triggerless readout in 130 nm CMOS technology for the Micro Vertex
+Detector of the PANDA experiment", section 3.4). Hits arrive out of order
+because front-ends release a hit at its trailing edge, and four sources are
+merged round-robin, as in OBELIX (Pham et al., "Design of the OBELIX
+monolithic CMOS pixel sensor for an upgrade of the Belle II vertex detector",
+section 3.3).
+
+The main figures are listed in the table below.
+
+============================ ===================================================
+Item                         Value
+============================ ===================================================
+Clock ``clk``                115 MHz, period 8.695 ns
+Clock ``tck``                20 MHz, asynchronous to ``clk``
+Links                        16, 40-bit hit word with valid, no flow control
+Lanes                        4, each with 4 links, 4 banks of 512x64, 12 windows
+Time tick                    8 ns, 27-bit count, 25/23 ticks per ``clk`` cycle
+Slice                        64 ticks (512 ns) long, a new one every 56 ticks
+Slice ring                   16 slots of 128 hits per lane
+Aging                        560 ticks after the slice's end
+Sorter                       32 entries per lane
+Frame buffer                 512x64, a 128-word ring per lane
+Uplink                       64-bit valid/ready, one word per cycle
+Downlink                     16-bit valid, in-band packets
+============================ ===================================================
+
+2. Data formats
+===============
+
+2.1 Hit word
+------------
+
+Every link delivers one 40-bit hit word in each cycle in which its valid is
+high. The fields are given in the table below.
+
+========= ======= ===========================================================
+Bits      Field   Meaning
+========= ======= ===========================================================
+39:38     header  front-end header, carried through unchanged
+37:31     column  pixel column, 0 to 127
+30:24     row     pixel row, 0 to 127
+23:12     le      leading-edge time, 12 low bits of the tick count
+11:0      te      trailing-edge time, 12 low bits of the tick count
+========= ======= ===========================================================
+
+The 14-bit pixel address is bits 37:24. A hit's extended leading edge
+``le_ext`` is the 27-bit tick count of its leading edge (section 3.2).
+
+2.2 Stored word
+---------------
+
+Each hit copy is stored in a bank as a 64-bit word. The 57 data bits are
+``{link[1:0], le_ext[26:12], hit[39:0]}`` (data bit 56 is link bit 1, data bit
+0 is hit bit 0). They are protected by an extended Hamming (64,57) code. Bit i
+of the stored word is position i of the code word. Positions 1, 2, 4, 8, 16
+and 32 hold check bits, and the 57 data bits fill the other positions from 3
+to 63 in ascending order (data bit 0 at position 3, data bit 1 at position 5).
+Check bit ``2^j`` is the XOR of every other position in 1 to 63 whose index has
+bit j set. Position 0 makes the XOR of all 64 bits zero.
+
+On read, the syndrome s is the XOR of the indices of all set bits in positions
+1 to 63, and p is the XOR of all 64 bits. The outcomes are listed below.
+
+=========== ======= ==================================================
+s           p       Outcome
+=========== ======= ==================================================
+0           0       no error
+any         1       single error at position s (0 means position 0),
+                    corrected
+not 0       0       double error, the word is dropped and the slice's
+                    ``uncorrectable`` flag is set
+=========== ======= ==================================================
+
+2.3 Frame
+---------
+
+Each slice gives one frame of 64-bit words: a header, the hits of lane 0 to
+lane 3, each lane's hits in ascending sort key (section 4.7), and a trailer.
+A frame with no hits is two words long.
+
+The header fields are given in the table below.
+
+========= =============== =====================================================
+Bits      Field           Meaning
+========= =============== =====================================================
+63:44     frame_counter   slice number
+43:34     hit_count       number of hit words in the frame
+33        restart         first frame after a time-base set
+32        downlink_error  a packet was dropped or a table command rejected
+                          since the previous header
+31:28     overflow        per lane: the slice found its slot in use, and all
+                          its hits in that lane were dropped
+27:24     uncorrectable   per lane: a double error dropped a stored word
+23:0      drops           per lane, 6 bits each (lane L at 6L+5:6L): hits
+                          dropped by that lane while its time base was in this
+                          slice, saturating at 63
+========= =============== =====================================================
+
+A hit word has the fields given below.
+
+========= =============== =====================================================
+Bits      Field           Meaning
+========= =============== =====================================================
+63:62     lane            lane number
+61:60     link            link within the lane (link number mod 4)
+59:45     le_upper        ``le_ext[26:12]``
+44:40     zero            always zero
+39:0      hit             the hit word as received
+========= =============== =====================================================
+
+The trailer holds 32 zero bits above a CRC-32 in bits 31:0. The CRC uses the
+polynomial 0x04C11DB7, starts at 0xFFFFFFFF, takes each word's bits from bit 63
+down to bit 0, covers the header and every hit word of the frame, and is sent
+without reflection or final inversion (the CRC-32/MPEG-2 form over 64-bit
+words).
+
+2.4 Downlink packets
+--------------------
+
+The downlink carries 16-bit words, one in each cycle in which ``dl_valid`` is
+high. Cycles with ``dl_valid`` low may fall anywhere, inside a packet too. A
+packet is a header word, a fixed number of payload words for its opcode, and
+a check word. The header word holds the marker 0xA in bits 15:12, the opcode
+in bits 11:8 and an argument in bits 7:0. The check word is the XOR of the
+header and payload words. The payload is read as one field P, first word
+most significant.
+
+The opcodes are listed in the table below.
+
+====== =========== ======= =============================================================
+Code   Name        Payload Fields
+====== =========== ======= =============================================================
+0x1    WINDOW      6 words argument[5:4] lane, argument[3:0] window; P[82] enable,
+                           P[81:75] row_low, P[74:68] row_high, P[67:61] column_low,
+                           P[60:54] column_high, P[53:27] time_start, P[26:0] time_length
+0x2    COMMIT      2 words P[19:0] first slice to which the table applies
+0x3    TIME_SET    4 words P[56:30] tick, P[25:6] slice, P[5:0] offset
+0x4    CONFIG      2 words P[15:0] link enable (link N at bit N), P[16] ROI bypass
+====== =========== ======= =============================================================
+
+A packet is dropped, and ``downlink_error`` is set for the next header, when
+its check word does not match, its window index is ``ROI_WINDOWS`` or more, or
+its offset is 56 or more. A word received outside a packet whose marker is not
+0xA, or whose opcode is unknown, is dropped alone in the same way, and the next
+word is taken as a possible header. Unused payload bits are ignored.
+
+The decode cycle of a packet is the cycle after its check word is on the pins.
+Every action below counts from it.
+
+3. Time base
+============
+
+3.1 Counting
+------------
+
+The top keeps a 27-bit tick count, a 20-bit slice number and a 6-bit offset
+in the slice, with a fractional accumulator. Ticks are 8 ns and the clock
+period is 8.696 ns, so the count advances 25/23 ticks per cycle: each cycle
+the accumulator gains 2, and when it reaches 23 it loses 23 and the count
+advances by 2 instead of 1. The offset advances by the same step modulo 56,
+and the slice number increments when the offset wraps. The tick count wraps
+at 2^27 and the slice number at 2^20, independently, so a slice number is not
+derived from the tick count.
+
+After reset all four values are 0 in the first cycle out of reset. A TIME_SET
+packet loads tick, slice and offset and clears the accumulator. The new values
+are present in the third cycle after the decode cycle. The lanes see the top's
+time base two cycles late.
+
+3.2 Extension of the leading edge
+---------------------------------
+
+A hit's age is ``(tick[11:0] - le) mod 4096`` against the lane's time base in
+the cycle in which the hit is classified. An age of 2048 or more means a
+timestamp ahead of the time base, and the hit is dropped as early. Otherwise
+``le_ext = (tick - age) mod 2^27``.
+
+3.3 Slices and aging
+--------------------
+
+Slice k covers the ticks from 56k to 56k+63 (as counted by the slice number
+and offset), so the first 8 ticks of slice k are also the last 8 of slice k-1.
+A hit belongs to the slice that holds its leading edge at an offset of 0 to
+55, and a hit at offset 0 to 7 is copied into the slice before as well.
+
+With the lane at slice K and offset O, the hit's position relative to the
+start of slice K is ``d = age - O``. For d of 0 or less the hit is in slice K
+at offset ``O - age``. Otherwise it is n slices back, with n the smallest
+value for which d is at most 56n, at offset ``56n - d``. No divider is used:
+twelve compares against 56 to 672 give n.
+
+Slice k is aged, and may be read, once the time base is 560 ticks past its
+end, which is at slice k+11 and offset 8. A copy into an aged slice is dropped
+as late. A slice has 12 slots of life (11 and 8/56 slices of aging plus its own
+length), which leaves 4 of the 16 slots for readout and uplink backlog.
+
+4. Lane
+=======
+
+4.1 Ingest
+----------
+
+Each link is registered at the lane's pins. A link whose enable bit is clear
+is ignored. In the next cycle the word is written into its link's 8-word
+FIFO. A word that finds its FIFO holding 8 words is dropped and counted. In
+every cycle the merge takes one word from a non-empty FIFO, searching in link
+order from the link after the one last served (link 0 first after reset). A
+word can be merged in the cycle after it was written. The merged word is
+classified in the cycle after the merge.
+
+4.2 Binning
+-----------
+
+Each hit gives one or two copies (section 3.3), each aimed at a slice. The slot
+of slice k is ``k mod 16``. When the lane's time base enters slice K, and after
+reset or a time-base set for the slice given, slot K mod 16 is claimed for
+slice K if it is free. If it is still in use, slice K is an overflow slice and
+every copy aimed at it is dropped and counted. A claim takes effect in the
+cycle in which the lane first shows the new slice, so a hit classified in that
+cycle finds the slot claimed.
+
+A copy into a slice that is not aged and owns its slot goes to a bank with
+fewer than 32 of that slot's words: the bank with the fewest, lowest index
+first. The boundary copy is placed after the first one and may not use its
+bank. A copy that finds no bank is dropped and counted. Slices before the
+first slice after a reset or a time-base set are treated as aged.
+
+A copy occupies word ``{slot, fill}`` of its bank, where fill is that slot's
+count in the bank before the write.
+
+4.3 Drop counts
+---------------
+
+Every dropped hit or copy (FIFO full, early, late, overflow slice, no bank)
+adds one to a 6-bit saturating count chosen by ``K mod 16``, where K is the
+lane's slice number in the cycle of the drop. The count is read and cleared
+when the end of a slice with the same ring position is sent, and reported in
+that slice's frame. A drop in the same cycle as the clear is kept in the new
+count. Words removed by the sorter as duplicates are not drops.
+
+4.4 Banks
+---------
+
+Each lane has four single-port 512x64 banks. The binner writes at most two
+banks in a cycle and its writes are registered, so the readout sees which banks
+are busy and reads up to two words a cycle from the others. The read data is
+registered next to the macro with no logic in between.
+
+4.5 Readout
+-----------
+
+Slices are read strictly in order from the first slice after reset or a
+time-base set. The readout starts slice r once it is aged, no earlier slice is
+still being inserted into the sorter, and at most one earlier slice is still
+draining. If slot r mod 16 is owned by slice r, the readout reads every word
+of the slot in the four banks, two words a cycle at most. Each word is
+corrected (section 2.2), its leading-edge offset in the slice is computed as
+``(le_ext[6:0] - start[6:0]) mod 128`` with start the slice's first tick, and
+it is matched against the active ROI table. Matched hits go to the sorter. If
+the slot is not owned by slice r, slice r was an overflow slice, and its end
+goes to the sorter at once with the overflow flag and no hits. The slot is
+freed when the last pass over it ends.
+
+4.6 ROI table
+-------------
+
+Each lane holds ``ROI_WINDOWS`` windows (12) in a pending table and an active
+table. A WINDOW packet writes one window of one lane's pending table, within 5
+cycles of its decode cycle. A hit matches a window when the window is enabled,
+``row_low <= row <= row_high``, ``column_low <= column <= column_high`` and
+``(le_ext - time_start) mod 2^27 < time_length``. A hit is kept when it matches
+any window, or always while ROI bypass is set.
+
+A COMMIT packet names a slice C. Each lane copies its pending table to its
+active table when the readout starts the first slice r that is not before C,
+that is ``(r - C) mod 2^20 < 2^19``, before reading any word of r. A time-base
+set copies the table at once. Every pass over a slice uses one table. From the
+decode of a COMMIT until all four lanes have copied the table, every WINDOW and
+COMMIT packet is rejected and sets ``downlink_error``. The host must name a C
+at least one slice after the slice that the readout will start next, or the
+copy takes place at a later slice than C.
+
+4.7 Sorter
+----------
+
+The sorter holds 32 entries. Its sort key is, from the most significant field,
+the leading-edge offset in the slice (6 bits), the link (2), the pixel address
+(14), the trailing edge (12) and the header (2). Entries of a draining slice
+always precede those of the slice being inserted. A hit whose key equals that
+of a held entry of its slice is a duplicate and is dropped.
+
+A pass over a slice can need more room than the sorter has. When a hit arrives
+and all 32 entries are held, the largest key of the slice being inserted is
+evicted if it exceeds the new key, and otherwise the new hit is refused. The
+smallest key evicted or refused during a pass is kept as its threshold, and
+for the rest of the pass every hit of that slice with a key at or above the
+threshold is refused. When a pass ends with a threshold, the held entries of
+the slice are sent, and once the last of them has gone the readout reads the
+slot again. The new pass takes only keys above the last one sent. A slice is
+complete after a pass with no threshold. Its hits can be sent only once it is
+complete or its pass has ended, because a smaller key can arrive until then.
+
+4.8 Lane output
+---------------
+
+The lane sends one transfer per cycle to the top, each a hit, a slice end, or
+both. A slice end goes with the slice's last hit, or alone when the slice has
+no hit left to send, and carries the slice's ``overflow`` and
+``uncorrectable`` flags and drop count. Every slice that the readout starts
+gives exactly one end, in slice order. ``out_ready`` from the top is a credit:
+the lane may send in any cycle in which its registered copy of ``out_ready``
+is high, and every transfer is taken.
+
+4.9 Time-base set in a lane
+---------------------------
+
+In the cycle in which the lane first shows a time-base set, the lane discards
+the words in its pin registers, FIFOs and classification stage, empties its
+slot ring, readout, sorter and output, and claims the slot of the new slice.
+The ring starts at that slice. Discarded hits are not counted: the restart
+flag of the next frame tells that they were lost. Hits on the pins in that
+cycle and later are kept.
+
+5. Top
+======
+
+5.1 Reset
+---------
+
+``rst_n`` is synchronized by a two-flop synchronizer and registered once more
+to give the top's synchronous reset. A further register gives each lane's
+reset, so the lanes leave reset two cycles after the top, in step with the
+time base that they see.
+
+5.2 Table and configuration broadcast
+-------------------------------------
+
+Window writes, commits and configuration are sent to all lanes through a
+register at each side of the boundary, so each reaches every lane in the third
+cycle after decode. Each lane keeps the windows addressed to it. Each lane
+reports the copy of a committed table with a one-cycle pulse. The link enable
+resets to all ones and ROI bypass to zero.
+
+5.3 Frame build
+---------------
+
+Each lane owns a ring of 128 words in the frame buffer (lane L at addresses
+128L to 128L+127). The top takes each lane's transfers into a small input
+queue, writes hits to the lane's ring at one word per cycle over all lanes in
+round-robin order, and keeps each slice end with the lane's hit count in an
+end queue of 4 entries per lane. A lane's ``out_ready`` is low while its ring,
+input queue or end queue could not take the transfers in flight.
+
+5.4 Uplink
+----------
+
+Once every lane has an end queued, the uplink sends the oldest slice's frame:
+the header, then each lane's hits read from its ring, then the trailer.
+``ul_valid`` and ``ul_data`` come from registers, and a word is taken in each
+cycle in which ``ul_valid`` and ``ul_ready`` are both high. ``ul_data`` holds
+while ``ul_valid`` is high and ``ul_ready`` low.
+
+5.5 Time-base set at the top
+----------------------------
+
+At the decode cycle of a TIME_SET the top stops accepting lane transfers. The
+frame being sent, if any, is completed. The top then discards every hit and
+slice end that it holds, sets the frame counter to the new slice, marks the
+next header with ``restart``, and accepts lane transfers again, no earlier than
+8 cycles after the decode cycle.
+
+5.6 Memory BIST
+---------------
+
+March C- runs on all 18 SRAMs: the four banks of each lane through their BIST
+ports, all lanes in parallel, and the two frame buffer macros, written through
+port A and read through port B. Its elements are (w0), up (r0, w1), up (r1,
+w0), down (r0, w1), down (r1, w0) and (r0), 5,120 operations per macro. A read
+that differs from the expected all-zeros or all-ones word marks its macro as
+failing. While BIST runs, every clk-domain function except the BIST engines is
+held in its synchronous reset, so all slices are discarded and the time base
+restarts at 0 when BIST ends. ``BIST_EN`` of each macro changes only with its
+``MEN`` and ``BIST_MEN`` low in the cycles before and after the change.
+
+The failing-macro map has bit 4L+b for bank b of lane L, bit 16 for the frame
+buffer's low 32 bits and bit 17 for its high 32 bits.
+
+5.7 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, reset by
+``trst_n`` alone. The instructions are listed below. Unlisted codes select
+BYPASS.
+
+============== ====== ============ ==========================================
+Instruction    Code   Register     Action
+============== ====== ============ ==========================================
+IDCODE         0001   32 bits      default after TAP reset
+SCAN_MODE      0100   1 bit        test mode on while it is the instruction
+BIST_RUN       1000   1 bit        BIST runs while it is the instruction
+BIST_STATUS    1001   20 bits      done, pass and failing-macro map
+BYPASS         1111   1 bit
+============== ====== ============ ==========================================
+
+The IDCODE is 0x152A1001 (version 1, part number 0x52A1, with the manufacturer
+field left at zero for the chip to assign). BIST_STATUS captures
+``{done, pass, fail[17:0]}`` with bit 0 shifted out first, and captures zeros
+until the done flag has passed its synchronizer. Loading BIST_RUN starts a new
+run. Loading another instruction, or a TAP reset, ends it and releases the
+functional logic, whether or not the run had finished, and the status stays
+until the next run.
+
+6. Resets and modes
+===================
+
+The resets are listed in the table below with what each one does alone.
+
+============== ==================================================================
+Reset          Effect
+============== ==================================================================
+``rst_n``      Every clk-domain register returns to its reset value: time base,
+               rings, FIFOs, tables, configuration, frame buffer pointers and
+               BIST results. The TAP is unaffected. While it is asserted no
+               link word or downlink word is taken and ``ul_valid`` is low.
+``trst_n``     The TAP returns to Test-Logic-Reset with IDCODE selected, which
+               ends SCAN_MODE and BIST_RUN. The clk domain continues.
+============== ==================================================================
+
+The modes are functional (``func``), scan shift (``shift``, clk at 25 MHz with
+``scan_en`` high), capture (``capture``, clk at 115 MHz with ``scan_en`` low),
+memory BIST (``bist``) and TAP access (``tap``). Shift and capture need
+SCAN_MODE loaded in the TAP, which holds the test enable of every clock gate
+high through an unscanned register.
+
+7. Throughput
+=============
+
+The design point is one hit per cycle into each lane, summed over its links,
+with ROI windows that keep under a fifth of hits. A slice lasts 56 ticks, which
+is 51.5 cycles.
+
+=========================== ================================ ======================
+Stage                       Load at the design point         Capacity
+=========================== ================================ ======================
+Lane ingest                 1.0 hit per cycle                1 hit per cycle
+Bank writes                 8/7 = 1.14 words per cycle       2 banks per cycle
+Readout pass                59 words per slice               2 words per cycle
+Sorter                      11.8 matched hits per slice      32 entries, 2 slices
+Frame build                 4 x 11.8 = 47 words per slice    51.5 words per slice
+Uplink                      49 words per slice (0.95)        51.5 words per slice
+=========================== ================================ ======================
+
+With one hit per cycle from a random link, the merge serves one word per cycle
+whenever a FIFO holds one, so the FIFOs stay nearly empty and no hit is
+dropped.
