@@ -1,10 +1,10 @@
-===============================================================================
-Pantino-ROI specification
-===============================================================================
-
 .. ============================================================================
 .. spec.rst    Function, formats, floorplan and clocking of Pantino-ROI
 .. ============================================================================
+
+===============================================================================
+Pantino-ROI specification
+===============================================================================
 
 1. Design
 =========
@@ -478,3 +478,138 @@ Uplink                      49 words per slice (0.95)        51.5 words per slic
 With one hit per cycle from a random link, the merge serves one word per cycle
 whenever a FIFO holds one, so the FIFOs stay nearly empty and no hit is
 dropped.
+
+7.1 Derived sizes
+-----------------
+
+The main sizes follow from the hit rate and the reorder bound, as listed in
+the table below.
+
+========================= ========= ===================================================
+Size                      Value     Derivation
+========================= ========= ===================================================
+Reorder bound             500 ticks 4 us at 8 ns
+Ingest queueing           35 ticks  4 FIFOs of 8 words drained at one word a cycle is
+                                    32 cycles, 32 x 8.696 / 8
+Pipeline to binning       3 ticks   pin register, FIFO, merge
+Aging                     560 ticks 500 + 35 + 3 = 538, rounded up to a multiple of 8
+Slice life                12 slots  (64 + 560) / 56 = 11.1, plus the slot being filled
+Slots                     16        12 of life and 4 of readout and uplink backlog
+                                    (4 x 51.5 = 206 cycles)
+Slot capacity             128 hits  58.9 copies per slice at the design point
+                                    (51.5 x 8/7), so more than twice the mean
+Sorter                    32        11.8 matched hits per slice, two slices in flight
+Frame ring                128 words one full slot of one lane
+End queue                 4         slice ends waiting for a frame, per lane
+========================= ========= ===================================================
+
+8. Floorplan
+============
+
+8.1 Outline and bands
+---------------------
+
+The die is a 5:2 rectangle. The four lanes sit side by side along the north
+edge, west to east in lane order, separated by plain channels of at most
+40 um. A row strip of about 20 um above them holds the top's link port
+buffers. The band along the south holds the frame buffer, the top logic and
+the clock entry.
+
+In each lane the four banks form one column flush with one side of the lane,
+in two back-to-back pairs, so that each bank's pin edge faces a logic band.
+From north to south there are the ingest band (links, FIFOs, binner, bank 0
+interface), bank 0 with its pins facing up, bank 1 with its pins facing down,
+the readout band (bank 1 and 2 interfaces, decoders, matchers, ROI table,
+sorter), bank 2 facing up, bank 3 facing down, and the output band (bank 3
+interface, output, BIST, partition pins). The SRAMs block Metal1 to Metal4,
+so north-south signals use the logic column beside the banks.
+
+In the south band the two frame buffer macros lie side by side at the middle
+of the die with their pins facing north to the lanes' outputs. The TAP, BIST
+control and clock entry lie at the west end.
+
+8.2 Utilization
+---------------
+
+Utilization is the standard-cell area (taps included, fill and decap excluded)
+over the placeable area, which is the core less the macros, their halos and
+hard placement blockages. It is 52% at floorplan with the scan-inserted
+netlist, in each lane and at the top.
+
+The south band must be about 300 um tall to hold the frame buffer macros
+(219.77 um), their halos and a row of interface registers on the pin side.
+Because the band runs the full die width, it has about three times the area
+that the top's cells need at 52%. The top's logic is therefore placed in
+regions at its interfaces, each sized for 52%, and the rest of the band and
+the channels are hard placement blockages kept for the lane buses, the clock
+trunk and the power straps.
+
+8.3 Pins and layers
+-------------------
+
+Link inputs are on the north edge in link order, west to east, each above its
+lane. The downlink, uplink, ``clk`` and ``rst_n`` are on the south edge, with
+``clk`` within 100 um of the southwest corner. The TAP and scan ports are on
+the west edge. Lanes route Metal1 to Metal5 and carry their grid on Metal5 and
+TopMetal1, with supply pins on TopMetal1. The top routes up to TopMetal1, and
+TopMetal2 carries power only.
+
+9. Clocking
+===========
+
+``clk`` enters at the southwest corner. A top-level trunk runs along the south
+band to the middle of the die, and from there a balanced H-tree reaches each
+lane's clock pin at the middle of its south edge and the top's own leaf
+clusters. Every lane copy then has the same internal latency. The insertion
+delay from the ``clk`` pin to any flop or SRAM clock pin is at most 5.1 ns,
+planned as 2.0 ns at the top and 1.8 ns in the lane, and the skew over all
+flops and SRAMs of both levels is at most 0.6 ns, in every mode.
+
+The clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate``
+wrapper. They gate the BIST engines and the idle readout. Their test enable is
+the TAP's SCAN_MODE bit, which comes from an unscanned register. Each SRAM's
+BIST clock pin is joined to its functional clock pin.
+
+``tck`` is asynchronous to ``clk``. Three signals cross: BIST_RUN and the
+status read go through ``sync_bit`` synchronizers, with the status captured
+only after a synchronized done, and SCAN_MODE is static while ``clk`` runs.
+
+The port budgets are listed in the table below. Input and output delays count
+from the mean clock arrival at the port registers.
+
+=============================== =============================== =======================
+Ports                           Budget                          Modes
+=============================== =============================== =======================
+``link*``                       input 3.1 ns max, 0.1 ns min    func, capture, bist, tap
+``dl_*``, ``ul_*``              4.3 ns max, input 0.2 ns min,   func, capture, bist, tap
+                                output 0 ns min
+``tdi``, ``tms``, ``tdo``       40% of the ``tck`` period       every mode
+=============================== =============================== =======================
+
+Setup uses 0.26 ns of uncertainty and hold 0.05 ns, with 5% on-chip
+variation. Every crossing between the top and a lane is registered on both
+sides.
+
+10. Power
+=========
+
+VDD and VSS each enter at six taps on TopMetal2, three on the north edge and
+three on the south. The static IR-drop limit is 2% at 1.25 times the heavier
+of the full-rate workload and all-bank BIST, which is 1.6% at that workload's
+own current. The levels' drops add, so the limit is shared as 1.0% for the top
+and 0.6% for the lane. SRAM supply pins (VDD!, VDDARRAY!, VSS!) run upright on
+Metal4 and are joined by Metal5 straps across the macros.
+
+11. Test
+========
+
+Scan is full scan with synchronous resets: eight chains per lane and four at
+the top, balanced within 2% of each other at each level. Chains never cross a
+partition. Each chain is stitched in placement order within a clock-gate
+branch, with a lockup latch (``sg13g2_dllrq_1``) where it moves to another
+branch and at its end. Chain 8L+i is chain i of lane L, and chains 32 to 35
+are the top's. TAP flops are not scanned.
+
+Scan mode is entered by loading SCAN_MODE in the TAP. The tester then drives
+``scan_en`` and ``clk``. Memory BIST is started by loading BIST_RUN and read
+by loading BIST_STATUS once the run has had 5,200 clk cycles.
