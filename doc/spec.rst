@@ -247,8 +247,10 @@ cycle finds the slot claimed.
 A copy into a slice that is not aged and owns its slot goes to a bank with
 fewer than 32 of that slot's words: the bank with the fewest, lowest index
 first. The boundary copy is placed after the first one and may not use its
-bank. A copy that finds no bank is dropped and counted. Slices before the
-first slice after a reset or a time-base set are treated as aged.
+bank, if it was placed. A copy that finds no bank is dropped and counted.
+Slices before the first slice after a reset or a time-base set are treated as
+aged. A hit more than twelve slices back is dropped as late once, whatever its
+offset.
 
 A copy occupies word ``{slot, fill}`` of its bank, where fill is that slot's
 count in the bank before the write.
@@ -341,9 +343,10 @@ is high, and every transfer is taken.
 
 In the cycle in which the lane first shows a time-base set, the lane discards
 the words in its pin registers, FIFOs and classification stage, empties its
-slot ring, readout, sorter and output, and claims the slot of the new slice.
-The ring starts at that slice. Discarded hits are not counted: the restart
-flag of the next frame tells that they were lost. Hits on the pins in that
+slot ring, readout, sorter and output, clears its drop counts, and claims the
+slot of the new slice. The ring starts at that slice. Discarded hits, and the
+drops of hits classified before that cycle, are not counted: the restart flag
+of the next frame tells that they were lost. Hits on the pins in that
 cycle and later are kept.
 
 5. Top

@@ -357,7 +357,7 @@ module lane_binner
     if (rst) begin
       pending_drops <= '0;
     end else begin
-      pending_drops <= class_drops;
+      pending_drops <= tb_set ? 2'd0 : class_drops;
     end
     pending_slot <= class_drop_slot;
   end
@@ -374,7 +374,7 @@ module lane_binner
         added = added + 3'(pending_drops);
       end
       sum = {1'b0, drops[slot]} + (DROP_W+1)'(added);
-      if (rst) begin
+      if (rst || tb_set) begin
         drops[slot] <= '0;
       end else if (drop_clear && (drop_query == SLOT_W'(slot))) begin
         drops[slot] <= DROP_W'(added);

@@ -1,0 +1,279 @@
+// =============================================================================
+// top_frame_build.sv    Lane input queues, frame rings and end queues
+// =============================================================================
+
+module top_frame_build
+  import roi_pkg::*;
+#(
+  localparam int RING_COUNT_W = $clog2(FRAME_RING_WORDS) + 1
+)
+(
+  input  logic                                clk,
+  input  logic                                rst,
+
+  // lane transfers
+  input  logic [LANES-1:0]                    lane_valid,
+  input  logic [LANES-1:0]                    lane_hit,
+  input  logic [LANES-1:0]                    lane_end,
+  input  logic [LANES-1:0][WORD_W-1:0]        lane_data,
+  input  logic [LANES-1:0][END_W-1:0]         lane_end_info,
+  output logic [LANES-1:0]                    lane_ready,
+
+  // time set from the downlink, one cycle after decode
+  input  logic                                time_set,
+  input  logic [SLICE_W-1:0]                  time_slice,
+
+  // ring writes to the frame buffer
+  output logic                                write_enable,
+  output logic [8:0]                          write_address,
+  output logic [WORD_W-1:0]                   write_data,
+
+  // end queues and rings to the uplink
+  output logic [LANES-1:0]                    end_available,
+  output logic [LANES-1:0][RING_COUNT_W-1:0]  end_count,
+  output logic [LANES-1:0][END_W-1:0]         end_info,
+  input  logic                                end_pop,
+  input  logic [LANES-1:0][RING_COUNT_W-1:0]  read_pointer,
+
+  // time-set flush
+  input  logic                                frame_busy,
+  output logic                                flush_block,
+  output logic                                discard,
+  output logic [SLICE_W-1:0]                  restart_slice
+);
+
+  // A transfer reaches the queue four cycles after the credit decision, so
+  // three earlier grants and the current one may still be on their way.
+  localparam int QUEUE_DEPTH  = 5;
+  localparam int IN_FLIGHT    = 4;
+  localparam int QUEUE_PTR_W  = 3;
+  localparam int QUEUE_CNT_W  = 3;
+  localparam int END_PTR_W    = 2;
+  localparam int RING_W       = RING_COUNT_W - 1;
+  localparam int UPPER_W      = TICK_W - TIME_W;
+  localparam int WORD_DATA_W  = 2 + UPPER_W + HIT_W;
+  // Stale transfers reach the queues by decode plus 4, and the spec's
+  // earliest restart is decode plus 8. The discard comes at decode plus 9.
+  localparam int FLUSH_CYCLES = 7;
+
+  typedef struct packed {
+    logic                hit;
+    logic                slice_end;
+    logic [1:0]          link;
+    logic [UPPER_W-1:0]  le_upper;
+    logic [HIT_W-1:0]    hit_word;
+    logic [END_W-1:0]    end_info;
+  } entry_t;
+
+  typedef struct packed {
+    logic [RING_COUNT_W-1:0] count;
+    logic [END_W-1:0]        end_info;
+  } end_entry_t;
+
+  // ---------------------------------------------------------------------------
+  // Time-set flush
+  // ---------------------------------------------------------------------------
+  logic       flushing;
+  logic [2:0] flush_timer;
+
+  assign flush_block = flushing || time_set;
+  assign discard     = flushing && (flush_timer == 3'(FLUSH_CYCLES)) && !frame_busy && !time_set;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flushing    <= 1'b0;
+      flush_timer <= '0;
+    end else if (time_set) begin
+      flushing    <= 1'b1;
+      flush_timer <= '0;
+    end else if (discard) begin
+      flushing    <= 1'b0;
+    end else if (flushing && (flush_timer != 3'(FLUSH_CYCLES))) begin
+      flush_timer <= flush_timer + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (time_set) begin
+      restart_slice <= time_slice;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Per-lane input queue, ring pointer and end queue
+  // ---------------------------------------------------------------------------
+  logic [LANES-1:0]        head_valid;
+  logic [LANES-1:0]        head_hit;
+  logic [LANES-1:0]        head_end;
+  logic [WORD_DATA_W-1:0]  head_word [LANES];
+  logic [LANES-1:0]        queue_pop;
+  logic [RING_COUNT_W-1:0] ring_write_ptr [LANES];
+  logic [RING_W-1:0]       write_slot;
+  logic [LANES-1:0]        ring_full;
+  logic [LANES-1:0]        end_full;
+  logic [LANES-1:0]        write_want;
+  logic [LANES-1:0]        write_grant;
+
+  function automatic logic [QUEUE_PTR_W-1:0] queue_next(input logic [QUEUE_PTR_W-1:0] pointer);
+    if (pointer == QUEUE_PTR_W'(QUEUE_DEPTH - 1)) begin
+      return '0;
+    end
+    return pointer + 1'b1;
+  endfunction
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    entry_t                  in_entry;
+    logic                    queue_push;
+    logic                    ready;
+    entry_t                  queue [QUEUE_DEPTH];
+    entry_t                  head_entry;
+    logic [QUEUE_PTR_W-1:0]  queue_write_ptr;
+    logic [QUEUE_PTR_W-1:0]  queue_read_ptr;
+    logic [QUEUE_CNT_W-1:0]  queue_count;
+    logic [RING_COUNT_W-1:0] ring_ptr;
+    logic [RING_COUNT_W-1:0] read_ptr;
+    logic [RING_COUNT_W-1:0] slice_count;
+    end_entry_t              end_queue [END_QUEUE_DEPTH];
+    logic [END_PTR_W-1:0]    end_write_ptr;
+    logic [END_PTR_W-1:0]    end_read_ptr;
+    logic [END_PTR_W:0]      end_queue_count;
+    logic                    end_push;
+    end_entry_t              end_push_entry;
+    end_entry_t              end_head;
+
+    // queue, written straight from the lane boundary
+    assign in_entry   = {lane_hit[lane], lane_end[lane], lane_data[lane][61:45], lane_data[lane][HIT_W-1:0],
+                         lane_end_info[lane]};
+    assign queue_push = lane_valid[lane] && !flush_block;
+
+    always_ff @(posedge clk) begin
+      if (queue_push) begin
+        queue[queue_write_ptr] <= in_entry;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || discard) begin
+        queue_write_ptr <= '0;
+        queue_read_ptr  <= '0;
+        queue_count     <= '0;
+      end else begin
+        if (queue_push) begin
+          queue_write_ptr <= queue_next(queue_write_ptr);
+        end
+        if (queue_pop[lane]) begin
+          queue_read_ptr <= queue_next(queue_read_ptr);
+        end
+        queue_count <= queue_count + QUEUE_CNT_W'(queue_push) - QUEUE_CNT_W'(queue_pop[lane]);
+      end
+    end
+
+    assign head_entry       = queue[queue_read_ptr];
+    assign head_word[lane]  = {head_entry.link, head_entry.le_upper, head_entry.hit_word};
+    assign head_valid[lane] = (queue_count != '0);
+    assign head_hit[lane]   = head_valid[lane] && head_entry.hit;
+    assign head_end[lane]   = head_valid[lane] && head_entry.slice_end;
+
+    // credit
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ready <= 1'b0;
+      end else begin
+        ready <= !flush_block && (queue_count <= QUEUE_CNT_W'(QUEUE_DEPTH - IN_FLIGHT));
+      end
+    end
+
+    assign lane_ready[lane] = ready;
+
+    // ring
+    assign read_ptr             = read_pointer[lane];
+    assign ring_write_ptr[lane] = ring_ptr;
+    assign ring_full[lane]      = (ring_ptr[RING_W] != read_ptr[RING_W]) && (ring_ptr[RING_W-1:0] == read_ptr[RING_W-1:0]);
+    assign write_want[lane] = head_hit[lane] && !ring_full[lane] && !(head_end[lane] && end_full[lane]);
+    assign queue_pop[lane]  = head_hit[lane] ? write_grant[lane] : (head_valid[lane] && !(head_end[lane] && end_full[lane]));
+
+    always_ff @(posedge clk) begin
+      if (rst || discard) begin
+        ring_ptr <= '0;
+      end else if (write_grant[lane]) begin
+        ring_ptr <= ring_ptr + 1'b1;
+      end
+    end
+
+    // slice hit count and end queue
+    assign end_full[lane]      = (end_queue_count == (END_PTR_W+1)'(END_QUEUE_DEPTH));
+    assign end_push            = queue_pop[lane] && head_end[lane];
+    assign end_push_entry      = {slice_count + RING_COUNT_W'(head_entry.hit), head_entry.end_info};
+    assign end_head            = end_queue[end_read_ptr];
+    assign end_available[lane] = (end_queue_count != '0);
+    assign end_count[lane]     = end_head.count;
+    assign end_info[lane]      = end_head.end_info;
+
+    always_ff @(posedge clk) begin
+      if (end_push) begin
+        end_queue[end_write_ptr] <= end_push_entry;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || discard) begin
+        slice_count     <= '0;
+        end_write_ptr   <= '0;
+        end_read_ptr    <= '0;
+        end_queue_count <= '0;
+      end else begin
+        if (end_push) begin
+          slice_count   <= '0;
+          end_write_ptr <= end_write_ptr + 1'b1;
+        end else if (write_grant[lane]) begin
+          slice_count <= slice_count + 1'b1;
+        end
+        if (end_pop) begin
+          end_read_ptr <= end_read_ptr + 1'b1;
+        end
+        end_queue_count <= end_queue_count + (END_PTR_W+1)'(end_push) - (END_PTR_W+1)'(end_pop);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ring write, one lane a cycle, round-robin
+  // ---------------------------------------------------------------------------
+  logic [1:0]             grant_lane;
+  logic [1:0]             last_lane;
+  logic [1:0]             candidate;
+  logic [WORD_DATA_W-1:0] grant_word;
+
+  always_comb begin
+    grant_lane = last_lane;
+    for (int step = LANES; step >= 1; step--) begin
+      candidate = last_lane + 2'(step);
+      if (write_want[candidate]) begin
+        grant_lane = candidate;
+      end
+    end
+    write_grant             = '0;
+    write_grant[grant_lane] = |write_want;
+    write_slot              = RING_W'(ring_write_ptr[grant_lane]);
+    grant_word              = head_word[grant_lane];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || discard) begin
+      last_lane    <= '0;
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= |write_want;
+      if (|write_want) begin
+        last_lane <= grant_lane;
+      end
+    end
+  end
+
+  // write register beside the frame buffer
+  always_ff @(posedge clk) begin
+    write_address <= {grant_lane, write_slot};
+    write_data    <= {grant_lane, grant_word[WORD_DATA_W-1:HIT_W], 5'b0, grant_word[HIT_W-1:0]};
+  end
+
+endmodule
