@@ -30,29 +30,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "tck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "trst_n", "active": "low"}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low"
+    }
+  ],
   "bench": {
     "top": "roi_tb",
-    "files": ["tb/roi_tb.sv"],
+    "files": [
+      "tb/roi_tb.sv"
+    ],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": [
+      "tb/vectors"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stall",
+      "+test=lateness",
+      "+test=commit",
+      "+test=timeset",
+      "+test=wrap",
+      "+test=bist_traffic",
+      "+test=bist_fault +sram_stuck=u_lane2.u_banks.g_bank[1]:5:511:3:1,u_frame_buf.g_half[1]:77:511:30:0",
+      "+test=ecc +sram_stuck=u_lane0.u_banks.g_bank[0]:0:31:10:1,u_lane0.u_banks.g_bank[1]:2:31:45:0,u_lane1.u_banks.g_bank[1]:1:31:20:1,u_lane1.u_banks.g_bank[1]:1:31:45:0,u_lane2.u_banks.g_bank[2]:2:31:0:1,u_lane2.u_banks.g_bank[0]:3:31:33:1,u_lane2.u_banks.g_bank[0]:3:31:61:0,u_lane3.u_banks.g_bank[3]:0:31:32:0,u_lane3.u_banks.g_bank[2]:1:31:2:1",
+      "+test=downlink",
+      "+test=resets",
+      "+test=sorter"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/roi_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/roi_top/config.mk", "sdc": ["constraints/roi_top.sdc"]},
-  "goal": {"figure": "bench_lane_hits_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "Calvo et al., Epitaxial hybrid pixel with triggerless readout in 130 nm CMOS technology for the Micro Vertex Detector of the PANDA experiment, section 3.4",
-    "Pham et al., Design of the OBELIX monolithic CMOS pixel sensor for an upgrade of the Belle II vertex detector, section 3.3"
-  ]}
+  "flow": {
+    "config": "flow/roi_top/config.mk",
+    "sdc": [
+      "constraints/roi_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_hits_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Calvo et al., Epitaxial hybrid pixel with triggerless readout in 130 nm CMOS technology for the Micro Vertex Detector of the PANDA experiment, section 3.4",
+      "Pham et al., Design of the OBELIX monolithic CMOS pixel sensor for an upgrade of the Belle II vertex detector, section 3.3"
+    ]
+  }
 }
