@@ -81,7 +81,8 @@
   "model": "model/roi_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "roi_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

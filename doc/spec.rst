@@ -38,7 +38,7 @@ Item                         Value
 Clock ``clk``                115 MHz, period 8.695 ns
 Clock ``tck``                20 MHz, asynchronous to ``clk``
 Links                        16, 40-bit hit word with valid, no flow control
-Lanes                        4, each with 4 links, 4 banks of 512x64, 12 windows
+Lanes                        4, each with 4 links, 4 banks of 512x64, 8 windows
 Time tick                    8 ns, 27-bit count, 25/23 ticks per ``clk`` cycle
 Slice                        64 ticks (512 ns) long, a new one every 56 ticks
 Slice ring                   16 slots of 128 hits per lane
@@ -291,7 +291,7 @@ freed when the last pass over it ends.
 4.6 ROI table
 -------------
 
-Each lane holds ``ROI_WINDOWS`` windows (12) in a pending table and an active
+Each lane holds ``ROI_WINDOWS`` windows (8) in a pending table and an active
 table. A WINDOW packet writes one window of one lane's pending table, within 5
 cycles of its decode cycle. A hit matches a window when the window is enabled,
 ``row_low <= row <= row_high``, ``column_low <= column <= column_high`` and

@@ -7,7 +7,7 @@ package roi_pkg;
   // ---------------------------------------------------------------------------
   // Sizing
   // ---------------------------------------------------------------------------
-  localparam int ROI_WINDOWS     = 12;
+  localparam int ROI_WINDOWS     = 8;
   localparam int LANES           = 4;
   localparam int LINKS_PER_LANE  = 4;
   localparam int LINKS           = LANES * LINKS_PER_LANE;
