@@ -296,7 +296,9 @@ table. A WINDOW packet writes one window of one lane's pending table, within 5
 cycles of its decode cycle. A hit matches a window when the window is enabled,
 ``row_low <= row <= row_high``, ``column_low <= column <= column_high`` and
 ``(le_ext - time_start) mod 2^27 < time_length``. A hit is kept when it matches
-any window, or always while ROI bypass is set.
+any window, or always while ROI bypass is set. ROI bypass applies to each word
+as it is read, so a change during a pass affects the rest of that pass only,
+and the host changes it between slices where the whole frame matters.
 
 A COMMIT packet names a slice C. Each lane copies its pending table to its
 active table when the readout starts the first slice r that is not before C,
@@ -391,8 +393,8 @@ while ``ul_valid`` is high and ``ul_ready`` low.
 5.5 Time-base set at the top
 ----------------------------
 
-At the decode cycle of a TIME_SET the top stops accepting lane transfers. The
-frame being sent, if any, is completed. The top then discards every hit and
+From the cycle after the decode cycle of a TIME_SET the top accepts no lane
+transfer. The frame being sent, if any, is completed. The top then discards every hit and
 slice end that it holds, sets the frame counter to the new slice, marks the
 next header with ``restart``, and accepts lane transfers again, no earlier than
 8 cycles after the decode cycle.
@@ -434,9 +436,13 @@ The IDCODE is 0x152A1001 (version 1, part number 0x52A1, with the manufacturer
 field left at zero for the chip to assign). BIST_STATUS captures
 ``{done, pass, fail[17:0]}`` with bit 0 shifted out first, and captures zeros
 until the done flag has passed its synchronizer. Loading BIST_RUN starts a new
-run. Loading another instruction, or a TAP reset, ends it and releases the
+run, and to run again it must first be replaced by another instruction.
+Loading another instruction, or a TAP reset, ends the run and releases the
 functional logic, whether or not the run had finished, and the status stays
-until the next run.
+until the next run. A ``rst_n`` during a run stops it with the same guard
+cycles, and a BIST_RUN still loaded when the reset ends starts a new run.
+``tdo`` is held low outside the Shift-IR and Shift-DR states, because the
+block has no output enable for the pad.
 
 6. Resets and modes
 ===================
@@ -448,8 +454,10 @@ Reset          Effect
 ============== ==================================================================
 ``rst_n``      Every clk-domain register returns to its reset value: time base,
                rings, FIFOs, tables, configuration, frame buffer pointers and
-               BIST results. The TAP is unaffected. While it is asserted no
-               link word or downlink word is taken and ``ul_valid`` is low.
+               BIST results. The TAP is unaffected. The reset acts from the
+               third clock edge after ``rst_n`` falls, through its
+               synchronizer, and from then until it is released no link word
+               or downlink word is taken and ``ul_valid`` is low.
 ``trst_n``     The TAP returns to Test-Logic-Reset with IDCODE selected, which
                ends SCAN_MODE and BIST_RUN. The clk domain continues.
 ============== ==================================================================
@@ -458,7 +466,8 @@ The modes are functional (``func``), scan shift (``shift``, clk at 25 MHz with
 ``scan_en`` high), capture (``capture``, clk at 115 MHz with ``scan_en`` low),
 memory BIST (``bist``) and TAP access (``tap``). Shift and capture need
 SCAN_MODE loaded in the TAP, which holds the test enable of every clock gate
-high through an unscanned register.
+high through an unscanned register. SCAN_MODE is loaded and removed while
+``clk`` is stopped, since it changes the clock gates' enables directly.
 
 7. Throughput
 =============

@@ -41,6 +41,7 @@ module march_cminus #(
 
   state_t                state;
   logic [2:0]            wait_count;
+  logic                  memory_enable;
   logic [2:0]            element;
   logic                  phase;
   logic [READ_LATENCY-1:0] check_pipe;
@@ -107,23 +108,23 @@ module march_cminus #(
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      state        <= IDLE;
-      wait_count   <= '0;
-      element      <= '0;
-      phase        <= 1'b0;
-      mem_addr     <= '0;
-      bist_en      <= 1'b0;
-      mem_en       <= 1'b0;
-      mem_write    <= 1'b0;
-      mem_read     <= 1'b0;
-      mem_data_one <= 1'b0;
+      state         <= IDLE;
+      wait_count    <= '0;
+      element       <= '0;
+      phase         <= 1'b0;
+      mem_addr      <= '0;
+      bist_en       <= 1'b0;
+      memory_enable <= 1'b0;
+      mem_write     <= 1'b0;
+      mem_read      <= 1'b0;
+      mem_data_one  <= 1'b0;
     end else if (!run && (state != IDLE) && (state != FINISHED)) begin
       // abort: MEN low for a cycle before BIST_EN falls
-      state     <= STOP;
-      mem_en    <= 1'b0;
-      mem_write <= 1'b0;
-      mem_read  <= 1'b0;
-      bist_en   <= bist_en && mem_en;
+      state         <= STOP;
+      memory_enable <= 1'b0;
+      mem_write     <= 1'b0;
+      mem_read      <= 1'b0;
+      bist_en       <= bist_en && memory_enable;
       if (!bist_en) begin
         state <= IDLE;
       end
@@ -146,7 +147,7 @@ module march_cminus #(
             element      <= '0;
             phase        <= 1'b0;
             mem_addr     <= FIRST_ADDR;
-            mem_en       <= 1'b1;
+            memory_enable <= 1'b1;
             mem_write    <= op_write(3'd0, 1'b0);
             mem_read     <= !op_write(3'd0, 1'b0);
             mem_data_one <= op_one(3'd0, 1'b0);
@@ -157,7 +158,7 @@ module march_cminus #(
           if (last_op) begin
             state      <= DRAIN;
             wait_count <= '0;
-            mem_en     <= 1'b0;
+            memory_enable <= 1'b0;
             mem_write  <= 1'b0;
             mem_read   <= 1'b0;
           end else begin
@@ -202,10 +203,14 @@ module march_cminus #(
       check_pipe     <= '0;
       check_one_pipe <= '0;
     end else begin
-      check_pipe     <= {check_pipe[READ_LATENCY-2:0], mem_en && mem_read};
+      check_pipe     <= {check_pipe[READ_LATENCY-2:0], memory_enable && mem_read};
       check_one_pipe <= {check_one_pipe[READ_LATENCY-2:0], mem_data_one};
     end
   end
+
+  // A reset in mid-run drops BIST_EN at its clock edge, so MEN is gated by
+  // the reset itself to keep it low in the cycle before that change.
+  assign mem_en    = memory_enable && !rst;
 
   assign check     = check_pipe[READ_LATENCY-1];
   assign check_one = check_one_pipe[READ_LATENCY-1];

@@ -109,7 +109,7 @@ module top_uplink
   logic                 issue_ok;
 
   // every word issued or in flight must find room without counting pops
-  assign issue_ok = (out_count + OUT_CNT_W'(ul_valid) + OUT_CNT_W'(stage1_valid) + OUT_CNT_W'(stage2_valid))
+  assign issue_ok = (out_count + OUT_CNT_W'(output_valid) + OUT_CNT_W'(stage1_valid) + OUT_CNT_W'(stage2_valid))
                   < OUT_CNT_W'(CAPACITY);
 
   // ---------------------------------------------------------------------------
@@ -339,8 +339,9 @@ module top_uplink
   logic [OUT_PTR_W-1:0]             out_write_ptr;
   logic [OUT_PTR_W-1:0]             out_read_ptr;
   logic                             out_pop;
+  logic                             output_valid;
 
-  assign out_pop = (out_count != '0) && (!ul_valid || ul_ready);
+  assign out_pop = (out_count != '0) && (!output_valid || ul_ready);
 
   always_ff @(posedge clk) begin
     if (stage2_valid) begin
@@ -356,7 +357,7 @@ module top_uplink
       out_write_ptr <= '0;
       out_read_ptr  <= '0;
       out_count     <= '0;
-      ul_valid      <= 1'b0;
+      output_valid  <= 1'b0;
     end else begin
       if (stage2_valid) begin
         out_write_ptr <= out_write_ptr + 1'b1;
@@ -366,11 +367,15 @@ module top_uplink
       end
       out_count <= out_count + OUT_CNT_W'(stage2_valid) - OUT_CNT_W'(out_pop);
       if (out_pop) begin
-        ul_valid <= 1'b1;
+        output_valid <= 1'b1;
       end else if (ul_ready) begin
-        ul_valid <= 1'b0;
+        output_valid <= 1'b0;
       end
     end
   end
+
+  // The register's reset acts at the end of the first reset cycle, so the
+  // port is gated to take no word while the logic behind it is in reset.
+  assign ul_valid = output_valid && !rst;
 
 endmodule
