@@ -60,8 +60,8 @@
       "+test=timeset",
       "+test=wrap",
       "+test=bist_traffic",
-      "+test=bist_fault +sram_stuck=u_lane2.u_banks.g_bank[1]:5:511:3:1,u_frame_buf.g_half[1]:77:511:30:0",
-      "+test=ecc +sram_stuck=u_lane0.u_banks.g_bank[0]:0:31:10:1,u_lane0.u_banks.g_bank[1]:2:31:45:0,u_lane1.u_banks.g_bank[1]:1:31:20:1,u_lane1.u_banks.g_bank[1]:1:31:45:0,u_lane2.u_banks.g_bank[2]:2:31:0:1,u_lane2.u_banks.g_bank[0]:3:31:33:1,u_lane2.u_banks.g_bank[0]:3:31:61:0,u_lane3.u_banks.g_bank[3]:0:31:32:0,u_lane3.u_banks.g_bank[2]:1:31:2:1",
+      "+test=bist_fault +sram_stuck=u_lane2.u_banks.g_bank[1]:5:511:3:1,u_frame_buf.g_half[1]:77:511:30:0,u_banks:6:511:7:0:7500,u_frame_buf.g_half[0]:9:511:4:1:15000",
+      "+test=ecc +sram_faults=ecc",
       "+test=downlink",
       "+test=resets",
       "+test=sorter"

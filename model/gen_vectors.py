@@ -8,9 +8,9 @@ import random
 import sys
 
 from roi_model import (
-    LANES, LINKS_PER_LANE, ROI_WINDOWS, SLICE_MOD, SLICE_STRIDE, TICK_MOD, SLOTS, SLOT_BANK_WORDS,
-    ModelError, Model, Stimulus, commit_packet, config_packet, make_hit, self_test, time_set_packet,
-    window_packet,
+    BANKS, LANES, LINKS_PER_LANE, ROI_WINDOWS, SLICE_MOD, SLICE_STRIDE, TICK_MOD, SLOTS, SLOT_BANK_WORDS,
+    ModelError, Model, Stimulus, commit_packet, config_packet, make_hit, secded_encode, self_test, sort_key,
+    store_data, time_set_packet, window_match, window_packet,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -41,6 +41,7 @@ TAP_IDCODE = 2
 TAP_BYPASS = 3
 TAP_STATUS = 4
 TAP_PAUSE = 5
+TAP_THROUGH = 6
 
 IR_IDCODE = 0x1
 IR_SCAN_MODE = 0x4
@@ -59,6 +60,7 @@ EXP_END = 0xFF
 
 STIM_DEPTH = 65536
 EXP_DEPTH = 32768
+FAULT_FOREVER = 0x7FFFFFFF
 
 # An instruction scan starts on the first tck falling edge after its
 # stamp and updates about ten tck periods later. The clk-domain effect
@@ -104,6 +106,7 @@ class Scenario:
         self.plan = None
         self.model_options = {}
         self.quiet = set()
+        self.faults = []
         self.control(0, CTL_RST_N, 0)
         self.control(0, CTL_TRST_N, 0)
         self.control(10, CTL_TRST_N, 1)
@@ -309,6 +312,8 @@ class Scenario:
             self.control(0, CTL_TOTALS)
         self.write_stimulus()
         self.write_expected(model)
+        if self.faults:
+            self.write_faults()
         return model
 
     def write_stimulus(self):
@@ -328,6 +333,14 @@ class Scenario:
             handle.write(BANNER + "\n")
             for cycle, kind, payload in records:
                 handle.write("%06x%01x%013x\n" % (cycle, kind, payload))
+
+    def write_faults(self):
+        with open(os.path.join(OUTPUT, self.name + ".faults.hex"), "w") as handle:
+            handle.write(BANNER + "\n")
+            for macro, address, mask, bit, value in self.faults:
+                handle.write("%016x\n" % (macro << 56 | address << 47 | mask << 38 | bit << 32 | value << 31
+                                          | FAULT_FOREVER))
+            handle.write("%016x\n" % (0xFF << 56))
 
     def write_expected(self, model):
         records = []
@@ -628,6 +641,7 @@ def run_bist_traffic():
     s.tap(bist_release, TAP_STATUS, status=0b11 << 18)
     s.tap(bist_release + 400, TAP_BYPASS)
     s.tap(bist_release + 600, TAP_BYPASS, 0b0110)
+    s.tap(bist_release + 900, TAP_THROUGH, IR_IDCODE)
     s.write_tables(30, all_standard_tables(), commit_slice=0)
     s.traffic(150, bist_start + 1000, 0.3)
     release = s.releases[0]
@@ -639,45 +653,136 @@ def run_bist_traffic():
     return model
 
 
+# A stuck bit in every lane bank that is gone before the second run, and one
+# in the frame buffer's low half that is gone before the third
+BIST_LANE_LAST_EDGE = 7500
+BIST_LANE_MACROS = 0xFFFF
+BIST_FRAME_LAST_EDGE = 15000
+BIST_FRAME_MACROS = 1 << 16
+
+
 def run_bist_fault(faults):
-    s = Scenario("bist_fault", 7700, seed=808)
-    bist_start = 400
-    bist_release = bist_start + 6600
-    s.bist(bist_start, bist_release)
+    s = Scenario("bist_fault", 22600, seed=808)
+    first_start = 400
+    first_release = first_start + 6600
+    reset_fall = 7700
+    reset_rise = 7730
+    second_start = 8100
+    second_release = second_start + 6600
+    third_start = 15100
+    third_release = third_start + 6600
+    s.bist(first_start, first_release)
+    s.reset_pulse(reset_fall, reset_rise)
+    s.bist(second_start, second_release)
+    s.bist(third_start, third_release)
     s.plan_timeline()
     s.tap(40, TAP_RESET)
     s.tap(100, TAP_IDCODE)
-    s.tap(bist_start, TAP_IR, IR_BIST_RUN)
     failing = 0
     for bit in faults:
         failing |= 1 << bit
-    s.tap(bist_release, TAP_STATUS, status=(0b10 << 18) | failing)
+    require(first_release < BIST_LANE_LAST_EDGE < reset_fall, "bist_fault: lane fault timing")
+    require(second_release + 250 < BIST_FRAME_LAST_EDGE < third_start, "bist_fault: frame buffer fault timing")
+
+    # Results stay after a run, a reset clears them, and the next run reports
+    # only the faults that remain. The third run follows without a reset.
+    first_status = (0b10 << 18) | failing | BIST_LANE_MACROS | BIST_FRAME_MACROS
+    s.tap(first_start, TAP_IR, IR_BIST_RUN)
+    s.tap(first_release, TAP_STATUS, status=first_status)
+    s.tap(first_release + 250, TAP_THROUGH, IR_BIST_STATUS, status=first_status)
+    s.tap(reset_rise + 5, TAP_STATUS, status=0)
+    s.tap(second_start, TAP_IR, IR_BIST_RUN)
+    s.tap(second_release, TAP_STATUS, status=(0b10 << 18) | failing | BIST_FRAME_MACROS)
+    s.tap(third_start, TAP_IR, IR_BIST_RUN)
+    s.tap(third_release, TAP_STATUS, status=(0b10 << 18) | failing)
     return s.finish()
 
 
-# lane, bank, fill in every slot, bit, stuck value
-ECC_FAULTS = [
-    (0, 0, 0, 10, 1),
-    (0, 1, 2, 45, 0),
-    (1, 1, 1, 20, 1), (1, 1, 1, 45, 0),
-    (2, 2, 2, 0, 1),
-    (2, 0, 3, 33, 1), (2, 0, 3, 61, 0),
-    (3, 3, 0, 32, 0),
-    (3, 2, 1, 2, 1),
-]
+# -----------------------------------------------------------------------------
+# Stuck bits for the ECC run
+# -----------------------------------------------------------------------------
+# Every lane has one stuck bit in each of the first 16 words of every slot in
+# every bank, so that single errors reach every code position in every lane.
+# Slots 8 to 15 mirror the banks of slots 0 to 7, because the lower bank of a
+# read pair always goes to the first decoder and the upper one to the second.
+# Each bit sticks at the value that the matched hits of that word store less
+# often. Fills 14 and 15 are seldom used, so their positions (the check bits and
+# one trailing-edge bit) are also a second stuck bit at fills 0 and 1. A second
+# bit sticks at the value stored more often, which leaves the first bit's single
+# errors and still gives double errors.
+def ecc_faults(rng, model):
+    data_positions = [p for p in range(1, 64) if p & (p - 1)]
+    other_positions = [0] + [1 << j for j in range(6)]
+    ones = {}
+    words = {}
+    for key, copies in model.copies.items():
+        if key not in model.tables:
+            continue
+        table = model.tables[key][0]
+        for bank, address, link, hit, le_ext, _ in copies:
+            if not any(window_match(entry, hit, le_ext) for entry in table):
+                continue
+            code = secded_encode(store_data(link, le_ext, hit))
+            word = (key[0], bank, address % (SLOTS // 2 * SLOT_BANK_WORDS))
+            words[word] = words.get(word, 0) + 1
+            for bit in range(64):
+                ones[word + (bit,)] = ones.get(word + (bit,), 0) + (code >> bit & 1)
+
+    def rare(lane, bank, word, bit):
+        count = ones.get((lane, bank, word, bit), 0)
+        return 0 if 2 * count > words.get((lane, bank, word), 0) else 1
+
+    faults = []
+    for lane in range(LANES):
+        order = list(data_positions)
+        rng.shuffle(order)
+        last = rng.choice(data_positions[:12])
+        order.remove(last)
+        order.append(last)
+        positions = order + other_positions
+        for half in range(2):
+            word_base = half * SLOTS // 2 * SLOT_BANK_WORDS
+            for index, bit in enumerate(positions):
+                bank, fill = index % BANKS, index // BANKS
+                bank = BANKS - 1 - bank if half else bank
+                faults.append((lane, bank, word_base + fill, bit, rare(lane, bank, word_base + fill, bit)))
+            for index, bit in enumerate(other_positions + [last]):
+                bank, fill = index % BANKS, index // BANKS
+                bank = BANKS - 1 - bank if half else bank
+                faults.append((lane, bank, word_base + fill, bit, 1 - rare(lane, bank, word_base + fill, bit)))
+    return faults
 
 
 def run_ecc():
-    s = Scenario("ecc", 4400, seed=909)
+    s = Scenario("ecc", 15900, seed=909)
     s.plan_timeline()
-    s.write_tables(30, {lane: [window(0, 39)] for lane in range(LANES)}, commit_slice=0)
-    s.traffic(150, 3400, 0.5)
-    for lane, bank, fill, bit, value in ECC_FAULTS:
-        for slot in range(SLOTS):
-            s.stimulus.stuck_bit(lane, bank, slot * SLOT_BANK_WORDS + fill, bit, value)
+
+    # The stored le[11:6] reach the ports only through the time compare, so rows
+    # 10 to 21 match only in alternate 2048-tick bands, which an error in le
+    # bit 11 always crosses.
+    tables = {}
+    for lane in range(LANES):
+        tables[lane] = [window(0, 9)] + [window(10, 21, 0, 127, 4096 * band, 2048) for band in range(4)]
+    s.write_tables(30, tables, commit_slice=0)
+
+    start, end = 200, 14800
+    require(s.lane_tick(end) < 4096 * 4, "ecc: the run outlasts its time bands")
+    for cycle in range(start, end):
+        limit = min(480, s.age_limit(cycle))
+        for lane in range(LANES):
+            link = lane * LINKS_PER_LANE + s.rng.randrange(LINKS_PER_LANE)
+            s.add_hit(cycle, link, s.rng.randint(0, limit))
+
+    half_mask = SLOTS // 2 * SLOT_BANK_WORDS | SLOT_BANK_WORDS - 1
+    for lane, bank, word, bit, value in ecc_faults(s.rng, s.run_model()):
+        s.faults.append((4 * lane + bank, word, half_mask, bit, value))
+        for address in range(SLOTS * SLOT_BANK_WORDS):
+            if address & half_mask == word:
+                s.stimulus.stuck_bit(lane, bank, address, bit, value)
     model = s.finish()
-    require(model.ecc_counts["corrected"] > 20, "ecc: %s" % model.ecc_counts)
-    require(model.ecc_counts["double"] > 5, "ecc: %s" % model.ecc_counts)
+    require(model.ecc_counts["corrected"] > 30000, "ecc: %s" % model.ecc_counts)
+    require(model.ecc_counts["double"] > 1500, "ecc: %s" % model.ecc_counts)
+    require(not model.drop_log, "ecc: the model drops hits")
     return model
 
 
@@ -860,8 +965,64 @@ def run_sorter():
     for lane in (1, 2, 3):
         fill_slice(base + 12, lane, 30, 30, (0, 9) if lane == 2 else (0, 29))
 
+    # duplicates in a slice of the other sorter tag, one group a lane
+    for lane in range(LANES):
+        slice_number = base + 7
+        cycle = epoch.starts[slice_number] + 60 + 20 * lane
+        while not (s.link_free(cycle, lane * 4) and s.link_free(cycle + 2, lane * 4)
+                   and s.link_free(cycle + 4, lane * 4 + 1)):
+            cycle += 1
+        le_ext = (s.plan.slice_start_tick(epoch, slice_number) + rng.randint(8, 55)) % TICK_MOD
+        require((s.lane_tick(cycle + 4) - le_ext) % TICK_MOD < 480, "sorter: late duplicate")
+        data = s.random_hit(le_ext % 4096, row=rng.randint(0, 9))
+        s.stimulus.link(cycle, lane * 4, data)
+        s.stimulus.link(cycle + 2, lane * 4, data)
+        s.stimulus.link(cycle + 4, lane * 4 + 1, data)
+
+    # keys in ascending order, so that a full sorter refuses every later key and
+    # never evicts; the lane is quiet while the slice is read, so that no write
+    # reorders the reads
+    ascending = {0: base + 40, 1: base + 42, 2: base + 44}
+    quiet = {lane: [] for lane in range(LANES)}
+    for lane, slice_number in ascending.items():
+        start = s.plan.slice_start_tick(epoch, slice_number)
+        for index in range(44):
+            cycle = epoch.starts[slice_number] + 70 + 2 * index
+            s.add_hit(cycle, lane * LINKS_PER_LANE + 2, le_ext=(start + 8 + index) % TICK_MOD,
+                      row=rng.randint(0, 9))
+        quiet[lane].append((epoch.starts[slice_number] - 500, epoch.aging[slice_number] + 150))
+
+    # a repeat of every held key, for the duplicate check at every sorter
+    # entry, in two slices of the two tags with quiet slices before them
+    repeated = base + 49
+    for lane in range(LANES):
+        for slice_number in (repeated, repeated + 1):
+            start = s.plan.slice_start_tick(epoch, slice_number)
+            link = lane * LINKS_PER_LANE + 3
+            words = {}
+            while len(words) < 31:
+                offset = rng.randint(8, 55)
+                data = s.random_hit((start + offset) % 4096, row=rng.randint(0, 9))
+                words[sort_key(offset, 3, data)] = data
+            order = list(words.values())
+            repeats = list(order)
+            rng.shuffle(repeats)
+            cycle = epoch.starts[slice_number] + 60
+            for data in order + repeats:
+                while not s.link_free(cycle, link):
+                    cycle += 1
+                s.stimulus.link(cycle, link, data)
+                cycle += 1
+            require(cycle < epoch.starts[slice_number] + 200, "sorter: repeats too late")
+        quiet[lane].append((epoch.starts[repeated - 1] - 500, epoch.aging[repeated + 1] + 150))
+
     s.traffic(150, epoch.starts[base] - 200, 0.3)
-    s.traffic(epoch.starts[base + 12] + 700, 5300, 0.3)
+    for lane in range(LANES):
+        cycle = epoch.starts[base + 12] + 700
+        for low, high in sorted(quiet[lane]):
+            s.traffic(cycle, low, 0.3, lanes=[lane])
+            cycle = max(cycle, high)
+        s.traffic(cycle, 5300, 0.3, lanes=[lane])
     for cycle in range(epoch.aging[base] - 20, epoch.aging[base] + 200, 40):
         s.set_ready(cycle, 0)
         s.set_ready(cycle + 6, 1)
@@ -878,10 +1039,6 @@ def run_sorter():
 # -----------------------------------------------------------------------------
 BANK_PATH = "u_lane%d.u_banks.g_bank[%d]"
 FRAME_PATHS = ("u_frame_buf.g_half[0]", "u_frame_buf.g_half[1]")
-
-ECC_PLUSARGS = "+sram_stuck=" + ",".join(
-    "%s:%d:%d:%d:%d" % (BANK_PATH % (lane, bank), fill, SLOT_BANK_WORDS - 1, bit, value)
-    for lane, bank, fill, bit, value in ECC_FAULTS)
 
 RUNS = {
     "workload": run_workload,
@@ -900,14 +1057,14 @@ RUNS = {
 
 
 PLUSARGS = {
-    "bist_fault": "+sram_stuck=%s:5:511:3:1,%s:77:511:30:0" % (BANK_PATH % (2, 1), FRAME_PATHS[1]),
+    "bist_fault": "+sram_stuck=%s:5:511:3:1,%s:77:511:30:0,u_banks:6:511:7:0:%d,%s:9:511:4:1:%d"
+                  % (BANK_PATH % (2, 1), FRAME_PATHS[1], BIST_LANE_LAST_EDGE, FRAME_PATHS[0], BIST_FRAME_LAST_EDGE),
+    "ecc": "+sram_faults=ecc",
 }
 
 
 def plusargs(name):
     extra = PLUSARGS.get(name)
-    if extra is None and name == "ecc":
-        extra = ECC_PLUSARGS
     return "+test=%s" % name + ("" if extra is None else " " + extra)
 
 

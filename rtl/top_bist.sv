@@ -142,12 +142,13 @@ module top_bist
       status_fail <= '0;
     end else if (run) begin
       fb_fail <= fb_fail | fb_mismatch;
-      if (!status_done) begin
-        status_fail <= status_fail | {fb_fail, lane_fail};
-        if (all_done) begin
-          status_done <= 1'b1;
-          status_pass <= ({fb_fail, lane_fail} == '0) && (status_fail == '0);
-        end
+
+      // The lanes clear their flags a few cycles after the run starts, so
+      // their flags are taken only once every engine is done.
+      if (!status_done && all_done) begin
+        status_done <= 1'b1;
+        status_fail <= {fb_fail, lane_fail};
+        status_pass <= ({fb_fail, lane_fail} == '0);
       end
     end
   end

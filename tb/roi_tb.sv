@@ -38,6 +38,7 @@ module roi_tb;
   localparam logic [3:0] TAP_BYPASS  = 4'h3;
   localparam logic [3:0] TAP_STATUS  = 4'h4;
   localparam logic [3:0] TAP_PAUSE   = 4'h5;
+  localparam logic [3:0] TAP_THROUGH = 4'h6;
 
   localparam logic [7:0] EXP_EPOCH   = 8'h01;
   localparam logic [7:0] EXP_FRAME   = 8'h02;
@@ -1050,6 +1051,31 @@ module roi_tb;
     tap_load_ir(IR_SCAN_MODE);
   endtask
 
+  // Bits shifted in at TDI leave at TDO once the whole register has passed.
+  task automatic tap_check_through(input logic [3:0] code, input logic [BIST_STATUS_W-1:0] status);
+    logic [63:0] pattern;
+    logic [63:0] value;
+    logic [31:0] expect_value;
+    int          length;
+    pattern = 64'h9E37_79B9_C2B2_AE35;
+    if (code == IR_IDCODE) begin
+      length = 32;
+      expect_value = IDCODE_VALUE;
+    end else begin
+      length = BIST_STATUS_W;
+      expect_value = 32'(status);
+    end
+    tap_load_ir(code);
+    tap_scan_dr(length + 32, pattern, value);
+    for (int i = 0; i < length + 32; i++) begin
+      if (value[i] != (i < length ? expect_value[i] : pattern[i - length])) begin
+        fail($sformatf("instruction %b: bit %0d of a %0d-bit scan is %b, expected %08h then TDI %08h",
+                       code, i, length + 32, value[i], expect_value, pattern[31:0]));
+        break;
+      end
+    end
+  endtask
+
   task automatic tap_action(input logic [43:0] argument);
     logic [BIST_STATUS_W-1:0] status;
     case (argument[3:0])
@@ -1074,6 +1100,9 @@ module roi_tb;
       TAP_PAUSE: begin
         tap_load_ir(IR_IDCODE, 1);
         tap_check_idcode(13);
+      end
+      TAP_THROUGH: begin
+        tap_check_through(argument[7:4], argument[8 +: BIST_STATUS_W]);
       end
       TAP_STATUS: begin
         tap_read_bist_status(status);

@@ -24,7 +24,8 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
   localparam int WIDTH      = 64;
   localparam int WORDS      = 512;
-  localparam int MAX_FAULTS = 8;
+  localparam int MAX_FAULTS = 128;
+  localparam int TABLE_DEPTH = 1024;
 
   // Rules on the pins are checked only once reset has had time to act,
   // because a gate-level start leaves every register arbitrary.
@@ -33,13 +34,20 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   logic [WIDTH-1:0] memory [WORDS];
 
   // ---------------------------------------------------------------------------
-  // Stuck-at faults from +sram_stuck=PATH:ADDRESS:MASK:BIT:VALUE,...
+  // Stuck-at faults from +sram_stuck=PATH:ADDRESS:MASK:BIT:VALUE[:LAST_EDGE],...
+  // and from +sram_faults=NAME, the table tb/vectors/NAME.faults.hex
   // ---------------------------------------------------------------------------
+  // A fault with LAST_EDGE is gone after that many clock edges. A table record
+  // is {macro[7:0], address[8:0], mask[8:0], bit[5:0], value, last_edge[30:0]},
+  // with the macro numbered as in the failing-macro map (4L+b), macro FF ending
+  // the table and a last edge of all ones for a fault that never goes.
   int          fault_count;
   logic [8:0]  fault_address [MAX_FAULTS];
   logic [8:0]  fault_mask [MAX_FAULTS];
   int          fault_bit [MAX_FAULTS];
   logic        fault_value [MAX_FAULTS];
+  int          fault_last [MAX_FAULTS];
+  int          clock_edges;
 
   function automatic bit contains(input string text, input string part);
     if (part.len() == 0 || part.len() > text.len()) begin
@@ -53,10 +61,28 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     return 1'b0;
   endfunction
 
+  task automatic store_fault(input string path, input int address, input int mask, input int bit_index,
+                             input int value, input int last_edge);
+    if (fault_count == MAX_FAULTS) begin
+      $error("%s: more than %0d stuck bits", path, MAX_FAULTS);
+      return;
+    end
+    if (bit_index < 0 || bit_index >= WIDTH) begin
+      $error("%s: stuck bit %0d out of range", path, bit_index);
+      return;
+    end
+    fault_address[fault_count] = address[8:0];
+    fault_mask[fault_count] = mask[8:0];
+    fault_bit[fault_count] = bit_index;
+    fault_value[fault_count] = value != 0;
+    fault_last[fault_count] = last_edge;
+    fault_count++;
+  endtask
+
   task automatic add_fault(input string entry, input string path);
     string       part;
     string       piece;
-    int          number [4];
+    int          number [5];
     int          count;
     int          start;
     count = 0;
@@ -66,43 +92,77 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
         piece = entry.substr(start, i - 1);
         if (count == 0) begin
           part = piece;
-        end else if (count <= 4) begin
+        end else if (count <= 5) begin
           number[count - 1] = piece.atoi();
         end
         count++;
         start = i + 1;
       end
     end
-    if (count != 5) begin
-      $error("sram_stuck entry '%s' is not PATH:ADDRESS:MASK:BIT:VALUE", entry);
+    if (count != 5 && count != 6) begin
+      $error("sram_stuck entry '%s' is not PATH:ADDRESS:MASK:BIT:VALUE[:LAST_EDGE]", entry);
       return;
     end
     if (!contains(path, part)) begin
       return;
     end
-    if (fault_count == MAX_FAULTS) begin
-      $error("%s: more than %0d stuck bits", path, MAX_FAULTS);
-      return;
+    $display("%s: bit %0d stuck at %0d at address %0d mask %0d", path, number[2], number[3], number[0], number[1]);
+    store_fault(path, number[0], number[1], number[2], number[3], (count == 6) ? number[4] : -1);
+  endtask
+
+  // the macro's number in the failing-macro map, from its instance path
+  function automatic int macro_number(input string path);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (contains(path, $sformatf("u_lane%0d.u_banks.g_bank[%0d]", lane, bank))) begin
+          return 4 * lane + bank;
+        end
+      end
     end
-    if (number[2] < 0 || number[2] >= WIDTH) begin
-      $error("%s: stuck bit %0d out of range", path, number[2]);
-      return;
+    return -1;
+  endfunction
+
+  task automatic add_table(input string name, input string path);
+    logic [63:0] records [TABLE_DEPTH];
+    int          own;
+    int          found;
+    bit          ended;
+    for (int i = 0; i < TABLE_DEPTH; i++) begin
+      records[i] = '0;
     end
-    fault_address[fault_count] = number[0][8:0];
-    fault_mask[fault_count] = number[1][8:0];
-    fault_bit[fault_count] = number[2];
-    fault_value[fault_count] = number[3] != 0;
-    $display("%s: bit %0d stuck at %0d at address %0d mask %0d", path, fault_bit[fault_count],
-             fault_value[fault_count], fault_address[fault_count], fault_mask[fault_count]);
-    fault_count++;
+    $readmemh({"tb/vectors/", name, ".faults.hex"}, records);
+    own = macro_number(path);
+    if (own < 0) begin
+      $error("%s: no macro number for the fault table", path);
+    end
+    found = 0;
+    ended = 1'b0;
+    for (int i = 0; i < TABLE_DEPTH && !ended; i++) begin
+      if (records[i][63:56] == 8'hFF) begin
+        ended = 1'b1;
+      end else if (int'(records[i][63:56]) == own) begin
+        store_fault(path, int'(records[i][55:47]), int'(records[i][46:38]), int'(records[i][37:32]),
+                    int'(records[i][31]), records[i][30:0] == '1 ? -1 : int'(records[i][30:0]));
+        found++;
+      end
+    end
+    if (!ended) begin
+      $error("%s: fault table %s missing or without its end record", path, name);
+    end
+    $display("%s: %0d stuck bits from the table %s", path, found, name);
   endtask
 
   initial begin
     string faults;
+    string table_name;
     string path;
     int    start;
     fault_count = 0;
+    clock_edges = 0;
     path = $sformatf("%m");
+    if ($value$plusargs("sram_faults=%s", table_name)) begin
+      add_table(table_name, path);
+    end
     if ($value$plusargs("sram_stuck=%s", faults)) begin
       start = 0;
       for (int i = 0; i <= faults.len(); i++) begin
@@ -120,12 +180,17 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     logic [WIDTH-1:0] result;
     result = value;
     for (int i = 0; i < fault_count; i++) begin
-      if ((address & fault_mask[i]) == (fault_address[i] & fault_mask[i])) begin
+      if ((address & fault_mask[i]) == (fault_address[i] & fault_mask[i])
+          && (fault_last[i] < 0 || clock_edges <= fault_last[i])) begin
         result[fault_bit[i]] = fault_value[i];
       end
     end
     return result;
   endfunction
+
+  always @(posedge A_CLK) begin
+    clock_edges <= clock_edges + 1;
+  end
 
   // ---------------------------------------------------------------------------
   // Port A

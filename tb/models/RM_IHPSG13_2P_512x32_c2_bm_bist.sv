@@ -50,13 +50,16 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   logic [WIDTH-1:0] memory [WORDS];
 
   // ---------------------------------------------------------------------------
-  // Stuck-at faults from +sram_stuck=PATH:ADDRESS:MASK:BIT:VALUE,...
+  // Stuck-at faults from +sram_stuck=PATH:ADDRESS:MASK:BIT:VALUE[:LAST_EDGE],...
+  // A fault with LAST_EDGE is gone after that many clock edges.
   // ---------------------------------------------------------------------------
   int          fault_count;
   logic [8:0]  fault_address [MAX_FAULTS];
   logic [8:0]  fault_mask [MAX_FAULTS];
   int          fault_bit [MAX_FAULTS];
   logic        fault_value [MAX_FAULTS];
+  int          fault_last [MAX_FAULTS];
+  int          clock_edges;
 
   function automatic bit contains(input string text, input string part);
     if (part.len() == 0 || part.len() > text.len()) begin
@@ -73,7 +76,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   task automatic add_fault(input string entry, input string path);
     string       part;
     string       piece;
-    int          number [4];
+    int          number [5];
     int          count;
     int          start;
     count = 0;
@@ -83,15 +86,15 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
         piece = entry.substr(start, i - 1);
         if (count == 0) begin
           part = piece;
-        end else if (count <= 4) begin
+        end else if (count <= 5) begin
           number[count - 1] = piece.atoi();
         end
         count++;
         start = i + 1;
       end
     end
-    if (count != 5) begin
-      $error("sram_stuck entry '%s' is not PATH:ADDRESS:MASK:BIT:VALUE", entry);
+    if (count != 5 && count != 6) begin
+      $error("sram_stuck entry '%s' is not PATH:ADDRESS:MASK:BIT:VALUE[:LAST_EDGE]", entry);
       return;
     end
     if (!contains(path, part)) begin
@@ -109,8 +112,10 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     fault_mask[fault_count] = number[1][8:0];
     fault_bit[fault_count] = number[2];
     fault_value[fault_count] = number[3] != 0;
-    $display("%s: bit %0d stuck at %0d at address %0d mask %0d", path, fault_bit[fault_count],
-             fault_value[fault_count], fault_address[fault_count], fault_mask[fault_count]);
+    fault_last[fault_count] = (count == 6) ? number[4] : -1;
+    $display("%s: bit %0d stuck at %0d at address %0d mask %0d until edge %0d", path, fault_bit[fault_count],
+             fault_value[fault_count], fault_address[fault_count], fault_mask[fault_count],
+             fault_last[fault_count]);
     fault_count++;
   endtask
 
@@ -119,6 +124,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     string path;
     int    start;
     fault_count = 0;
+    clock_edges = 0;
     path = $sformatf("%m");
     if ($value$plusargs("sram_stuck=%s", faults)) begin
       start = 0;
@@ -137,12 +143,17 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     logic [WIDTH-1:0] result;
     result = value;
     for (int i = 0; i < fault_count; i++) begin
-      if ((address & fault_mask[i]) == (fault_address[i] & fault_mask[i])) begin
+      if ((address & fault_mask[i]) == (fault_address[i] & fault_mask[i])
+          && (fault_last[i] < 0 || clock_edges <= fault_last[i])) begin
         result[fault_bit[i]] = fault_value[i];
       end
     end
     return result;
   endfunction
+
+  always @(posedge A_CLK) begin
+    clock_edges <= clock_edges + 1;
+  end
 
   // ---------------------------------------------------------------------------
   // Port A
