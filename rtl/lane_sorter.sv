@@ -21,6 +21,7 @@ module lane_sorter
   input  logic               insert_valid,
   input  logic [KEY_W-1:0]   insert_key,
   input  logic [UPPER_W-1:0] insert_upper,
+  output logic               insert_ready,
   input  logic               pass_end,
   input  logic               pass_overflow,
   input  logic               pass_uncorrectable,
@@ -70,6 +71,17 @@ module lane_sorter
   logic               threshold_valid;
   logic [KEY_W-1:0]   threshold_key;
 
+  // candidate being compared, then candidate being applied
+  logic               compare_valid;
+  logic [KEY_W-1:0]   compare_key;
+  logic [UPPER_W-1:0] compare_upper;
+  logic               apply_valid;
+  logic [KEY_W-1:0]   apply_key;
+  logic [UPPER_W-1:0] apply_upper;
+  logic [ENTRIES-1:0] apply_less;
+  logic [ENTRIES-1:0] apply_equal;
+  logic               apply_above;
+
   // ---------------------------------------------------------------------------
   // Send
   // ---------------------------------------------------------------------------
@@ -102,36 +114,84 @@ module lane_sorter
   assign remove             = send && hit_ready;
 
   // ---------------------------------------------------------------------------
-  // Insert decision
+  // Candidate pipeline
   // ---------------------------------------------------------------------------
-  logic [ENTRIES-1:0] less;
-  logic [ENTRIES-1:0] equal;
-  logic               duplicate;
-  logic               above_threshold;
-  logic               full;
-  logic               candidate;
-  logic               refuse;
-  logic               accept;
-  logic               evict;
 
-  // Entries of the older slice always precede the new key, so the less vector
-  // is a run of ones from entry 0 and its length is the insert position.
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      less[i]  = entry_valid[i] && (entry_tag[i] != insert_tag || entry_key[i] < insert_key);
-      equal[i] = entry_valid[i] && entry_tag[i] == insert_tag && entry_key[i] == insert_key;
+  // One candidate enters every cycle. The readout ends a pass only while both
+  // stages are empty, so this output is an idle flag rather than a stall.
+  assign insert_ready = !compare_valid && !apply_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      compare_valid <= 1'b0;
+      apply_valid   <= 1'b0;
+    end else begin
+      compare_valid <= insert_valid;
+      apply_valid   <= compare_valid;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (insert_valid) begin
+      compare_key   <= insert_key;
+      compare_upper <= insert_upper;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare_valid) begin
+      apply_key   <= compare_key;
+      apply_upper <= compare_upper;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Compare
+  // ---------------------------------------------------------------------------
+  logic [ENTRIES-1:0] less;
+  logic [ENTRIES-1:0] equal;
+  logic               pair_less;
+  logic               pair_equal;
+
+  // Entries of the older slice always precede the candidate, so the less vector
+  // is a run of ones from entry 0 and its length is the insert position.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      less[i]  = entry_valid[i] && (entry_tag[i] != insert_tag || entry_key[i] < compare_key);
+      equal[i] = entry_valid[i] && entry_tag[i] == insert_tag && entry_key[i] == compare_key;
+    end
+  end
+
+  // applied candidate against the compared one
+  assign pair_less  = apply_key < compare_key;
+  assign pair_equal = apply_key == compare_key;
+
+  // ---------------------------------------------------------------------------
+  // Insert decision
+  // ---------------------------------------------------------------------------
+  logic duplicate;
+  logic full;
+  logic candidate;
+  logic refuse;
+  logic accept;
+  logic evict;
+
   // An entry sent in this cycle makes room, so only a full array without a removal evicts.
   always_comb begin
-    duplicate       = |equal;
-    above_threshold = threshold_valid && insert_key >= threshold_key;
-    full            = entry_valid[ENTRIES-1] && !remove;
-    candidate       = insert_valid && inserting && !duplicate && !above_threshold;
-    refuse          = candidate && full && less[ENTRIES-1];
-    accept          = candidate && !refuse;
-    evict           = accept && full;
+    duplicate = |apply_equal;
+    full      = entry_valid[ENTRIES-1] && !remove;
+    candidate = apply_valid && inserting && !duplicate && !apply_above;
+    refuse    = candidate && full && apply_less[ENTRIES-1];
+    accept    = candidate && !refuse;
+    evict     = accept && full;
+  end
+
+  // The threshold that this cycle sets is the refused key or the evicted last
+  // entry, and both are compared with the next candidate here already.
+  always_ff @(posedge clk) begin
+    apply_above <= (threshold_valid && compare_key >= threshold_key)
+                   || (refuse && (pair_less || pair_equal))
+                   || (evict && (less[ENTRIES-1] || equal[ENTRIES-1]));
   end
 
   // ---------------------------------------------------------------------------
@@ -141,7 +201,14 @@ module lane_sorter
   // less with a one below entry 0 and a zero above the last entry
   logic [ENTRIES+1:0] less_padded;
 
-  assign less_padded = {1'b0, less, 1'b1};
+  assign less_padded = {1'b0, apply_less, 1'b1};
+
+  // compare bits, empty beyond both ends
+  logic [ENTRIES+1:0] compare_less_padded;
+  logic [ENTRIES+1:0] compare_equal_padded;
+
+  assign compare_less_padded  = {1'b0, less, 1'b0};
+  assign compare_equal_padded = {1'b0, equal, 1'b0};
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic less_previous;
@@ -194,11 +261,11 @@ module lane_sorter
       take_previous = 1'b0;
       if (remove && accept) begin
         take_next = less_next;
-        take_new  = less[i] && !less_next;
+        take_new  = apply_less[i] && !less_next;
       end else if (remove) begin
         take_next = 1'b1;
       end else if (accept) begin
-        take_new      = !less[i] && less_previous;
+        take_new      = !apply_less[i] && less_previous;
         take_previous = !less_previous;
       end
     end
@@ -223,12 +290,31 @@ module lane_sorter
         entry_upper[i] <= upper_next;
       end else if (take_new) begin
         entry_tag[i]   <= insert_tag;
-        entry_key[i]   <= insert_key;
-        entry_upper[i] <= insert_upper;
+        entry_key[i]   <= apply_key;
+        entry_upper[i] <= apply_upper;
       end else if (take_previous) begin
         entry_tag[i]   <= tag_previous;
         entry_key[i]   <= key_previous;
         entry_upper[i] <= upper_previous;
+      end
+    end
+
+    // The compare bits of the next candidate move with the entries, so they
+    // describe the entries as this cycle leaves them. At the insert position
+    // they are the compare against the applied candidate.
+    always_ff @(posedge clk) begin
+      if (take_next) begin
+        apply_less[i]  <= compare_less_padded[i+2];
+        apply_equal[i] <= compare_equal_padded[i+2];
+      end else if (take_new) begin
+        apply_less[i]  <= pair_less;
+        apply_equal[i] <= pair_equal;
+      end else if (take_previous) begin
+        apply_less[i]  <= compare_less_padded[i];
+        apply_equal[i] <= compare_equal_padded[i];
+      end else begin
+        apply_less[i]  <= less[i];
+        apply_equal[i] <= equal[i];
       end
     end
   end
@@ -249,7 +335,7 @@ module lane_sorter
 
   always_ff @(posedge clk) begin
     if (refuse) begin
-      threshold_key <= insert_key;
+      threshold_key <= apply_key;
     end else if (evict) begin
       threshold_key <= entry_key[ENTRIES-1];
     end

@@ -53,10 +53,15 @@ module roi_lane
   // ---------------------------------------------------------------------------
   // Input registers
   // ---------------------------------------------------------------------------
+  logic [TICK_W-1:0]         tick_pin;
+  logic [SLICE_W-1:0]        slice_pin;
+  logic [OFFSET_W-1:0]       offset_pin;
+  logic                      time_set_pin;
   logic [TICK_W-1:0]         tick;
   logic [SLICE_W-1:0]        slice;
   logic [OFFSET_W-1:0]       offset;
   logic                      time_set;
+  logic [1:0]                lane_number;
   logic                      table_write;
   logic [1:0]                table_lane;
   logic [WINDOW_INDEX_W-1:0] table_window;
@@ -70,22 +75,30 @@ module roi_lane
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      time_set_pin <= 1'b0;
       time_set     <= 1'b0;
       table_write  <= 1'b0;
       table_commit <= 1'b0;
       bist_running <= 1'b0;
     end else begin
-      time_set     <= tb_set;
+      time_set_pin <= tb_set;
+      time_set     <= time_set_pin;
       table_write  <= tbl_write;
       table_commit <= tbl_commit;
       bist_running <= bist_run;
     end
   end
 
+  // The time base is registered twice, once at the pins and once beside the
+  // binner 1.3 mm away. The top sends it one cycle early to make up for it.
   always_ff @(posedge clk) begin
-    tick               <= tb_tick;
-    slice              <= tb_slice;
-    offset             <= tb_offset;
+    tick_pin           <= tb_tick;
+    slice_pin          <= tb_slice;
+    offset_pin         <= tb_offset;
+    tick               <= tick_pin;
+    slice              <= slice_pin;
+    offset             <= offset_pin;
+    lane_number        <= lane_id;
     table_lane         <= tbl_lane;
     table_window       <= tbl_window;
     table_data         <= tbl_data;
@@ -211,6 +224,7 @@ module roi_lane
   logic               insert_valid;
   logic [KEY_W-1:0]   insert_key;
   logic [UPPER_W-1:0] insert_upper;
+  logic               insert_ready;
   logic               pass_end;
   logic               pass_overflow;
   logic               pass_uncorrectable;
@@ -234,7 +248,7 @@ module roi_lane
     .clk                (clk),
     .rst                (func_rst),
     .test_mode          (test_mode),
-    .lane_id            (lane_id),
+    .lane_id            (lane_number),
     .tb_tick            (tick),
     .tb_slice           (slice),
     .tb_offset          (offset),
@@ -264,6 +278,7 @@ module roi_lane
     .insert_valid       (insert_valid),
     .insert_key         (insert_key),
     .insert_upper       (insert_upper),
+    .insert_ready       (insert_ready),
     .pass_end           (pass_end),
     .pass_overflow      (pass_overflow),
     .pass_uncorrectable (pass_uncorrectable),
@@ -285,6 +300,7 @@ module roi_lane
     .insert_valid       (insert_valid),
     .insert_key         (insert_key),
     .insert_upper       (insert_upper),
+    .insert_ready       (insert_ready),
     .pass_end           (pass_end),
     .pass_overflow      (pass_overflow),
     .pass_uncorrectable (pass_uncorrectable),
@@ -310,7 +326,7 @@ module roi_lane
     .clk                (clk),
     .rst                (func_rst),
     .flush              (time_set),
-    .lane_id            (lane_id),
+    .lane_id            (lane_number),
     .send_valid         (send_valid),
     .send_hit           (send_hit),
     .send_end           (send_end),

@@ -185,8 +185,16 @@ module top_frame_build
 
     assign lane_ready[lane] = ready;
 
-    // ring
-    assign read_ptr             = read_pointer[lane];
+    // The read pointer comes from the uplink across the frame buffer and is
+    // registered first. A pointer a cycle late can only hold a write back.
+    always_ff @(posedge clk) begin
+      if (rst || discard) begin
+        read_ptr <= '0;
+      end else begin
+        read_ptr <= read_pointer[lane];
+      end
+    end
+
     assign ring_write_ptr[lane] = ring_ptr;
     assign ring_full[lane]      = (ring_ptr[RING_W] != read_ptr[RING_W]) && (ring_ptr[RING_W-1:0] == read_ptr[RING_W-1:0]);
     assign write_want[lane] = head_hit[lane] && !ring_full[lane] && !(head_end[lane] && end_full[lane]);
@@ -243,6 +251,10 @@ module top_frame_build
   logic [1:0]             last_lane;
   logic [1:0]             candidate;
   logic [WORD_DATA_W-1:0] grant_word;
+  logic                   stage_valid;
+  logic [1:0]             stage_lane;
+  logic [RING_W-1:0]      stage_slot;
+  logic [WORD_DATA_W-1:0] stage_word;
 
   always_comb begin
     grant_lane = last_lane;
@@ -260,20 +272,37 @@ module top_frame_build
 
   always_ff @(posedge clk) begin
     if (rst || discard) begin
-      last_lane    <= '0;
-      write_enable <= 1'b0;
+      last_lane   <= '0;
+      stage_valid <= 1'b0;
     end else begin
-      write_enable <= |write_want;
+      stage_valid <= |write_want;
       if (|write_want) begin
         last_lane <= grant_lane;
       end
     end
   end
 
+  // granted word
+  always_ff @(posedge clk) begin
+    stage_lane <= grant_lane;
+    stage_slot <= write_slot;
+    stage_word <= grant_word;
+  end
+
+  // A hit reaches the macro two cycles after its grant, and the uplink reads
+  // it no earlier than three cycles after the grant of its slice end.
+  always_ff @(posedge clk) begin
+    if (rst || discard) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= stage_valid;
+    end
+  end
+
   // write register beside the frame buffer
   always_ff @(posedge clk) begin
-    write_address <= {grant_lane, write_slot};
-    write_data    <= {grant_lane, grant_word[WORD_DATA_W-1:HIT_W], 5'b0, grant_word[HIT_W-1:0]};
+    write_address <= {stage_lane, stage_slot};
+    write_data    <= {stage_lane, stage_word[WORD_DATA_W-1:HIT_W], 5'b0, stage_word[HIT_W-1:0]};
   end
 
 endmodule

@@ -26,7 +26,6 @@ module top_timebase
   localparam logic [OFFSET_W-1:0] OFFSET_WRAP  = OFFSET_W'(SLICE_STRIDE);
 
   logic                set_pending;
-  logic                loaded;
   logic [4:0]          accumulator;
   logic [TICK_W-1:0]   tick;
   logic [SLICE_W-1:0]  slice;
@@ -55,53 +54,61 @@ module top_timebase
   end
 
   // ---------------------------------------------------------------------------
-  // Counters
+  // Next values
   // ---------------------------------------------------------------------------
   // The downlink payload holds through the cycle after the set pulse, so it
   // is loaded from there with the one-cycle delay that the set needs.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      set_pending <= 1'b0;
-      loaded      <= 1'b0;
-      accumulator <= '0;
-      tick        <= '0;
-      slice       <= '0;
-      offset      <= '0;
+  logic [4:0]          accumulator_load;
+  logic [TICK_W-1:0]   tick_next;
+  logic [SLICE_W-1:0]  slice_next;
+  logic [OFFSET_W-1:0] offset_next;
+
+  always_comb begin
+    if (set_pending) begin
+      accumulator_load = '0;
+      tick_next        = set_tick;
+      slice_next       = set_slice;
+      offset_next      = set_offset;
     end else begin
-      set_pending <= set;
-      loaded      <= set_pending;
-      if (set_pending) begin
-        accumulator <= '0;
-        tick        <= set_tick;
-        slice       <= set_slice;
-        offset      <= set_offset;
+      accumulator_load = accumulator_next;
+      tick_next        = tick + (double_step ? TICK_W'(2) : TICK_W'(1));
+      if (offset_wrap) begin
+        offset_next = OFFSET_W'(offset_sum - {1'b0, OFFSET_WRAP});
+        slice_next  = slice + 1'b1;
       end else begin
-        accumulator <= accumulator_next;
-        tick        <= tick + (double_step ? TICK_W'(2) : TICK_W'(1));
-        if (offset_wrap) begin
-          offset <= OFFSET_W'(offset_sum - {1'b0, OFFSET_WRAP});
-          slice  <= slice + 1'b1;
-        end else begin
-          offset <= OFFSET_W'(offset_sum);
-        end
+        offset_next = OFFSET_W'(offset_sum);
+        slice_next  = slice;
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Lane boundary register
+  // Counters and lane boundary register
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    tb_tick   <= tick;
-    tb_slice  <= slice;
-    tb_offset <= offset;
-  end
-
+  // The boundary register is a copy of the counters, loaded with the same
+  // next value, so the lanes can register the time base twice on its way
+  // across the lane and still see it two cycles late.
   always_ff @(posedge clk) begin
     if (rst) begin
-      tb_set <= 1'b0;
+      set_pending <= 1'b0;
+      accumulator <= '0;
+      tick        <= '0;
+      slice       <= '0;
+      offset      <= '0;
+      tb_tick     <= '0;
+      tb_slice    <= '0;
+      tb_offset   <= '0;
+      tb_set      <= 1'b0;
     end else begin
-      tb_set <= loaded;
+      set_pending <= set;
+      accumulator <= accumulator_load;
+      tick        <= tick_next;
+      slice       <= slice_next;
+      offset      <= offset_next;
+      tb_tick     <= tick_next;
+      tb_slice    <= slice_next;
+      tb_offset   <= offset_next;
+      tb_set      <= set_pending;
     end
   end
 

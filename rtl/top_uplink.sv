@@ -45,7 +45,6 @@ module top_uplink
   localparam int OUT_CNT_W   = 3;
   localparam int CAPACITY    = OUT_DEPTH + 1;
   localparam int CRC_W       = 32;
-  localparam int CRC_IN_W    = CRC_W + WORD_W;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -78,25 +77,59 @@ module top_uplink
     return state;
   endfunction
 
-  // each CRC bit as the XOR of a fixed set of state and data bits, row j at
-  // [j*CRC_IN_W +: CRC_IN_W]
-  function automatic logic [CRC_W*CRC_IN_W-1:0] crc_matrix();
-    logic [CRC_W*CRC_IN_W-1:0] matrix;
-    logic [CRC_IN_W-1:0]       unit;
-    logic [CRC_W-1:0]          column;
+  // A step is linear and splits into a state part and a data part. Row j of
+  // a matrix holds the inputs of CRC bit j.
+  function automatic logic [CRC_W*CRC_W-1:0] state_matrix();
+    logic [CRC_W*CRC_W-1:0] matrix;
+    logic [CRC_W-1:0]       unit;
+    logic [CRC_W-1:0]       column;
     matrix = '0;
-    for (int k = 0; k < CRC_IN_W; k++) begin
+    for (int k = 0; k < CRC_W; k++) begin
       unit    = '0;
       unit[k] = 1'b1;
-      column  = crc_serial(unit[CRC_IN_W-1:WORD_W], unit[WORD_W-1:0]);
+      column  = crc_serial(unit, '0);
       for (int j = 0; j < CRC_W; j++) begin
-        matrix[j*CRC_IN_W + k] = column[j];
+        matrix[j*CRC_W + k] = column[j];
       end
     end
     return matrix;
   endfunction
 
-  localparam logic [CRC_W*CRC_IN_W-1:0] CRC_MATRIX = crc_matrix();
+  function automatic logic [CRC_W*WORD_W-1:0] data_matrix();
+    logic [CRC_W*WORD_W-1:0] matrix;
+    logic [WORD_W-1:0]       unit;
+    logic [CRC_W-1:0]        column;
+    matrix = '0;
+    for (int k = 0; k < WORD_W; k++) begin
+      unit    = '0;
+      unit[k] = 1'b1;
+      column  = crc_serial('0, unit);
+      for (int j = 0; j < CRC_W; j++) begin
+        matrix[j*WORD_W + k] = column[j];
+      end
+    end
+    return matrix;
+  endfunction
+
+  localparam logic [CRC_W*CRC_W-1:0]  STATE_MATRIX = state_matrix();
+  localparam logic [CRC_W*WORD_W-1:0] DATA_MATRIX  = data_matrix();
+  localparam logic [CRC_W-1:0]        INIT_PART    = crc_serial(CRC_INIT, '0);
+
+  function automatic logic [CRC_W-1:0] state_part(input logic [CRC_W-1:0] state);
+    logic [CRC_W-1:0] part;
+    for (int j = 0; j < CRC_W; j++) begin
+      part[j] = ^(STATE_MATRIX[j*CRC_W +: CRC_W] & state);
+    end
+    return part;
+  endfunction
+
+  function automatic logic [CRC_W-1:0] data_part(input logic [WORD_W-1:0] data);
+    logic [CRC_W-1:0] part;
+    for (int j = 0; j < CRC_W; j++) begin
+      part[j] = ^(DATA_MATRIX[j*WORD_W +: WORD_W] & data);
+    end
+    return part;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Output credit
@@ -106,6 +139,7 @@ module top_uplink
   word_kind_t           stage1_kind;
   word_kind_t           stage2_kind;
   logic [OUT_CNT_W-1:0] out_count;
+  logic                 output_valid;
   logic                 issue_ok;
 
   // every word issued or in flight must find room without counting pops
@@ -287,49 +321,69 @@ module top_uplink
   // Read pipeline and CRC
   // ---------------------------------------------------------------------------
   logic [CRC_W-1:0]    crc;
-  logic [CRC_W-1:0]    crc_state;
-  logic [WORD_W-1:0]   crc_data;
   logic [CRC_W-1:0]    crc_next;
+  logic [CRC_W-1:0]    crc_current;
+  logic [CRC_W-1:0]    header_part;
+  logic [CRC_W-1:0]    stage2_part;
+  logic [CRC_W-1:0]    stage3_part;
+  logic                stage3_update;
+  logic                stage3_first;
   logic [WORD_W-1:0]   stage2_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
+      stage1_valid  <= 1'b0;
+      stage2_valid  <= 1'b0;
+      stage3_update <= 1'b0;
     end else begin
-      stage1_valid <= issue;
-      stage2_valid <= stage1_valid;
+      stage1_valid  <= issue;
+      stage2_valid  <= stage1_valid;
+      stage3_update <= stage2_valid && (stage2_kind != WORD_TRAILER);
     end
   end
 
   always_ff @(posedge clk) begin
-    stage1_kind <= issue_kind;
-    stage2_kind <= stage1_kind;
+    stage1_kind  <= issue_kind;
+    stage2_kind  <= stage1_kind;
+    stage3_first <= (stage2_kind == WORD_HEADER);
+  end
+
+  // The data part of each word is registered before it meets the state, and
+  // the CRC register lags the output queue by a cycle. The trailer therefore
+  // includes the step still in flight.
+  always_ff @(posedge clk) begin
+    header_part <= data_part(header_word) ^ INIT_PART;
+    stage3_part <= stage2_part;
   end
 
   always_comb begin
     if (stage2_kind == WORD_HEADER) begin
-      crc_state = CRC_INIT;
-      crc_data  = header_word;
+      stage2_part = header_part;
     end else begin
-      crc_state = crc;
-      crc_data  = read_data;
+      stage2_part = data_part(read_data);
     end
-    for (int j = 0; j < CRC_W; j++) begin
-      crc_next[j] = ^(CRC_MATRIX[j*CRC_IN_W +: CRC_IN_W] & {crc_state, crc_data});
+
+    if (stage3_first) begin
+      crc_next = stage3_part;
+    end else begin
+      crc_next = state_part(crc) ^ stage3_part;
+    end
+
+    if (stage3_update) begin
+      crc_current = crc_next;
+    end else begin
+      crc_current = crc;
     end
 
     case (stage2_kind)
       WORD_HEADER:  stage2_word = header_word;
-      WORD_TRAILER: stage2_word = {{(WORD_W-CRC_W){1'b0}}, crc};
+      WORD_TRAILER: stage2_word = {{(WORD_W-CRC_W){1'b0}}, crc_current};
       default:      stage2_word = read_data;
     endcase
   end
 
   always_ff @(posedge clk) begin
-    if (stage2_valid && (stage2_kind != WORD_TRAILER)) begin
-      crc <= crc_next;
-    end
+    crc <= crc_current;
   end
 
   // ---------------------------------------------------------------------------
@@ -339,7 +393,6 @@ module top_uplink
   logic [OUT_PTR_W-1:0]             out_write_ptr;
   logic [OUT_PTR_W-1:0]             out_read_ptr;
   logic                             out_pop;
-  logic                             output_valid;
 
   assign out_pop = (out_count != '0) && (!output_valid || ul_ready);
 
