@@ -6,9 +6,36 @@ include = "signoff/roi_lane.limits.toml"
 design  = "designs/roi_lane.json"
 
 [files]
-synth = "build/roi_lane/results/1_synth.v"
+synth = "build/roi_lane/results/1_2_yosys.v"
 odb   = "build/roi_lane/results/6_final.odb"
 gds   = "build/roi_lane/results/6_final.gds"
+
+# ==============================================================
+# Port budgets of the partition
+# ==============================================================
+
+# Links pass the top's port buffers: the top's 3.1 ns plus 0.4 ns
+[[timing.port]]
+name     = "link_*"
+modes    = ["func", "shift", "capture", "bist"]
+input_ns = [0.1, 3.5]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+# Each chain ends in a lockup latch that opens on the falling edge
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Every other port is registered on both sides of the lane boundary
+[[timing.port]]
+name      = "*"
+input_ns  = [0.2, 4.3]
+output_ns = [0.0, 4.3]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
 
 # ==============================================================
 # Macros

@@ -7,7 +7,7 @@ design   = "design.json"
 patience = 4
 
 [files]
-synth = "build/roi_top/results/1_synth.v"
+synth = "build/roi_top/results/1_2_yosys.v"
 odb   = "build/roi_top/results/6_final.odb"
 gds   = "build/roi_top/results/6_final.gds"
 

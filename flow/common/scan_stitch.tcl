@@ -1,0 +1,156 @@
+# ==============================================================================
+# scan_stitch.tcl    Balanced scan chains in placement order
+# ==============================================================================
+
+# A chain moves to another clock branch, and ends, through a lockup latch
+# clocked by the launching branch. The last latch stands at the scan output
+# pin, so that the half period after it is left to the wire beyond the pin.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_bits $::env(SCAN_CHAIN_BITS)
+set latch_master [$db findMaster sg13g2_dllrq_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+
+# ------------------------------------------------------------------------------
+# Scan flops by clock branch
+# ------------------------------------------------------------------------------
+
+set branches [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  dict lappend branches [$clock getName] $inst
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# boustrophedon over bins of about two flop spacings
+proc snake_order {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set bin [expr {max(7560.0, 2.0 * sqrt(double($width) * $height / [llength $insts]))}]
+  set low [tcl::mathfunc::min {*}$ys]
+  set keyed {}
+  foreach inst $insts x $xs y $ys {
+    set row [expr {int(($y - $low) / $bin)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order [lindex $entry 2]
+  }
+  return $order
+}
+
+# largest branch first, so that small gated branches share chain ends
+set sequence {}
+set sizes {}
+dict for {clock insts} $branches {
+  lappend sizes [list [llength $insts] $clock]
+}
+foreach entry [lsort -integer -decreasing -index 0 $sizes] {
+  lappend sequence {*}[snake_order [dict get $branches [lindex $entry 1]]]
+}
+
+# ------------------------------------------------------------------------------
+# Stitching
+# ------------------------------------------------------------------------------
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan_stitch.tcl: no port $name"
+  }
+  return [$bterm getNet]
+}
+
+# a lockup latch after the launching flop, open while its clock is low
+proc lockup {block master tie flop index {output ""} {place ""}} {
+  set name "scan_lockup_$index"
+  set latch [odb::dbInst_create $block $master $name]
+  lassign [centre $flop] x y
+  if {$place ne ""} {
+    lassign $place x y
+  }
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  [$latch findITerm D] connect [[$flop findITerm Q] getNet]
+  [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+  set high [odb::dbInst_create $block $tie "${name}_tie"]
+  $high setLocation $x $y
+  $high setPlacementStatus PLACED
+  set high_net [odb::dbNet_create $block "${name}_reset_b"]
+  [$high findITerm L_HI] connect $high_net
+  [$latch findITerm RESET_B] connect $high_net
+  if {$output eq ""} {
+    set output [odb::dbNet_create $block "${name}_q"]
+  }
+  [$latch findITerm Q] connect $output
+  return $output
+}
+
+# a chain's last latch stands at its scan output pin, inside the core
+proc pin_place {block name} {
+  set core [$block getCoreArea]
+  foreach pin [[$block findBTerm $name] getBPins] {
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 3780)}]
+    return [list $x $y]
+  }
+  return ""
+}
+
+set count [llength $sequence]
+set chains [llength $chain_bits]
+set latches 0
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $count / $chains}]
+  set last [expr {($chain + 1) * $count / $chains - 1}]
+  set bit [lindex $chain_bits $chain]
+  set previous [port_net $block "scan_in\[$bit\]"]
+  set previous_clock ""
+  foreach flop [lrange $sequence $first $last] {
+    set clock [[$flop findITerm CLK] getNet]
+    if {$previous_clock ne "" && $clock ne $previous_clock} {
+      set previous [lockup $block $latch_master $tie_master $launching [incr latches]]
+    }
+    set scan_data [$flop findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $previous
+    set previous [[$flop findITerm Q] getNet]
+    set previous_clock $clock
+    set launching $flop
+  }
+
+  # the scan output port's tie cell gives way to the chain's last latch
+  set out_net [port_net $block "scan_out\[$bit\]"]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      }
+    }
+  }
+  lockup $block $latch_master $tie_master $launching [incr latches] $out_net [pin_place $block "scan_out\[$bit\]"]
+  lappend lengths [expr {$last - $first + 1}]
+}
+
+puts "scan_stitch: $chains chains of $lengths flops, $latches lockup latches"

@@ -1,0 +1,70 @@
+# ==============================================================================
+# config.mk    Flow settings of the lane partition
+# ==============================================================================
+
+include flow/common/ihp.mk
+
+export DESIGN_NAME             = roi_lane
+export DESIGN_NICKNAME         = roi_lane
+export LANE_FLOW               = flow/roi_lane
+export LANE_BUILD             ?= build/roi_lane
+
+# ------------------------------------------------------------------------------
+# Sources and constraints
+# ------------------------------------------------------------------------------
+
+ifeq ($(origin VERILOG_FILES),undefined)
+export VERILOG_FILES          := $(shell python3 $(FLOW_COMMON)/design_files.py designs/roi_lane.json)
+endif
+export SDC_FILE               ?= constraints/roi_lane.sdc
+export FLOW_SDC_FILE           = $(SDC_FILE)
+export ROI_SDC_MODE            = flow
+export ROI_CONSTRAINTS         = constraints
+export ABC_CLOCK_PERIOD_IN_PS  = 8695
+
+# ------------------------------------------------------------------------------
+# Banks
+# ------------------------------------------------------------------------------
+
+# The platform's copy of the SRAM Liberty states the outputs' capacitance
+# limit in farads, which stops repair (RSZ-0169). The kit's own is right.
+export BANK_MACRO              = RM_IHPSG13_1P_512x64_c2_bm_bist
+export SRAM_VIEWS              = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS         = $(SRAM_VIEWS)/lef/$(BANK_MACRO).lef
+export ADDITIONAL_GDS          = $(SRAM_VIEWS)/gds/$(BANK_MACRO).gds
+export MACRO_SLOW_LIBS         = $(SRAM_VIEWS)/lib/$(BANK_MACRO)_slow_1p08V_125C.lib
+export MACRO_FAST_LIBS         = $(SRAM_VIEWS)/lib/$(BANK_MACRO)_fast_1p32V_m55C.lib
+export MACRO_TYP_LIBS          = $(SRAM_VIEWS)/lib/$(BANK_MACRO)_typ_1p20V_25C.lib
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# floorplan.py sizes the lane from the synthesized netlist and writes the
+# outline and the plan that the hooks below apply.
+export LANE_PLAN               = $(LANE_BUILD)/results/lane_plan.tcl
+-include $(LANE_BUILD)/results/lane_outline.mk
+
+export POST_FLOORPLAN_TCL      = $(LANE_FLOW)/floorplan.tcl
+export POST_MACRO_PLACE_TCL    = $(LANE_FLOW)/keepout.tcl
+export PDN_TCL                 = $(LANE_FLOW)/pdn.tcl
+export MAX_ROUTING_LAYER       = Metal5
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY           = 0.60
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_COMMON)/post_global_place.tcl
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+export SCAN_CHAIN_BITS         = 0 1 2 3 4 5 6 7
+
+# ------------------------------------------------------------------------------
+# Gate
+# ------------------------------------------------------------------------------
+
+export GATE_MODES              = flow func shift capture bist

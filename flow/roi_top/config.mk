@@ -1,0 +1,71 @@
+# =============================================================================
+# config.mk    Flow settings of the top level
+# =============================================================================
+
+include flow/common/ihp.mk
+
+export DESIGN_NAME         = roi_top
+export DESIGN_NICKNAME     = roi_top
+export TOP_FLOW            = flow/roi_top
+export TOP_BUILD          ?= build/roi_top
+export LANE_VIEWS         ?= build/roi_lane/views
+
+# -----------------------------------------------------------------------------
+# Sources and constraints
+# -----------------------------------------------------------------------------
+
+# The lane is a macro by its Liberty view, so its own files stay out.
+LANE_FILES                 = rtl/roi_lane.sv rtl/lane_%.sv rtl/sram_sp_512x64.sv
+ifeq ($(origin VERILOG_FILES),undefined)
+export VERILOG_FILES      := $(filter-out $(LANE_FILES),$(shell python3 $(FLOW_COMMON)/design_files.py design.json))
+endif
+export SDC_FILE           ?= constraints/roi_top.sdc
+export FLOW_SDC_FILE       = $(SDC_FILE)
+export ROI_SDC_MODE        = flow
+export ROI_CONSTRAINTS     = constraints
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+
+# -----------------------------------------------------------------------------
+# Macros: four lanes and the two frame buffer halves
+# -----------------------------------------------------------------------------
+
+SRAM_DIR                   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export BUFFER_MACRO        = RM_IHPSG13_2P_512x32_c2_bm_bist
+export LANE_LEF           ?= $(LANE_VIEWS)/roi_lane.lef
+export BUFFER_LEF          = $(SRAM_DIR)/lef/$(BUFFER_MACRO).lef
+export ADDITIONAL_LEFS     = $(BUFFER_LEF) $(LANE_LEF)
+export ADDITIONAL_GDS      = $(SRAM_DIR)/gds/$(BUFFER_MACRO).gds
+export MACRO_SLOW_LIBS     = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_slow_1p08V_125C.lib $(LANE_VIEWS)/roi_lane_slow.lib
+export MACRO_FAST_LIBS     = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_fast_1p32V_m55C.lib $(LANE_VIEWS)/roi_lane_fast.lib
+export MACRO_TYP_LIBS      = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_typ_1p20V_25C.lib $(LANE_VIEWS)/roi_lane_typ.lib
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# floorplan.py gives the die and core from the macro sizes here, and the
+# regions from the measured cell areas in the floorplan hook.
+export FLOORPLAN_ARGS      = --lane-lef $(LANE_LEF) --frame-buffer-lef $(BUFFER_LEF) \
+                             --cell-lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef
+export DIE_AREA           := $(shell python3 $(TOP_FLOW)/floorplan.py $(FLOORPLAN_ARGS) --print die)
+export CORE_AREA          := $(shell python3 $(TOP_FLOW)/floorplan.py $(FLOORPLAN_ARGS) --print core)
+ifeq ($(strip $(DIE_AREA)),)
+  $(error floorplan.py gave no die area from $(LANE_LEF))
+endif
+
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/floorplan.tcl
+export TAPCELL_TCL         = $(TOP_FLOW)/rows.tcl
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW)/taps.tcl
+export MAX_ROUTING_LAYER   = TopMetal1
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY       = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/interfaces.tcl
+
+# Cells that global placement leaves over the band's blockages move to the
+# nearest region, which can lie a millimetre away.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2500 150}

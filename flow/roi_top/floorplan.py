@@ -1,0 +1,360 @@
+#!/usr/bin/env python3
+# =============================================================================
+# floorplan.py    Top floorplan numbers from macro sizes and margins
+# =============================================================================
+
+import argparse
+import json
+import math
+import re
+import sys
+
+# -----------------------------------------------------------------------------
+# Margins and targets
+# -----------------------------------------------------------------------------
+LANES            = 4
+ASPECT           = 2.5      # die width over height
+UTILIZATION      = 0.52     # cell area over placeable area, every region
+CHANNEL_MAX      = 40.0     # plain channel between lanes
+CHANNEL_MIN      = 20.0
+EDGE_X           = 7.68     # die edge to core, east and west
+EDGE_Y           = 7.56     # die edge to core, north and south
+STRIP_ROWS       = 5        # link port buffers above the lanes
+BUFFER_GAP       = 20.0     # between the two frame buffer macros
+BUFFER_PIN_HALO  = 20.0     # frame buffer pin side (north)
+BUFFER_SIDE_HALO = 10.0     # frame buffer west and east sides
+REGISTER_ROWS    = 10       # interface registers on the frame buffer pin side
+CORRIDOR_ROWS    = 5        # lane buses and the clock tree under the lanes
+SIDE_MIN         = 48.0     # narrowest region beside the frame buffer
+WEST_MIN         = 48.0     # narrowest TAP, BIST and reset region
+CLOCK_PIN_X      = 40.0     # clk from the southwest corner
+RESET_PIN_X      = 60.0     # rst_n from the southwest corner
+SLOT_ROWS        = 2        # clock and repeater slot
+SLOT_WIDTH       = 19.2
+SLOT_PITCH       = 200.0    # slots along the trunk and the corridor
+PIN_PITCH        = 2.4      # ordinary pins on the south and west edges
+
+# Supply grid
+TM2_WIDTH        = 5.0
+TM2_SPACING      = 2.5
+TM2_PAIRS        = 14       # horizontal VDD and VSS pairs over the die
+TM1_WIDTH        = 4.0
+TM1_PER_LANE     = 12       # vertical pairs per lane pitch, on the 0.005 um grid
+TAP_WIDTH        = 10.0     # supply tap on the die edge
+TAP_CLEARANCE    = 3.0      # other rail's strap cut back around a tap
+TAP_SPLIT        = 30.0     # VDD tap west, VSS tap east of each tap point
+
+# Share of each unit's cells by region, as top-level instance names. The frame
+# build's input queues follow their lanes to both sides of the frame buffer,
+# so the downlink side takes lanes 0 and 1 and the uplink side lanes 2 and 3.
+GROUPS = {
+    "west":     {"u_reset": 1.0, "u_tap": 1.0, "u_bist": 1.0},
+    "downlink": {"u_frame_build": 0.5, "u_frame_buf": 1.0, "u_timebase": 1.0, "u_downlink": 1.0,
+                 "u_roi_bcast": 1.0, "": 1.0},
+    "uplink":   {"u_frame_build": 0.5, "u_uplink": 1.0},
+}
+
+# Estimates used until a netlist is measured (um2 of standard cells)
+ESTIMATE_AREA = {"west": 14000.0, "downlink": 130000.0, "uplink": 150000.0}
+
+
+# -----------------------------------------------------------------------------
+# LEF reading
+# -----------------------------------------------------------------------------
+def read_macro(path, name):
+    text = open(path).read()
+    start = re.search(r"^MACRO\s+%s\s*$" % re.escape(name), text, re.M)
+    if not start:
+        sys.exit("floorplan.py: no MACRO %s in %s" % (name, path))
+    end = text.index("END %s" % name, start.end())
+    body = text[start.end():end]
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+    pins = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+        rect = re.search(r"RECT\s+([\d.\-]+)\s+([\d.\-]+)\s+([\d.\-]+)\s+([\d.\-]+)", match.group(2))
+        if rect:
+            pins[match.group(1)] = [float(v) for v in rect.groups()]
+    return float(size.group(1)), float(size.group(2)), pins
+
+
+def read_site(path, name):
+    text = open(path).read()
+    match = re.search(r"SITE\s+%s\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)" % name, text, re.S)
+    if not match:
+        sys.exit("floorplan.py: no SITE %s in %s" % (name, path))
+    return float(match.group(1)), float(match.group(2))
+
+
+# -----------------------------------------------------------------------------
+# Grid helpers
+# -----------------------------------------------------------------------------
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def box(x0, y0, x1, y1):
+    return [round(x0, 3), round(y0, 3), round(x1, 3), round(y1, 3)]
+
+
+def complement(outer, holes):
+    """Rectangles covering outer less the holes, merged upward."""
+    ys = sorted({outer[1], outer[3]} | {h[1] for h in holes} | {h[3] for h in holes})
+    ys = [y for y in ys if outer[1] <= y <= outer[3]]
+    slabs = []
+    for y0, y1 in zip(ys, ys[1:]):
+        cuts = sorted((h[0], h[2]) for h in holes if h[1] < y1 - 1e-6 and h[3] > y0 + 1e-6)
+        x = outer[0]
+        free = []
+        for a, b in cuts:
+            if a > x + 1e-6:
+                free.append((x, min(a, outer[2])))
+            x = max(x, b)
+        if x < outer[2] - 1e-6:
+            free.append((x, outer[2]))
+        slabs.append((y0, y1, free))
+    result = []
+    open_boxes = {}
+    for y0, y1, free in slabs:
+        still = {}
+        for span in free:
+            if span in open_boxes:
+                still[span] = open_boxes.pop(span)
+                still[span][3] = y1
+            else:
+                still[span] = [span[0], y0, span[1], y1]
+        result += open_boxes.values()
+        open_boxes = still
+    result += open_boxes.values()
+    return [box(*r) for r in result]
+
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+def plan(args):
+    site_w, row_h = read_site(args.cell_lef, "CoreSite")
+    lane_w, lane_h, lane_pins = read_macro(args.lane_lef, "roi_lane")
+    buffer_w, buffer_h, _ = read_macro(args.frame_buffer_lef, "RM_IHPSG13_2P_512x32_c2_bm_bist")
+    areas = dict(ESTIMATE_AREA)
+    measured = None
+    if args.areas:
+        measured = json.load(open(args.areas))
+        areas = {region: sum(measured.get(name, 0.0) * share for name, share in units.items())
+                 for region, units in GROUPS.items()}
+
+    # band rows, from the south core edge
+    core_y0 = EDGE_Y
+    register_row0 = math.ceil((buffer_h + BUFFER_PIN_HALO) / row_h - 1e-9)
+    band_rows = register_row0 + REGISTER_ROWS + CORRIDOR_ROWS
+    band_h = band_rows * row_h
+
+    # lanes, then the strip rows above them
+    def height_for(band_height):
+        lane_y = core_y0 + band_height
+        strip_y0 = core_y0 + snap_up(lane_y + lane_h - core_y0, row_h)
+        return lane_y, strip_y0, strip_y0 + STRIP_ROWS * row_h
+
+    lane_y, strip_y0, core_y1 = height_for(band_h)
+    die_h = core_y1 + EDGE_Y
+    lane_width_for_ratio = (ASPECT * die_h - 2 * EDGE_X - (LANES - 1) * CHANNEL_MAX) / LANES
+
+    # channel width for a 5:2 die
+    channel = (ASPECT * die_h - 2 * EDGE_X - LANES * lane_w) / (LANES - 1)
+    notes = []
+    if channel > CHANNEL_MAX:
+        channel = CHANNEL_MAX
+        notes.append("lane narrower than the 5:2 outline needs: east and west margins widened")
+    while channel < CHANNEL_MIN:
+        band_rows += 1
+        band_h = band_rows * row_h
+        lane_y, strip_y0, core_y1 = height_for(band_h)
+        die_h = core_y1 + EDGE_Y
+        channel = (ASPECT * die_h - 2 * EDGE_X - LANES * lane_w) / (LANES - 1)
+        notes.append("lane wider than the 5:2 outline allows: band grown one row")
+    lane_pitch = snap_down(lane_w + min(channel, CHANNEL_MAX), site_w)
+    channel = lane_pitch - lane_w
+    die_w = snap_up(ASPECT * die_h, site_w)
+    die_h = round(die_h, 3)
+    lanes_w = LANES * lane_w + (LANES - 1) * channel
+    lane_x0 = snap_down((die_w - lanes_w) / 2, site_w)
+    core = box(snap_up(EDGE_X, site_w), core_y0, die_w - snap_up(EDGE_X, site_w), core_y1)
+
+    lanes = []
+    for index in range(LANES):
+        x = lane_x0 + index * lane_pitch
+        lanes.append({"name": "u_lane%d" % index, "origin": [round(x, 3), round(lane_y, 3)],
+                      "box": box(x, lane_y, x + lane_w, lane_y + lane_h)})
+
+    # frame buffer macros, pins north
+    span = 2 * buffer_w + BUFFER_GAP
+    buffer_x0 = snap_down(die_w / 2 - span / 2, site_w)
+    buffer_x1 = snap_up(buffer_x0 + buffer_w + BUFFER_GAP, site_w)
+    buffers = [{"origin": [round(x, 3), round(core_y0, 3)], "orientation": "MX",
+                "box": box(x, core_y0, x + buffer_w, core_y0 + buffer_h)} for x in (buffer_x0, buffer_x1)]
+    buffers_right = buffer_x1 + buffer_w
+
+    # regions
+    register_y0 = core_y0 + register_row0 * row_h
+    register_y1 = register_y0 + REGISTER_ROWS * row_h
+    corridor_y0 = register_y1
+    side_h = register_y1 - core_y0
+    rows_x0 = snap_down(buffer_x0 - BUFFER_SIDE_HALO, site_w)
+    rows_x1 = snap_up(buffers_right + BUFFER_SIDE_HALO, site_w)
+    rows_area = (rows_x1 - rows_x0) * REGISTER_ROWS * row_h
+    rows_middle = snap_down((rows_x0 + rows_x1) / 2, site_w)
+    down_w = snap_up(max(SIDE_MIN, (areas["downlink"] / UTILIZATION - rows_area / 2) / side_h), site_w)
+    up_w = snap_up(max(SIDE_MIN, (areas["uplink"] / UTILIZATION - rows_area / 2) / side_h), site_w)
+    down_boxes = [box(rows_x0 - down_w, core_y0, rows_x0, register_y1),
+                  box(rows_x0, register_y0, rows_middle, register_y1)]
+    up_boxes = [box(rows_middle, register_y0, rows_x1, register_y1),
+                box(rows_x1, core_y0, rows_x1 + up_w, register_y1)]
+    west_w = snap_up(max(WEST_MIN, areas["west"] / UTILIZATION / side_h), site_w)
+    west_box = box(core[0], core_y0, core[0] + west_w, register_y1)
+    if west_box[2] > down_boxes[0][0] - SLOT_WIDTH:
+        sys.exit("floorplan.py: west region meets the downlink side")
+    if up_boxes[1][2] > core[2]:
+        sys.exit("floorplan.py: uplink side runs past the band")
+    strip_box = box(core[0], strip_y0, core[2], core_y1)
+
+    # clock plan: trunk along the band, H-tree under the lanes
+    lane_clock = lane_pins.get("clk", [lane_w / 2, 0, lane_w / 2, 0])
+    leaves = [round(l["origin"][0] + (lane_clock[0] + lane_clock[2]) / 2, 3) for l in lanes]
+    branches = [round((leaves[0] + leaves[1]) / 2, 3), round((leaves[2] + leaves[3]) / 2, 3)]
+    root = [round((branches[0] + branches[1]) / 2, 3), round((register_y0 + register_y1) / 2, 3)]
+    trunk_y = root[1]
+    tree_y = round(corridor_y0 + CORRIDOR_ROWS * row_h / 2, 3)
+
+    def slot_at(x, y):
+        x0 = snap_down(x - SLOT_WIDTH / 2, site_w)
+        y0 = core_y0 + snap_down(y - core_y0 - SLOT_ROWS * row_h / 2, row_h)
+        return box(x0, y0, x0 + SLOT_WIDTH, y0 + SLOT_ROWS * row_h)
+
+    slots = []
+    gap_x0, gap_x1 = west_box[2], down_boxes[0][0]
+    count = max(1, math.ceil((gap_x1 - gap_x0) / SLOT_PITCH) - 1)
+    for index in range(count):
+        slots.append(slot_at(gap_x0 + (index + 1) * (gap_x1 - gap_x0) / (count + 1), trunk_y))
+    count = math.ceil((core[2] - core[0]) / SLOT_PITCH)
+    tree_points = set(leaves + branches + [root[0]])
+    for index in range(count):
+        x = core[0] + (index + 0.5) * (core[2] - core[0]) / count
+        if min(abs(x - point) for point in tree_points) > SLOT_PITCH / 4:
+            tree_points.add(x)
+    for x in sorted(tree_points):
+        slots.append(slot_at(x, tree_y))
+
+    placeable = [west_box] + down_boxes + up_boxes + [strip_box] + slots
+    blockages = complement(core, placeable)
+
+    # pins
+    south_y = 0.0
+    clock_pins = {"clk": [CLOCK_PIN_X, south_y], "rst_n": [RESET_PIN_X, south_y]}
+    downlink_x0 = down_boxes[0][0] + PIN_PITCH * 4
+    uplink_x0 = up_boxes[1][0] + PIN_PITCH * 4
+    west_y0 = core_y0 + PIN_PITCH * 4
+
+    # supply grid: horizontal TopMetal2 pairs from the band to the strip
+    pair = 2 * TM2_WIDTH + TM2_SPACING
+    first = core_y0 + 2.0
+    last = core_y1 - pair - 0.5
+    tm2_pitch = round(snap_down((last - first) / (TM2_PAIRS - 1), 0.01), 2)
+    taps = []
+    for fraction in (1 / 6, 1 / 2, 5 / 6):
+        x = round(snap_down(die_w * fraction, site_w), 3)
+        for edge in ("north", "south"):
+            taps.append({"net": "VDD", "edge": edge, "x": round(x - TAP_SPLIT / 2, 3)})
+            taps.append({"net": "VSS", "edge": edge, "x": round(x + TAP_SPLIT / 2, 3)})
+
+    placeable_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in placeable)
+    region_area = {
+        "west": (west_box[2] - west_box[0]) * (west_box[3] - west_box[1]),
+        "downlink": sum((b[2] - b[0]) * (b[3] - b[1]) for b in down_boxes),
+        "uplink": sum((b[2] - b[0]) * (b[3] - b[1]) for b in up_boxes),
+        "strip": (strip_box[2] - strip_box[0]) * (strip_box[3] - strip_box[1]),
+        "slots": sum((b[2] - b[0]) * (b[3] - b[1]) for b in slots),
+    }
+
+    # TopMetal1 pairs at a fraction of the lane pitch, one pair centred in each
+    # channel, where it joins the band's grid to the lanes' and the strip's
+    # (the grid's offset places the first strap's centre line)
+    tm1_pitch = lane_pitch / TM1_PER_LANE
+    tm1_offset = (lanes[0]["box"][2] + channel / 2 - TM1_WIDTH - core[0]) % tm1_pitch
+
+    return {
+        "die": box(0, 0, die_w, die_h), "core": core, "site": [site_w, row_h],
+        "lane_size": [lane_w, lane_h], "lane_width_for_ratio": round(lane_width_for_ratio, 2),
+        "channel": round(channel, 3), "lanes": lanes,
+        "buffer_size": [buffer_w, buffer_h], "buffers": buffers,
+        "band": box(core[0], core_y0, core[2], lane_y), "band_rows": band_rows, "strip": strip_box,
+        "register_rows": box(rows_x0, register_y0, rows_x1, register_y1),
+        "corridor": box(core[0], corridor_y0, core[2], lane_y),
+        "regions": {"west": [west_box], "downlink": down_boxes, "uplink": up_boxes},
+        "groups": GROUPS, "group_area": {k: round(v, 1) for k, v in areas.items()}, "measured": measured is not None,
+        "region_area": {k: round(v, 1) for k, v in region_area.items()},
+        "placeable_area": round(placeable_area, 1), "slots": slots, "blockages": blockages,
+        "clock": {"pin": clock_pins["clk"], "trunk_y": trunk_y, "root": root, "tree_y": tree_y,
+                  "branches": branches, "leaves": leaves, "lane_pin_y": round(lane_y, 3),
+                  "trunk_um": round(trunk_y + root[0] - clock_pins["clk"][0], 1),
+                  "root_to_lane_um": round(tree_y - root[1] + abs(root[0] - branches[0])
+                                           + abs(branches[0] - leaves[0]) + lane_y - tree_y, 1)},
+        "pins": {"clock": clock_pins, "downlink_x0": round(downlink_x0, 3), "uplink_x0": round(uplink_x0, 3),
+                 "west_y0": round(west_y0, 3), "pitch": PIN_PITCH},
+        "supply": {"tm2_width": TM2_WIDTH, "tm2_spacing": TM2_SPACING, "tm2_pitch": tm2_pitch,
+                   "tm2_offset": round(first - core_y0, 3), "tm2_pairs": TM2_PAIRS,
+                   "tm1_width": TM1_WIDTH, "tm1_pitch": round(tm1_pitch, 3), "tm1_offset": round(tm1_offset, 3),
+                   "tap_width": TAP_WIDTH,
+                   "tap_clearance": TAP_CLEARANCE, "taps": taps},
+        "notes": notes,
+    }
+
+
+# -----------------------------------------------------------------------------
+# Output
+# -----------------------------------------------------------------------------
+def tcl_value(value):
+    if isinstance(value, dict):
+        return "[dict create %s]" % " ".join("%s %s" % (tcl_word(k), tcl_value(v)) for k, v in value.items())
+    if isinstance(value, (list, tuple)):
+        if all(not isinstance(v, (list, tuple, dict)) for v in value):
+            return "{%s}" % " ".join(tcl_word(v) for v in value)
+        return "[list %s]" % " ".join(tcl_value(v) for v in value)
+    return tcl_word(value)
+
+
+def tcl_word(value):
+    if isinstance(value, bool):
+        return "1" if value else "0"
+    if isinstance(value, float):
+        return ("%.3f" % value).rstrip("0").rstrip(".")
+    text = str(value)
+    return "{%s}" % text if (" " in text or text == "") else text
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Top floorplan numbers")
+    parser.add_argument("--lane-lef", required=True)
+    parser.add_argument("--frame-buffer-lef", required=True)
+    parser.add_argument("--cell-lef", required=True)
+    parser.add_argument("--areas", help="JSON of cell area by top-level instance")
+    parser.add_argument("--tcl", help="write the numbers as Tcl variables")
+    parser.add_argument("--json", help="write the numbers as JSON")
+    parser.add_argument("--print", choices=["die", "core"], dest="item")
+    args = parser.parse_args()
+    numbers = plan(args)
+    if args.item:
+        print(" ".join(tcl_word(v) for v in numbers[args.item]))
+    if args.json:
+        json.dump(numbers, open(args.json, "w"), indent=1)
+    if args.tcl:
+        with open(args.tcl, "w") as out:
+            out.write("# written by flow/roi_top/floorplan.py\n")
+            for key, value in numbers.items():
+                out.write("set floorplan_%s %s\n" % (key, tcl_value(value)))
+
+
+if __name__ == "__main__":
+    main()
