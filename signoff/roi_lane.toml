@@ -45,6 +45,11 @@ load_ff   = 10
 name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
+# the top's frame buffer, for the bench that tests the lane where it stands
+[[macro]]
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+
 # ==============================================================
 # Modes
 # ==============================================================
