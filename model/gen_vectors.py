@@ -992,6 +992,35 @@ def run_sorter():
                       row=rng.randint(0, 9))
         quiet[lane].append((epoch.starts[slice_number] - 500, epoch.aging[slice_number] + 150))
 
+    # A key above all 32 held ones must be refused, not take the place of the
+    # last entry, also when the candidate before it was refused and when no
+    # candidate came just before it. The first slice has a larger key refused
+    # just before, and the word between the 32nd key and that pair matches no
+    # window, because the reads of bank 3 and the next word of bank 0 may swap.
+    # In the second slice, 24 words outside the windows leave a gap in the
+    # inserts before the last key.
+    for lane in range(LANES):
+        slice_number = base + 30 + 2 * lane
+        start = s.plan.slice_start_tick(epoch, slice_number)
+        rows = [rng.randint(0, 9) for _ in range(32)] + [rng.randint(100, 127)]
+        rows += [rng.randint(0, 9) for _ in range(7)]
+        offsets = list(range(8, 40)) + [40, 42, 41] + list(range(43, 48))
+        for index, (offset, row) in enumerate(zip(offsets, rows)):
+            cycle = epoch.starts[slice_number] + 70 + 2 * index
+            s.add_hit(cycle, lane * LINKS_PER_LANE + 2, le_ext=(start + offset) % TICK_MOD, row=row)
+
+        slice_number += 1
+        start = s.plan.slice_start_tick(epoch, slice_number)
+        offsets = list(range(8, 40))
+        rng.shuffle(offsets)
+        rows = [rng.randint(0, 9) for _ in offsets]
+        offsets += [rng.randint(8, 55) for _ in range(24)] + [50]
+        rows += [rng.randint(100, 127) for _ in range(24)] + [rng.randint(0, 9)]
+        for index, (offset, row) in enumerate(zip(offsets, rows)):
+            cycle = epoch.starts[slice_number] + 70 + 2 * index
+            s.add_hit(cycle, lane * LINKS_PER_LANE + 1, le_ext=(start + offset) % TICK_MOD, row=row)
+        quiet[lane].append((epoch.starts[slice_number - 1] - 500, epoch.aging[slice_number] + 150))
+
     # a repeat of every held key, for the duplicate check at every sorter
     # entry, in two slices of the two tags with quiet slices before them
     repeated = base + 49
@@ -1029,6 +1058,9 @@ def run_sorter():
     model = s.finish()
     counts = {frame.slice: [len(hits) for hits in frame.lane_hits] for frame in frames_of(model)}
     require(counts[base][0] > 32 and counts[base + 1][0] > 32, "sorter: %s %s" % (counts[base], counts[base + 1]))
+    for lane in range(LANES):
+        refused = (counts[base + 30 + 2 * lane][lane], counts[base + 31 + 2 * lane][lane])
+        require(refused == (39, 33), "sorter: lane %d keeps %s above a full sorter" % (lane, refused))
     full = [frame for frame in frames_of(model) if frame.slice == base + 4][0]
     require(full.lane_copies[2] == 128 and drop_reasons(model).get("bank", 0) >= 7, "sorter: %s" % drop_reasons(model))
     return model
