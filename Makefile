@@ -129,7 +129,131 @@ lane-early: $(LANE_RESULTS)/3_3_place_gp.odb
 
 lane-ci: lane-gate lane-check lane-early
 
+# ==============================================================================
+# Top level
+# ==============================================================================
+
+TOP_BUILD    ?= build/roi_top
+TOP_RESULTS   = $(TOP_BUILD)/results
+TOP_REPORTS   = $(TOP_BUILD)/reports
+TOP_STAMPS    = $(TOP_BUILD)/stamps
+LANE_VIEWS   ?= $(LANE_BUILD)/views
+TOP_VIEWS     = $(LANE_VIEWS)/roi_lane.lef $(LANE_VIEWS)/roi_lane_slow.lib $(LANE_VIEWS)/roi_lane_typ.lib \
+                $(LANE_VIEWS)/roi_lane_fast.lib
+
+# The lane enters by its views, so its own files stay out of the top's list.
+DESIGN_RTL   := $(shell $(PYTHON) flow/common/design_files.py design.json)
+TOP_RTL       = $(filter-out rtl/roi_lane.sv rtl/lane_%.sv rtl/sram_sp_512x64.sv,$(DESIGN_RTL))
+TOP_ORFS      = $(ORFS) DESIGN_CONFIG=flow/roi_top/config.mk TOP_BUILD=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) \
+                WORK_HOME=$(TOP_BUILD) LOG_DIR=$(TOP_BUILD)/logs OBJECTS_DIR=$(TOP_BUILD)/objects \
+                REPORTS_DIR=$(TOP_REPORTS) RESULTS_DIR=$(TOP_RESULTS) NUM_CORES=$(THREADS) \
+                VERILOG_FILES="$(TOP_RTL)"
+TOP_LEFS      = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(LANE_VIEWS)/roi_lane.lef \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+TOP_SETTINGS  = flow/roi_top/config.mk flow/common/ihp.mk
+TOP_SDC       = constraints/roi_top.sdc constraints/roi_modes.sdc
+
+top: top-place
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+$(TOP_STAMPS)/%.sha256: FORCE
+	$(STAMP) $@ $(TOP_STAGE_INPUTS_$*) -- $* "$(TOOLS)" "$(TOP_RTL)" "$(filter-out THREADS=% PYTHON=% SIGNOFF=%,$(MAKEOVERRIDES))"
+
+TOP_STAGE_INPUTS_synth     = $(TOP_RTL) design.json $(TOP_SDC) $(TOP_SETTINGS) $(TOP_VIEWS) \
+                             flow/common/design_files.py
+TOP_STAGE_INPUTS_floorplan = flow/roi_top/floorplan.py flow/roi_top/floorplan.tcl flow/roi_top/rows.tcl \
+                             flow/roi_top/pdn.tcl flow/roi_top/taps.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
+TOP_STAGE_INPUTS_gp        = flow/roi_top/interfaces.tcl
+TOP_STAGE_INPUTS_early     = $(TOP_RTL) rtl/roi_lane.sv design.json $(TOP_SDC) $(TOP_SETTINGS) \
+                             flow/common/design_files.py flow/roi_top/lane_ports.py
+
+$(TOP_VIEWS):
+	@echo "missing lane view $@: run make lane-views first"; exit 1
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_VIEWS) $(TOP_STAMPS)/synth.sha256
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.sha256
+	$(TOP_ORFS) do-floorplan
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/gp.sha256
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+top-synth:     $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-gp:        $(TOP_RESULTS)/3_3_place_gp.odb
+top-place:     $(TOP_RESULTS)/3_place.odb
+
+# timing, cells and utilization by region of the placed top; TOP_ROUTE=1 adds
+# a global route estimate of congestion, which takes a quarter of an hour
+TOP_ROUTE ?= 0
+
+top-report: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc REPORT_FILE=$(TOP_REPORTS)/placed.rpt \
+	  $(if $(filter 1,$(TOP_ROUTE)),,REPORT_SKIP_ROUTE=1) RUN_LOG_NAME_STEM=report_placed run \
+	  RUN_SCRIPT=flow/common/report_placed.tcl
+	$(TOP_ORFS) REGIONS_ODB=3_place.odb REGIONS_REPORT=$(TOP_REPORTS)/regions.rpt \
+	  RUN_LOG_NAME_STEM=report_regions run RUN_SCRIPT=flow/roi_top/regions.tcl
+
+# placed top as a picture, cells by unit and the placement regions outlined
+top-picture: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) DEF_ODB=$(TOP_RESULTS)/3_place.odb DEF_OUT=$(TOP_RESULTS)/3_place.def \
+	  RUN_LOG_NAME_STEM=write_def run RUN_SCRIPT=flow/common/write_def.tcl
+	klayout -zz -r flow/roi_top/picture.py -rd def=$(TOP_RESULTS)/3_place.def -rd plan=$(TOP_REPORTS)/floorplan.json \
+	  -rd png=$(TOP_REPORTS)/3_place.png -rd lefs="$(TOP_LEFS)"
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# the flow's own gate on the globally placed top
+top-gate: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_ORFS) GATE_ODB=3_3_place_gp.odb GATE_REPORT=$(TOP_REPORTS)/gate.rpt \
+	  RUN_LOG_NAME_STEM=gate run RUN_SCRIPT=flow/common/gate.tcl
+
+# Constraints of the top on a netlist with the lane as a black box of its
+# RTL's ports, so that CI needs no lane views.
+TOP_EARLY_BUILD = $(TOP_BUILD)/blackbox
+TOP_EARLY_PORTS = $(TOP_EARLY_BUILD)/roi_lane_ports.sv
+TOP_EARLY_ORFS  = $(ORFS) DESIGN_CONFIG=flow/roi_top/config.mk TOP_EARLY=1 TOP_BUILD=$(TOP_BUILD) \
+                  WORK_HOME=$(TOP_EARLY_BUILD) LOG_DIR=$(TOP_EARLY_BUILD)/logs OBJECTS_DIR=$(TOP_EARLY_BUILD)/objects \
+                  REPORTS_DIR=$(TOP_EARLY_BUILD)/reports RESULTS_DIR=$(TOP_EARLY_BUILD)/results \
+                  NUM_CORES=$(THREADS) VERILOG_FILES="$(TOP_RTL) $(TOP_EARLY_PORTS)"
+
+$(TOP_EARLY_BUILD)/results/1_2_yosys.v: $(TOP_STAMPS)/early.sha256
+	mkdir -p $(TOP_EARLY_BUILD)
+	$(PYTHON) flow/roi_top/lane_ports.py rtl/roi_lane.sv $(TOP_EARLY_PORTS)
+	$(TOP_EARLY_ORFS) do-yosys-canonicalize do-yosys
+
+top-early: $(TOP_EARLY_BUILD)/results/1_2_yosys.v
+	$(SIGNOFF) run signoff/roi_top.toml -j $(THREADS) --early $< --out $(TOP_BUILD)/early
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+CI_OUT ?= build/ci
+
+# bench, coverage and mutants on the RTL; the lane's bench is the top's bench
+ci-function:
+	$(SIGNOFF) run signoff/roi_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_OUT)/roi_top_function
+	$(SIGNOFF) run signoff/roi_lane.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/roi_lane_function
+
+ci: ci-function lane-ci top-early
+	@echo "ci: 4 passed, 0 failed"
+
+
 lane-clean:
 	rm -rf $(LANE_BUILD)
+
+top-clean:
+	rm -rf $(TOP_BUILD)
 
 FORCE:

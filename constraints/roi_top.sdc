@@ -112,11 +112,13 @@ set_input_delay  {*}$outside_tck -min 0.0         $tap_inputs
 set_output_delay {*}$outside_tck -max $tap_budget $tap_outputs
 set_output_delay {*}$outside_tck -min 0.0         $tap_outputs
 
-# scan, driven and sampled by the tester on clk
+# scan, driven and sampled by the tester on clk. Every chain ends in a
+# lockup latch that opens on the falling edge, so the scan outputs count
+# from that edge.
 set_input_delay  {*}$outside -max $scan_budget $scan_inputs
 set_input_delay  {*}$outside -min 0.0          $scan_inputs
-set_output_delay {*}$outside -max $scan_budget $scan_outputs
-set_output_delay {*}$outside -min 0.0          $scan_outputs
+set_output_delay {*}$outside -clock_fall -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -clock_fall -min 0.0          $scan_outputs
 
 # ------------------------------------------------------------------------------
 # Crossings and asynchronous inputs

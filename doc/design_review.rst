@@ -171,4 +171,4 @@ the specification and has a run.
      - serious
      - The clock gates' test enable comes straight from the unscanned TAP
        register, which is static during scan.
-     - scan shift simulation
+     - scan shift simulation through every chain (not written yet)

@@ -12,6 +12,41 @@ odb   = "build/roi_top/results/6_final.odb"
 gds   = "build/roi_top/results/6_final.gds"
 
 # ==============================================================
+# Port budgets beyond the specification's
+# ==============================================================
+
+# Scan ports, driven and sampled by the tester on clk at 40% of its period
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "sg13g2_buf_4"
+load_ff    = 10
+
+# In shift mode the links, downlink and uplink keep the budgets of the other modes
+[[timing.port]]
+name     = "link*"
+modes    = ["shift"]
+input_ns = [0.1, 3.1]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+[[timing.port]]
+name     = "dl_*"
+modes    = ["shift"]
+input_ns = [0.2, 4.3]
+driver   = "sg13g2_buf_4"
+load_ff  = 20
+
+[[timing.port]]
+name      = "ul_*"
+modes     = ["shift"]
+input_ns  = [0.2, 4.3]
+output_ns = [0.0, 4.3]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# ==============================================================
 # Macros
 # ==============================================================
 
@@ -73,6 +108,22 @@ reason = "in scan modes the reset synchronizer is part of a chain and the tester
 scheme = "static"
 from   = ["u_tap.*test_mode*"]
 reason = "SCAN_MODE is loaded while clk is stopped and stays until another instruction"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.bist_run", "u_bist.status_done"]
+reason = "the BIST_RUN level enters u_bist through a two-flop sync_bit, and the BIST done enters the TAP through another"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bist.status_pass", "u_bist.status_fail"]
+to     = ["u_tap.dr_shift"]
+reason = "pass and fail change only while done is low, and the TAP captures them only once the synchronized done is high"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "the TAP's asynchronous reset, released with TMS high, where every TAP register's next value is its reset value"
 
 # ==============================================================
 # Scan

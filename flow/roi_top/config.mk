@@ -14,7 +14,10 @@ export LANE_VIEWS         ?= build/roi_lane/views
 # Sources and constraints
 # -----------------------------------------------------------------------------
 
-# The lane is a macro by its Liberty view, so its own files stay out.
+# The lane is a macro by its Liberty view, so its own files stay out. Early
+# constraint checks run before any lane view exists: the lane is then a black
+# box from a file of its ports alone (lane_ports.py), given by the Makefile.
+TOP_EARLY                 ?= 0
 LANE_FILES                 = rtl/roi_lane.sv rtl/lane_%.sv rtl/sram_sp_512x64.sv
 ifeq ($(origin VERILOG_FILES),undefined)
 export VERILOG_FILES      := $(filter-out $(LANE_FILES),$(shell python3 $(FLOW_COMMON)/design_files.py design.json))
@@ -35,9 +38,16 @@ export LANE_LEF           ?= $(LANE_VIEWS)/roi_lane.lef
 export BUFFER_LEF          = $(SRAM_DIR)/lef/$(BUFFER_MACRO).lef
 export ADDITIONAL_LEFS     = $(BUFFER_LEF) $(LANE_LEF)
 export ADDITIONAL_GDS      = $(SRAM_DIR)/gds/$(BUFFER_MACRO).gds
+ifeq ($(TOP_EARLY),1)
+export SYNTH_BLACKBOXES    = roi_lane
+export MACRO_SLOW_LIBS     = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_slow_1p08V_125C.lib
+export MACRO_FAST_LIBS     = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_fast_1p32V_m55C.lib
+export MACRO_TYP_LIBS      = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_typ_1p20V_25C.lib
+else
 export MACRO_SLOW_LIBS     = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_slow_1p08V_125C.lib $(LANE_VIEWS)/roi_lane_slow.lib
 export MACRO_FAST_LIBS     = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_fast_1p32V_m55C.lib $(LANE_VIEWS)/roi_lane_fast.lib
 export MACRO_TYP_LIBS      = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_typ_1p20V_25C.lib $(LANE_VIEWS)/roi_lane_typ.lib
+endif
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -47,10 +57,12 @@ export MACRO_TYP_LIBS      = $(SRAM_DIR)/lib/$(BUFFER_MACRO)_typ_1p20V_25C.lib $
 # regions from the measured cell areas in the floorplan hook.
 export FLOORPLAN_ARGS      = --lane-lef $(LANE_LEF) --frame-buffer-lef $(BUFFER_LEF) \
                              --cell-lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef
+ifneq ($(TOP_EARLY),1)
 export DIE_AREA           := $(shell python3 $(TOP_FLOW)/floorplan.py $(FLOORPLAN_ARGS) --print die)
 export CORE_AREA          := $(shell python3 $(TOP_FLOW)/floorplan.py $(FLOORPLAN_ARGS) --print core)
-ifeq ($(strip $(DIE_AREA)),)
-  $(error floorplan.py gave no die area from $(LANE_LEF))
+  ifeq ($(strip $(DIE_AREA)),)
+    $(error floorplan.py gave no die area from $(LANE_LEF))
+  endif
 endif
 
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/floorplan.tcl
@@ -69,3 +81,9 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/interfaces.tcl
 # Cells that global placement leaves over the band's blockages move to the
 # nearest region, which can lie a millimetre away.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2500 150}
+
+# -----------------------------------------------------------------------------
+# Gate
+# -----------------------------------------------------------------------------
+
+export GATE_MODES          = flow func shift capture bist tap

@@ -85,3 +85,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "interfaces: [dict size $placed] frame buffer registers placed over their macro pins"
+
+# buffers from timing-driven placement
+global_connect
