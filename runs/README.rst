@@ -21,6 +21,7 @@ lane-01   lane    detailed placement             -0.99 ns     -610.9 ns not repa
 lane-02   lane    detailed placement             -0.809 ns    -1.3 ns   not repaired   --         --    0.912 mm2
 lane-03   lane    clock tree and repair          +0.071 ns    0         +0.028 ns      8,280 (a)  --    1.026 mm2
 lane-04   lane    detailed placement             +0.332 ns    0         -0.622 ns (b)  --         --    0.940 mm2
+lane-05   lane    global route after the tree    --           --        --             7,532      --    --
 top-01    top     detailed placement             -0.42 ns     -1.37 ns  -0.75 ns (b)   ~20,000    --    see record
 ========= ======= ============================== ============ ========= ============== ========== ===== ==========
 
