@@ -27,15 +27,15 @@ otherwise. Figures from placement use an ideal clock and estimated wires.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, hits accepted per lane | 1,000 per kcycle | 1,000 per kcycle, 0 lost | bench `workload` (signoff) |
-| Bench runs on the RTL | all pass | 12 of 12 | signoff bench, 357280c |
+| Throughput, hits accepted per lane | 1,000 per kcycle | 1,000 per kcycle, 0 lost | bench `workload`, signoff in CI, 5846415 |
+| Bench runs on the RTL | all pass | 12 of 12 | signoff bench in CI, 5846415 |
 | Line and branch coverage | 90%, 90% | 99.5%, 98.3% | signoff coverage, 357280c |
-| Mutants caught, all and control | 85%, 70% | 100% (30 of 30), 75% (15 of 20) | signoff mutants, 357280c |
+| Mutants caught, all and control | 85%, 70% | 100% (30 of 30), 80% (16 of 20) | signoff mutants in CI, 5846415 |
 | Lane logic cells (planned 18,000, bar 1.5 x 36,000) | 54,000 | 39,424 | lane-04 |
 | Lane setup WNS, slow corner, placed | -0.43 ns (5% of the period) | +0.332 ns | lane-04 |
 | Top setup WNS, slow corner, placed | -0.43 ns | -0.42 ns, with an estimated lane view | top-01 |
 | Utilization at floorplan, lane | 52% | 52.2% of 1.590 mm2 | lane-03 |
-| Scan chains per lane, balance | 8, within 2% | 8 of 890 flops | lane-03 |
+| Scan chains per lane, balance | 8, within 2% | 8 of 897 flops, 10 lockup latches | lane flow in CI, 5846415 |
 | Lane clock skew over its registers | 0.6 ns for both levels | 0.66 ns (lane alone) | lane-03 |
 | Lane mean insertion delay | 1.8 ns planned (5.1 ns in all) | 2.25 ns | lane-03 |
 | Setup and hold, every mode, both corners, extracted | no violation | not measured | |
@@ -79,7 +79,7 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the RTL bench, coverage and mutants, the lane through global placement with its checks, and the early sign-off of both levels |
+| `make ci` | The test command: sign-off of the RTL bench, coverage and mutants, the lane through global placement with its checks, and the early sign-off of both levels. It took 39 minutes at 4 threads on a fresh clone, 14 of them in the mutant check, which is over the 20-minute aim. CI runs it at 12 threads |
 | `make lane-place`, `make top-place` | A level through detailed placement |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff` and the project's own checks |
 | `python3 model/gen_vectors.py` | Regenerates the bench vectors in `tb/vectors` from the reference model |
