@@ -160,7 +160,8 @@ top: top-place
 # ------------------------------------------------------------------------------
 
 $(TOP_STAMPS)/%.sha256: FORCE
-	$(STAMP) $@ $(TOP_STAGE_INPUTS_$*) -- $* "$(TOOLS)" "$(TOP_RTL)" "$(filter-out THREADS=% PYTHON=% SIGNOFF=%,$(MAKEOVERRIDES))"
+	$(STAMP) $@ $(TOP_STAGE_INPUTS_$*) -- $* "$(TOOLS)" "$(TOP_RTL)" \
+	  "$(filter-out THREADS=% PYTHON=% SIGNOFF=% TOP_ROUTE=% TOP_REPORT_MODE=% LANE_VIEW_SOURCE=%,$(MAKEOVERRIDES))"
 
 TOP_STAGE_INPUTS_synth     = $(TOP_RTL) design.json $(TOP_SDC) $(TOP_SETTINGS) $(TOP_VIEWS) \
                              flow/common/design_files.py
@@ -190,14 +191,16 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-gp:        $(TOP_RESULTS)/3_3_place_gp.odb
 top-place:     $(TOP_RESULTS)/3_place.odb
 
-# timing, cells and utilization by region of the placed top; TOP_ROUTE=1 adds
-# a global route estimate of congestion, which takes a quarter of an hour
-TOP_ROUTE ?= 0
+# timing in the main mode, cells and utilization by region of the placed top;
+# TOP_ROUTE=1 adds a global route estimate of congestion (about 20 minutes)
+TOP_ROUTE       ?= 0
+TOP_REPORT_MODE ?= func
 
 top-report: $(TOP_RESULTS)/3_place.odb
-	$(TOP_ORFS) REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc REPORT_FILE=$(TOP_REPORTS)/placed.rpt \
-	  $(if $(filter 1,$(TOP_ROUTE)),,REPORT_SKIP_ROUTE=1) RUN_LOG_NAME_STEM=report_placed run \
-	  RUN_SCRIPT=flow/common/report_placed.tcl
+	cp constraints/roi_top.sdc $(TOP_RESULTS)/report.sdc
+	$(TOP_ORFS) REPORT_ODB=3_place.odb REPORT_SDC=report.sdc REPORT_FILE=$(TOP_REPORTS)/placed.rpt \
+	  ROI_SDC_MODE=$(TOP_REPORT_MODE) $(if $(filter 1,$(TOP_ROUTE)),,REPORT_SKIP_ROUTE=1) \
+	  RUN_LOG_NAME_STEM=report_placed run RUN_SCRIPT=flow/common/report_placed.tcl
 	$(TOP_ORFS) REGIONS_ODB=3_place.odb REGIONS_REPORT=$(TOP_REPORTS)/regions.rpt \
 	  RUN_LOG_NAME_STEM=report_regions run RUN_SCRIPT=flow/roi_top/regions.tcl
 
@@ -216,6 +219,14 @@ top-picture: $(TOP_RESULTS)/3_place.odb
 top-gate: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_ORFS) GATE_ODB=3_3_place_gp.odb GATE_REPORT=$(TOP_REPORTS)/gate.rpt \
 	  RUN_LOG_NAME_STEM=gate run RUN_SCRIPT=flow/common/gate.tcl
+
+# the placed top against its floorplan targets
+top-check: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) DEF_ODB=$(TOP_RESULTS)/3_place.odb DEF_OUT=$(TOP_RESULTS)/3_place.def \
+	  RUN_LOG_NAME_STEM=write_def run RUN_SCRIPT=flow/common/write_def.tcl
+	$(PYTHON) tests/cases/check_floorplan.py --level top --def $(TOP_RESULTS)/3_place.def \
+	  --plan $(TOP_REPORTS)/floorplan.json --config flow/roi_top/config.mk --stage placed \
+	  --lef $(filter-out $(PLATFORM_DIR)/%,$(TOP_LEFS))
 
 # Constraints of the top on a netlist with the lane as a black box of its
 # RTL's ports, so that CI needs no lane views.

@@ -548,8 +548,11 @@ over the placeable area, which is the core less the macros, their halos and
 hard placement blockages. It is 52% at floorplan with the scan-inserted
 netlist, in each lane and at the top.
 
-The south band must be about 300 um tall to hold the frame buffer macros
-(219.77 um), their halos and a row of interface registers on the pin side.
+The south band must be at least 300 um tall to hold the frame buffer macros
+(219.77 um), their halos and a row of interface registers on the pin side. It
+is 347.76 um, because about 500 nets cross every vertical cut over the frame
+buffer, where the macros block Metal1 to Metal4, so an 18-row routing corridor
+above the buffer carries them (run top-02).
 Because the band runs the full die width, it has about three times the area
 that the top's cells need at 52%. The top's logic is therefore placed in
 regions at its interfaces, each sized for 52%, and the rest of the band and

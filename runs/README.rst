@@ -23,6 +23,7 @@ lane-03   lane    clock tree and repair          +0.071 ns    0         +0.028 n
 lane-04   lane    detailed placement             +0.332 ns    0         -0.622 ns (b)  --         --    0.940 mm2
 lane-05   lane    global route after the tree    --           --        --             7,532      --    --
 top-01    top     detailed placement             -0.42 ns     -1.37 ns  -0.75 ns (b)   ~20,000    --    see record
+top-02    top     global route estimate          -0.244 ns    -1.2 ns   -0.74 ns (b)   0          --    0.309 mm2
 ========= ======= ============================== ============ ========= ============== ========== ===== ==========
 
 (a) before the tree. (b) before hold repair. No run has reached routing, so

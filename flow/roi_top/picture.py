@@ -3,8 +3,9 @@
 # =============================================================================
 
 # klayout -zz -r flow/roi_top/picture.py -rd def=X.def -rd plan=floorplan.json
-#   -rd png=X.png -rd lefs="a.lef b.lef" [-rd heatmap=routing.csv]
-# A heat map from gui::dump_heatmap marks the global route's congested gcells.
+#   -rd png=X.png -rd lefs="a.lef b.lef" [-rd congestion=congestion.rpt]
+# A global route's congestion report (global_route -congestion_report_file)
+# marks its overflowing gcells.
 
 import json
 import re
@@ -28,7 +29,7 @@ UNITS = [
     ("top level",     0x7f7f7f),
 ]
 FIXED = {"blockage": 0xfbe3e3, "region": 0x404040, "lane": 0xb0b8c8, "frame buffer": 0x6a7288,
-         "congestion 90-100%": 0xffb000, "congestion over 100%": 0xff0000, "die": 0x000000}
+         "overflow": 0xff0000, "die": 0x000000}
 
 # -----------------------------------------------------------------------------
 # Cell sizes and the placed design
@@ -55,8 +56,7 @@ layout = pya.Layout()
 layout.dbu = 1.0 / units
 top = layout.create_cell("roi_top")
 layers = {}
-order = ["blockage"] + [unit for unit, _ in UNITS] + ["lane", "frame buffer", "region",
-                                                    "congestion 90-100%", "congestion over 100%", "die"]
+order = ["blockage"] + [unit for unit, _ in UNITS] + ["lane", "frame buffer", "region", "overflow", "die"]
 for index, key in enumerate(order):
     layers[key] = layout.layer(index + 1, 0, key)
 
@@ -106,18 +106,11 @@ for boxes in numbers["regions"].values():
 # -----------------------------------------------------------------------------
 # Congestion from the global route
 # -----------------------------------------------------------------------------
-heatmap = globals().get("heatmap", "")
-if heatmap:
-    for line in open(heatmap):
-        fields = line.strip().split(",")
-        try:
-            x0, y0, x1, y1, value = (float(v) for v in fields[:5])
-        except ValueError:
-            continue
-        if value > 100.0:
-            top.shapes(layers["congestion over 100%"]).insert(pya.DBox(x0, y0, x1, y1))
-        elif value >= 90.0:
-            top.shapes(layers["congestion 90-100%"]).insert(pya.DBox(x0, y0, x1, y1))
+congestion = globals().get("congestion", "")
+if congestion:
+    pattern = r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)"
+    for values in re.findall(pattern, open(congestion).read()):
+        top.shapes(layers["overflow"]).insert(pya.DBox(*(float(v) for v in values)))
 
 top.shapes(layers["die"]).insert(box(die).enlarged(-0.5, -0.5))
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# check_floorplan.py    Lane layout against its floorplan and scan targets
+# check_floorplan.py    Lane and top layouts against their floorplan targets
 # ==============================================================================
 
 import argparse
@@ -29,6 +29,19 @@ REPEATERS             = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
 SCAN_FLOPS            = ("sg13g2_sdfrbp_", "sg13g2_sdfrbpq_")
 NOT_COUNTED           = ("sg13g2_fill_", "sg13g2_decap_")
 LAYERS                = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+# top level
+TOP_ASPECT            = 2.5
+ASPECT_TOLERANCE      = 0.001
+LANES                 = 4
+CHANNEL_MAX           = 40.0
+BUFFER_MACRO          = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+BUFFER_PIN_HALO       = 20.0
+BUFFER_SIDE_HALO      = 10.0
+CLOCK_CORNER          = 100.0
+TOP_TOP_LAYER         = "TopMetal1"
+WEST_PORTS            = ("tck", "tms", "tdi", "tdo", "trst_n", "scan_en", "scan_in", "scan_out")
+SOUTH_PORTS           = ("clk", "rst_n", "dl_valid", "dl_data", "ul_valid", "ul_ready", "ul_data")
 
 
 class Check:
@@ -364,18 +377,187 @@ def check_scan(check, design):
                  f"chain lengths within {CHAIN_BALANCE:.0%}")
 
 
+# ------------------------------------------------------------------------------
+# Top level
+# ------------------------------------------------------------------------------
+
+def check_top_outline(check, design, plan):
+    die = design["die"]
+    check.expect(all(abs(a - b) < 0.01 for a, b in zip(die, plan["die"])), f"die {die} is the plan's {plan['die']}")
+    ratio = (die[2] - die[0]) / (die[3] - die[1])
+    check.expect(abs(ratio - TOP_ASPECT) <= ASPECT_TOLERANCE * TOP_ASPECT, f"die aspect {ratio:.4f} is 5:2")
+
+
+def check_top_lanes(check, design, plan, sizes):
+    width, height = sizes["roi_lane"]
+    lanes = sorted((name for name, c in design["components"].items() if c["master"] == "roi_lane"),
+                   key=lambda name: design["components"][name]["x"])
+    check.expect(len(lanes) == LANES, f"{LANES} lanes (found {len(lanes)})")
+    check.expect(lanes == [f"u_lane{index}" for index in range(len(lanes))], f"lanes west to east in order ({lanes})")
+    for name, planned in zip(lanes, plan["lanes"]):
+        component = design["components"][name]
+        check.expect(component["status"] in ("FIXED", "FIRM") and component["orient"] == "N",
+                     f"{name} fixed, unmirrored ({component['status']}, {component['orient']})")
+        check.expect(abs(component["x"] - planned["origin"][0]) < 0.01 and abs(component["y"] - planned["origin"][1]) < 0.01,
+                     f"{name} at the plan's place ({component['x']:.2f}, {component['y']:.2f})")
+    for west, east in zip(lanes, lanes[1:]):
+        channel = design["components"][east]["x"] - design["components"][west]["x"] - width
+        check.expect(0.0 <= channel <= CHANNEL_MAX, f"channel {west} to {east} {channel:.2f} um, at most {CHANNEL_MAX}")
+    tops = {round(design["components"][name]["y"] + height, 3) for name in lanes}
+    check.expect(len(tops) == 1, f"lanes share their north edge ({sorted(tops)})")
+
+
+def covered(point, boxes):
+    return any(b[0] - 0.01 <= point[0] <= b[2] + 0.01 and b[1] - 0.01 <= point[1] <= b[3] + 0.01 for b in boxes)
+
+
+def check_top_buffer(check, design, plan, sizes, pin_edges, stage):
+    width, height = sizes[BUFFER_MACRO]
+    pins_low = min(pin_edges[BUFFER_MACRO]) < height / 2
+    band_top = plan["band"][3]
+    buffers = sorted(name for name, c in design["components"].items() if c["master"] == BUFFER_MACRO)
+    check.expect(len(buffers) == 2, f"2 frame buffer macros (found {len(buffers)})")
+    for name in buffers:
+        component = design["components"][name]
+        x, y = component["x"], component["y"]
+        check.expect(component["status"] in ("FIXED", "FIRM"), f"{name} is fixed ({component['status']})")
+        facing_north = component["orient"] in ("FS", "S") if pins_low else component["orient"] in ("N", "FN")
+        check.expect(facing_north, f"{name} pins face north to the lanes ({component['orient']})")
+        check.expect(y + height <= band_top + 0.01, f"{name} lies in the south band (top {y + height:.2f}, band {band_top:.2f})")
+        halo = [x - BUFFER_SIDE_HALO, y, x + width + BUFFER_SIDE_HALO, y + height + BUFFER_PIN_HALO]
+        samples = [(halo[0] + (halo[2] - halo[0]) * i / 40, halo[3] - 0.5) for i in range(41)]
+        samples += [(halo[0] + 0.5, halo[1] + (halo[3] - halo[1]) * i / 20) for i in range(21)]
+        samples += [(halo[2] - 0.5, halo[1] + (halo[3] - halo[1]) * i / 20) for i in range(21)]
+        missing = [p for p in samples if not covered(p, design["blockages"])]
+        check.expect(not missing, f"{name} halo of {BUFFER_PIN_HALO:.0f} um (pin side) and {BUFFER_SIDE_HALO:.0f} um "
+                                  f"(sides) is blocked ({len(missing)} points open)")
+    intruders = [name for name, c in design["components"].items()
+                 if c["x"] is not None and c["master"] not in ("roi_lane", BUFFER_MACRO)
+                 and covered((c["x"] + 0.1, c["y"] + 0.1), design["blockages"])]
+    if stage == "global":
+        print(f"note  {len(intruders)} cells inside blockages before legalization")
+        return
+    check.expect(not intruders, f"no cell inside a blockage ({len(intruders)} found: {intruders[:3]})")
+
+
+def check_top_pins(check, design, plan):
+    die = design["die"]
+    signals = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    unplaced = [name for name, pin in signals.items() if pin["x"] is None]
+    check.expect(not unplaced, f"every pin placed ({len(unplaced)} not)")
+    links = [name for name in signals if re.match(r"link\d+_(valid|data)", name)]
+    north = [name for name in links if abs(signals[name]["y"] - die[3]) <= 1.0]
+    check.expect(links and len(north) == len(links), f"{len(links)} link pins on the north edge ({len(links) - len(north)} elsewhere)")
+
+    def link_of(name):
+        return int(re.match(r"link(\d+)_", name).group(1))
+
+    def link_order(name):
+        return (link_of(name), -1 if "_valid" in name else bit(name))
+
+    by_x = sorted(links, key=lambda name: signals[name]["x"])
+    check.expect(by_x == sorted(links, key=link_order), "links in link order, link 0 westmost")
+    lanes = {c["x"]: name for name, c in design["components"].items() if c["master"] == "roi_lane"}
+    boxes = [lane["box"] for lane in plan["lanes"]]
+    astray = [name for name in links if not boxes[link_of(name) // 4][0] <= signals[name]["x"] <= boxes[link_of(name) // 4][2]]
+    check.expect(lanes and not astray, f"each link pin above its owning lane ({len(astray)} not: {astray[:3]})")
+    west = [name for name in signals if base(name) in WEST_PORTS]
+    wrong = [name for name in west if abs(signals[name]["x"] - die[0]) > 1.0]
+    check.expect(west and not wrong, f"{len(west)} TAP and scan pins on the west edge ({wrong[:3]} elsewhere)")
+    south = [name for name in signals if base(name) in SOUTH_PORTS]
+    wrong = [name for name in south if abs(signals[name]["y"] - die[1]) > 1.0]
+    check.expect(south and not wrong, f"{len(south)} clock, reset, downlink and uplink pins on the south edge ({wrong[:3]} elsewhere)")
+    clock = signals.get("clk")
+    check.expect(clock is not None and clock["x"] - die[0] <= CLOCK_CORNER,
+                 f"clk within {CLOCK_CORNER:.0f} um of the southwest corner ({clock['x'] if clock else None})")
+    others = [name for name in signals if name not in links + west + south]
+    check.expect(not others, f"no pin outside the listed interfaces ({others[:3]})")
+
+
+def check_top_layers(check, design, settings):
+    check.expect(settings.get("MAX_ROUTING_LAYER") == TOP_TOP_LAYER,
+                 f"MAX_ROUTING_LAYER is {TOP_TOP_LAYER} ({settings.get('MAX_ROUTING_LAYER')})")
+    allowed = LAYERS[:LAYERS.index(TOP_TOP_LAYER) + 1]
+    above = [name for name, net in design["nets"].items() if net["layers"] - set(allowed)]
+    check.expect(not above, f"no signal wire above {TOP_TOP_LAYER} ({len(above)} nets)")
+    grid = set().union(*design["special_layers"].values()) if design["special_layers"] else set()
+    check.expect("TopMetal2" in grid, f"supply grid on TopMetal2 ({sorted(grid)})")
+
+
+def check_top_utilization(check, design, plan, sizes, stage):
+    regions = dict(plan["regions"])
+    regions["strip"] = [plan["strip"]]
+    regions["slots"] = plan["slots"]
+    region_area = {name: sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes) for name, boxes in regions.items()}
+    placeable = sum(region_area.values())
+    if stage == "floorplan":
+        cells = dict(plan["group_area"])
+        for name in plan["group_area"]:
+            share = cells[name] / region_area[name]
+            check.expect(UTILIZATION - UTILIZATION_TOLERANCE <= share <= UTILIZATION + UTILIZATION_TOLERANCE,
+                         f"{name} region planned at {share:.3f} of {region_area[name]:.0f} um2")
+    else:
+        cells = {name: 0.0 for name in regions}
+        for component in design["components"].values():
+            master = component["master"]
+            if master.startswith(NOT_COUNTED) or master not in sizes or sizes[master][1] > 4.0 or component["x"] is None:
+                continue
+            width, height = sizes[master]
+            centre = (component["x"] + width / 2, component["y"] + height / 2)
+            for name, boxes in regions.items():
+                if any(b[0] <= centre[0] < b[2] and b[1] <= centre[1] < b[3] for b in boxes):
+                    cells[name] += width * height
+                    break
+        for name in regions:
+            share = cells[name] / region_area[name]
+            check.expect(share <= BAND_CEILING, f"{name} region at {share:.3f} of {region_area[name]:.0f} um2, under {BAND_CEILING}")
+    total = sum(cells.values()) / placeable
+    low = UTILIZATION - UTILIZATION_TOLERANCE
+    high = UTILIZATION + (UTILIZATION_TOLERANCE if stage == "floorplan" else PLACED_GROWTH)
+    check.expect(low <= total <= high,
+                 f"utilization {total:.3f} of {placeable:.0f} um2 placeable, within {low:.2f} to {high:.2f} at {stage}")
+
+
+def check_top(args, check):
+    settings = read_config(args.config)
+    lefs = [PLATFORM / "lef" / "sg13g2_stdcell.lef"] + [Path(path) for path in args.lef]
+    sizes, pin_edges = read_lef(lefs)
+    for macro in ("roi_lane", BUFFER_MACRO):
+        if macro not in sizes:
+            check.expect(False, f"LEF of {macro} given")
+            return
+    plan = json.load(open(args.plan))
+    design = read_def(args.def_file)
+    check_top_outline(check, design, plan)
+    check_top_lanes(check, design, plan, sizes)
+    check_top_buffer(check, design, plan, sizes, pin_edges, args.stage)
+    check_top_pins(check, design, plan)
+    check_top_layers(check, design, settings)
+    check_top_utilization(check, design, plan, sizes, args.stage)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Lane layout against its floorplan and scan targets")
+    parser = argparse.ArgumentParser(description="Lane or top layout against its floorplan targets")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--stage", choices=["floorplan", "global", "placed"], default="placed")
+    parser.add_argument("--level", choices=["lane", "top"], default="lane")
+    parser.add_argument("--lef", nargs="*", default=[], help="macro LEFs of the top level")
     args = parser.parse_args()
 
-    for path in (args.def_file, args.plan, args.config):
+    for path in [args.def_file, args.plan, args.config] + args.lef:
         if not Path(path).is_file():
             print(f"FAIL  {path} missing")
             sys.exit(1)
+    if args.level == "top":
+        check = Check()
+        check_top(args, check)
+        if check.failures:
+            print(f"FLOORPLAN FAIL ({len(check.failures)})")
+            sys.exit(1)
+        print("FLOORPLAN PASS")
+        return
     settings = read_config(args.config)
     macro = settings.get("BANK_MACRO")
     lefs = [PLATFORM / "lef" / "sg13g2_stdcell.lef", PLATFORM / "lef" / f"{macro}.lef"]

@@ -33,7 +33,9 @@ otherwise. Figures from placement use an ideal clock and estimated wires.
 | Mutants caught, all and control | 85%, 70% | 100% (30 of 30), 80% (16 of 20) | signoff mutants in CI, 5846415 |
 | Lane logic cells (planned 18,000, bar 1.5 x 36,000) | 54,000 | 39,424 | lane-04 |
 | Lane setup WNS, slow corner, placed | -0.43 ns (5% of the period) | +0.332 ns | lane-04 |
-| Top setup WNS, slow corner, placed | -0.43 ns | -0.42 ns, with an estimated lane view | top-01 |
+| Top setup WNS, slow corner, placed | -0.43 ns | -0.244 ns, with the lane's views after its tree | top-02 |
+| Top global route overflow | 0 before detailed routing | 0 | top-02 |
+| Utilization at floorplan, top | 52% | 51.4% and 49.2% in the logic regions, 41.8% over all placeable area | top-02 |
 | Utilization at floorplan, lane | 52% | 52.2% of 1.590 mm2 | lane-03 |
 | Scan chains per lane, balance | 8, within 2% | 8 of 897 flops, 10 lockup latches | lane flow in CI, 5846415 |
 | Lane clock skew over its registers | 0.6 ns for both levels | 0.66 ns (lane alone) | lane-03 |
@@ -53,7 +55,8 @@ Closed:
   512x64 frame buffer, BIST engines and the TAP), with the self-checking bench
   passing all twelve runs and its coverage and mutant bars.
 - Constraints for every mode at both levels, and both levels through detailed
-  placement on their floorplans.
+  placement on their floorplans, the top with the lane's real views and no
+  global-route overflow.
 
 Open, each with its figure in the table above or in `runs/`:
 
@@ -61,8 +64,12 @@ Open, each with its figure in the table above or in `runs/`:
   signoff` has not been run.
 - The lane's clock tree spreads 0.66 ns over its own registers, more than
   the skew budget that both levels share.
-- The top has been placed only with an estimated lane view, and its global
-  routing overflowed across the frame buffer (run top-01).
+- The top's placed timing swings with its floorplan, because the frame
+  builder's per-lane queues hang off shared control 1.4 to 3 mm away (run
+  top-02). Its utilization over all placeable area is 41.8%, since the link
+  strip and the west region are nearly empty, and the top floorplan check
+  fails on that. The south band is 347.76 um, above the 300 um first planned,
+  to give the nets over the frame buffer a routing corridor.
 - The lane counts 39,424 logic cells against the 18,000 planned. It passes
   the sign-off bar of 1.5 times the locked 36,000, but the die grows with it.
 - The scan shift simulation, the four-state reset simulation, flat timing
