@@ -72,6 +72,9 @@ Open, each with its figure in the table above or in `runs/`:
   to give the nets over the frame buffer a routing corridor.
 - The lane counts 39,424 logic cells against the 18,000 planned. It passes
   the sign-off bar of 1.5 times the locked 36,000, but the die grows with it.
+- `signoff/pending` lists the two misses measured so far by the project's
+  own checks (the lane's clock skew and the top's overall utilization). No
+  full `signoff run` has been made, so it lists no sign-off check yet.
 - The scan shift simulation, the four-state reset simulation, flat timing
   across the hierarchy, the insertion-delay and skew script, the hold-buffer
   area script and the BIST simulation on the final netlist are not written
