@@ -89,7 +89,7 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the RTL bench, coverage and mutants, the lane through global placement with its checks, and the early sign-off of both levels. It took 39 minutes at 4 threads on a fresh clone, 14 of them in the mutant check, which is over the 20-minute aim. CI runs it at 12 threads |
+| `make ci` | The test command: sign-off of the RTL bench, coverage and mutants, the lane through global placement with its checks, and the early sign-off of both levels. On a fresh clone with an empty home it took 25 minutes at the 12 threads that CI uses (9 of them in the mutant check), over the 20-minute aim, and 39 minutes at 4 threads |
 | `make lane-place`, `make top-place` | A level through detailed placement |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff` and the project's own checks |
 | `python3 model/gen_vectors.py` | Regenerates the bench vectors in `tb/vectors` from the reference model |
