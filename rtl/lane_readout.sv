@@ -52,7 +52,7 @@ module lane_readout
   output logic                      insert_valid,
   output logic [KEY_W-1:0]          insert_key,
   output logic [UPPER_W-1:0]        insert_upper,
-  input  logic                      insert_ready,
+  input  logic                      sorter_idle,
   output logic                      pass_end,
   output logic                      pass_overflow,
   output logic                      pass_uncorrectable,
@@ -140,7 +140,7 @@ module lane_readout
         end
         // The sorter holds the last words for two cycles after the queue empties.
         DRAIN: begin
-          if (!inflight_any && queue_count == '0 && insert_ready) begin
+          if (!inflight_any && queue_count == '0 && sorter_idle) begin
             state <= FINISH;
           end
         end

@@ -21,7 +21,7 @@ module lane_sorter
   input  logic               insert_valid,
   input  logic [KEY_W-1:0]   insert_key,
   input  logic [UPPER_W-1:0] insert_upper,
-  output logic               insert_ready,
+  output logic               sorter_idle,
   input  logic               pass_end,
   input  logic               pass_overflow,
   input  logic               pass_uncorrectable,
@@ -119,7 +119,7 @@ module lane_sorter
 
   // One candidate enters every cycle. The readout ends a pass only while both
   // stages are empty, so this output is an idle flag rather than a stall.
-  assign insert_ready = !compare_valid && !apply_valid;
+  assign sorter_idle = !compare_valid && !apply_valid;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin

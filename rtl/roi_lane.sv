@@ -224,7 +224,7 @@ module roi_lane
   logic               insert_valid;
   logic [KEY_W-1:0]   insert_key;
   logic [UPPER_W-1:0] insert_upper;
-  logic               insert_ready;
+  logic               sorter_idle;
   logic               pass_end;
   logic               pass_overflow;
   logic               pass_uncorrectable;
@@ -278,7 +278,7 @@ module roi_lane
     .insert_valid       (insert_valid),
     .insert_key         (insert_key),
     .insert_upper       (insert_upper),
-    .insert_ready       (insert_ready),
+    .sorter_idle        (sorter_idle),
     .pass_end           (pass_end),
     .pass_overflow      (pass_overflow),
     .pass_uncorrectable (pass_uncorrectable),
@@ -300,7 +300,7 @@ module roi_lane
     .insert_valid       (insert_valid),
     .insert_key         (insert_key),
     .insert_upper       (insert_upper),
-    .insert_ready       (insert_ready),
+    .sorter_idle        (sorter_idle),
     .pass_end           (pass_end),
     .pass_overflow      (pass_overflow),
     .pass_uncorrectable (pass_uncorrectable),

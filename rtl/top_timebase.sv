@@ -83,11 +83,11 @@ module top_timebase
   end
 
   // ---------------------------------------------------------------------------
-  // Counters and lane boundary register
+  // Counters
   // ---------------------------------------------------------------------------
-  // The boundary register is a copy of the counters, loaded with the same
-  // next value, so the lanes can register the time base twice on its way
-  // across the lane and still see it two cycles late.
+  // The counters themselves are the top's boundary register, so the lanes
+  // can register the time base twice on its way across the lane and still
+  // see it two cycles late.
   always_ff @(posedge clk) begin
     if (rst) begin
       set_pending <= 1'b0;
@@ -95,9 +95,6 @@ module top_timebase
       tick        <= '0;
       slice       <= '0;
       offset      <= '0;
-      tb_tick     <= '0;
-      tb_slice    <= '0;
-      tb_offset   <= '0;
       tb_set      <= 1'b0;
     end else begin
       set_pending <= set;
@@ -105,11 +102,12 @@ module top_timebase
       tick        <= tick_next;
       slice       <= slice_next;
       offset      <= offset_next;
-      tb_tick     <= tick_next;
-      tb_slice    <= slice_next;
-      tb_offset   <= offset_next;
       tb_set      <= set_pending;
     end
   end
+
+  assign tb_tick   = tick;
+  assign tb_slice  = slice;
+  assign tb_offset = offset;
 
 endmodule
