@@ -30,7 +30,7 @@ LANE_LEFS     = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 LANE_SETTINGS = flow/roi_lane/config.mk flow/common/ihp.mk
 LANE_SDC      = constraints/roi_lane.sdc constraints/roi_modes.sdc
 
-lane: lane-final
+lane: lane-gds
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -52,7 +52,8 @@ LANE_STAGE_INPUTS_plan      = flow/roi_lane/floorplan.py
 LANE_STAGE_INPUTS_floorplan = flow/roi_lane/floorplan.tcl flow/roi_lane/keepout.tcl flow/roi_lane/pdn.tcl \
                               flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
 LANE_STAGE_INPUTS_gp        = flow/common/post_global_place.tcl flow/common/scan_stitch.tcl
-LANE_STAGE_INPUTS_cts       = flow/common/post_cts.tcl
+LANE_STAGE_INPUTS_cts       = flow/common/post_cts.tcl flow/common/clock_balance.tcl
+LANE_STAGE_INPUTS_route     = flow/common/edge_diodes.tcl flow/roi_lane/pre_route.tcl
 
 $(LANE_RESULTS)/1_synth.odb: $(LANE_STAMPS)/synth.sha256
 	$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -73,11 +74,17 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_STAMPS)/cts.sha256
 	$(LANE_ORFS) do-cts
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb
-	$(LANE_ORFS) do-route
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_STAMPS)/route.sha256
+	$(LANE_ORFS) do-5_1_grt
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(LANE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 	$(LANE_ORFS) do-finish
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
+	$(LANE_ORFS) do-gds
 
 lane-synth:     $(LANE_RESULTS)/1_synth.odb
 lane-plan:      $(LANE_RESULTS)/lane_plan.tcl
@@ -85,8 +92,10 @@ lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-gp:        $(LANE_RESULTS)/3_3_place_gp.odb
 lane-place:     $(LANE_RESULTS)/3_place.odb
 lane-cts:       $(LANE_RESULTS)/4_cts.odb
+lane-grt:       $(LANE_RESULTS)/5_1_grt.odb
 lane-route:     $(LANE_RESULTS)/5_route.odb
 lane-final:     $(LANE_RESULTS)/6_final.odb
+lane-gds:       $(LANE_RESULTS)/6_final.gds
 
 # timing, cells and congestion of the placed lane
 lane-report: $(LANE_RESULTS)/3_place.odb
@@ -153,7 +162,7 @@ TOP_LEFS      = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(LANE_VIEWS)/roi_lane.le
 TOP_SETTINGS  = flow/roi_top/config.mk flow/common/ihp.mk
 TOP_SDC       = constraints/roi_top.sdc constraints/roi_modes.sdc
 
-top: top-place
+top: top-gds
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -167,7 +176,9 @@ TOP_STAGE_INPUTS_synth     = $(TOP_RTL) design.json $(TOP_SDC) $(TOP_SETTINGS) $
                              flow/common/design_files.py
 TOP_STAGE_INPUTS_floorplan = flow/roi_top/floorplan.py flow/roi_top/floorplan.tcl flow/roi_top/rows.tcl \
                              flow/roi_top/pdn.tcl flow/roi_top/taps.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
-TOP_STAGE_INPUTS_gp        = flow/roi_top/interfaces.tcl
+TOP_STAGE_INPUTS_gp        = flow/roi_top/interfaces.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+TOP_STAGE_INPUTS_cts       = flow/common/post_cts.tcl flow/common/clock_balance.tcl flow/roi_top/open_band.tcl
+TOP_STAGE_INPUTS_route     = flow/common/edge_diodes.tcl
 TOP_STAGE_INPUTS_early     = $(TOP_RTL) rtl/roi_lane.sv design.json $(TOP_SDC) $(TOP_SETTINGS) \
                              flow/common/design_files.py flow/roi_top/lane_ports.py
 
@@ -186,10 +197,30 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/gp
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha256
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha256
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS) do-gds
+
 top-synth:     $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-gp:        $(TOP_RESULTS)/3_3_place_gp.odb
 top-place:     $(TOP_RESULTS)/3_place.odb
+top-cts:       $(TOP_RESULTS)/4_cts.odb
+top-grt:       $(TOP_RESULTS)/5_1_grt.odb
+top-route:     $(TOP_RESULTS)/5_route.odb
+top-final:     $(TOP_RESULTS)/6_final.odb
+top-gds:       $(TOP_RESULTS)/6_final.gds
 
 # timing in the main mode, cells and utilization by region of the placed top;
 # TOP_ROUTE=1 adds a global route estimate of congestion (about 20 minutes)
@@ -244,6 +275,67 @@ $(TOP_EARLY_BUILD)/results/1_2_yosys.v: $(TOP_STAMPS)/early.sha256
 
 top-early: $(TOP_EARLY_BUILD)/results/1_2_yosys.v
 	$(SIGNOFF) run signoff/roi_top.toml -j $(THREADS) --early $< --out $(TOP_BUILD)/early
+
+# ==============================================================================
+# Sign-off of both levels
+# ==============================================================================
+
+SIGNOFF_OUT ?= build/signoff
+FLAT_OUT    ?= build/flat
+LEVELS_OUT  ?= build/levels
+
+# lane views from the routed lane, one corner a session
+lane-views-final: $(LANE_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=6_final
+
+signoff-lane: $(LANE_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/roi_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/roi_lane
+
+signoff-top: $(TOP_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/roi_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/roi_top
+
+# flat timing and clock insertion over both levels, from sign-off's netlists and extraction
+flat-timing:
+	$(PYTHON) tests/cases/flat_timing.py --out $(FLAT_OUT) --require-met
+	$(PYTHON) tests/cases/clock_insertion.py --out $(FLAT_OUT) --reuse --require-met
+
+# chains, hold buffers and utilization of each level's final database
+level-checks:
+	$(PYTHON) tests/cases/level_checks.py --level lane --out $(LEVELS_OUT) --require-met
+	$(PYTHON) tests/cases/level_checks.py --level top --out $(LEVELS_OUT) --require-met
+
+# scan shift, four-state reset and BIST through the TAP on the final netlists
+NETSIM       = build/netsim
+LANE_NETLIST = $(NETSIM)/roi_lane_final.v
+TOP_NETLIST  = $(NETSIM)/roi_top_final.v
+
+$(NETSIM)/%_final.v: build/%/results/6_final.odb
+	mkdir -p $(NETSIM)
+	NETSIM_ODB=$< NETSIM_NETLIST=$@ openroad -no_init -exit tests/cases/write_netlist.tcl
+
+netlist-sims: $(LANE_NETLIST) $(TOP_NETLIST)
+	$(PYTHON) tests/cases/scan_shift.py --level lane --netlist $(LANE_NETLIST)
+	$(PYTHON) tests/cases/reset_x.py --level lane --netlist $(LANE_NETLIST)
+	$(PYTHON) tests/cases/scan_shift.py --level top --netlist $(TOP_NETLIST) --lane $(LANE_NETLIST)
+	$(PYTHON) tests/cases/reset_x.py --level top --netlist $(TOP_NETLIST) --lane $(LANE_NETLIST)
+	$(PYTHON) tests/cases/bist_tap.py --netlist $(TOP_NETLIST) --lane $(LANE_NETLIST)
+
+# BIST through the TAP on the RTL
+bist-rtl:
+	$(PYTHON) tests/cases/bist_tap.py
+
+# Every level from RTL to GDS, sign-off of each and the project's own checks.
+# A failing step does not stop the others, and the summary lists each result.
+SIGNOFF_STEPS = lane-gds lane-views-final top-gds signoff-lane signoff-top flat-timing level-checks netlist-sims
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/steps.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  echo "$$step $$result" | tee -a $(SIGNOFF_OUT)/steps.txt; \
+	done
+	@! grep -q FAIL $(SIGNOFF_OUT)/steps.txt
 
 # ==============================================================================
 # Continuous integration

@@ -534,7 +534,16 @@ interface), bank 0 with its pins facing up, bank 1 with its pins facing down,
 the readout band (bank 1 and 2 interfaces, decoders, matchers, ROI table,
 sorter), bank 2 facing up, bank 3 facing down, and the output band (bank 3
 interface, output, BIST, partition pins). The SRAMs block Metal1 to Metal4,
-so north-south signals use the logic column beside the banks.
+so every net between two bands passes each pair in a routing channel west
+of it. The channel spans the pair's full height and holds no cells, so each
+pair is blocked for placement over the full lane width. A logic column
+beside the pairs, with cells in it, overflowed in global routing (runs
+lane-06 and lane-07), because the cells there draw their own traffic through
+the only upright path past the banks.
+
+The output band holds the bank 3 interface, the lane output and BIST, and is
+sized for them alone. A taller band fills with readout logic whose nets then
+cross the pair (run lane-08).
 
 In the south band the two frame buffer macros lie side by side at the middle
 of the die with their pins facing north to the lanes' outputs. The TAP, BIST

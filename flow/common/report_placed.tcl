@@ -65,24 +65,11 @@ puts $report_channel $paths
 
 if {[info exists ::env(REPORT_CLOCKS)]} {
   set_propagated_clock [all_clocks]
-  source /opt/signoff/sdc.tcl
-  lassign [::clock_arrival::measure clk] name pins means
-  set arrivals [dict create]
-  dict for {pin corners} $pins {
-    dict for {corner time} $corners {
-      dict lappend arrivals $corner $time
-    }
-  }
-  dict for {corner times} $arrivals {
-    note [format "clock arrival at %d registers (%s): %.3f to %.3f ns, mean %.3f ns" [llength $times] $corner \
-      [sta::time_sta_ui [tcl::mathfunc::min {*}$times]] [sta::time_sta_ui [tcl::mathfunc::max {*}$times]] \
-      [sta::time_sta_ui [dict get $means $corner]]]
-  }
+  utl::redirectStringBegin
+  report_clock_latency -include_internal_latency -digits 3
+  note [utl::redirectStringEnd]
 }
 
-# ------------------------------------------------------------------------------
-# Congestion
-# ------------------------------------------------------------------------------
 
 if {![info exists ::env(REPORT_SKIP_ROUTE)]} {
   utl::redirectStringBegin

@@ -5,7 +5,7 @@
 # One corner a session: with several loaded, every view gets the slow
 # corner's clock-to-output, which hides hold misses at the top.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(VIEW_SOURCE).odb 3_place.sdc
+load_design $::env(VIEW_SOURCE).odb $::env(VIEW_SOURCE).sdc
 
 # The constraints are read again with the tree built, scan left free, and
 # without drivers, which write_timing_model would count into every arc.

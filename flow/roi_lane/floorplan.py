@@ -5,13 +5,16 @@
 # The four banks stand in one column flush with the east core edge, as two
 # back-to-back pairs whose pin edges face the logic bands: ingest band, bank 0
 # (pins up), bank 1 (pins down), readout band, bank 2 (pins up), bank 3 (pins
-# down), output band. The logic column west of the banks joins the bands.
+# down), output band. The strip west of each pair is a routing channel that
+# joins the bands, with no cells in it.
 #
 # Derivation, all in um:
 #   bank                  784.48 x 191.34, signal pins on Metal2 at one edge
 #   pair stack            2 x 191.34 + 7.56 gap + 2 x 11.34 pin-edge keep-out
-#   placeable area        core less both pairs, blocked from band to band
-#                         (bank width plus 4.8 on the column side)
+#   placeable area        core less both pairs, blocked from band to band over
+#                         the full core width, since nothing routes upright
+#                         over a bank and every net between two bands passes
+#                         a pair in the channel beside it
 #   cell area             synthesized netlist without ABC buffers, every flop
 #                         counted as its scan twin
 #   band heights          placeable area at 52% utilization, less the logic
@@ -59,6 +62,7 @@ MARGIN_X              = 10 * SITE_WIDTH             # die edge to core, east and
 MARGIN_Y              = 2 * ROW_HEIGHT              # die edge to core, north and south, pin access
 HALO_PIN              = 3 * ROW_HEIGHT              # keep-out on a bank's pin edge, for pin escape
 HALO_SIDE             = 10 * SITE_WIDTH             # keep-out between a bank and the logic column
+CHANNEL_MINIMUM       = 100.0                       # upright routing channel beside each pair
 PAIR_GAP              = 2 * ROW_HEIGHT              # between the banks of a back-to-back pair
 BAND_MINIMUM          = 12 * ROW_HEIGHT             # smallest logic band
 CLOCK_CLEARANCE       = 20.0                        # free edge on each side of the clock pin
@@ -252,7 +256,7 @@ def stack_bands(core_width, band_total, shares, macro):
 def placeable_area(geometry):
     """Core less the two bank pairs, each blocked from band to band."""
     bands = geometry["bands"]
-    blocked_width = geometry["core_width"] - geometry["macro_x"] + HALO_SIDE
+    blocked_width = geometry["core_width"]
     blocked_height = (bands["readout"][0] - bands["output"][1]) + (bands["ingest"][0] - bands["readout"][1])
     return geometry["core_width"] * geometry["core_height"] - blocked_width * blocked_height
 
@@ -271,7 +275,7 @@ def solve_width(cell_area, shares, macro, fixed_width=None):
 
     if fixed_width:
         return lane_at(fixed_width)
-    low = macro[0] + HALO_SIDE + 2 * MARGIN_X + 20.0
+    low = macro[0] + HALO_SIDE + CHANNEL_MINIMUM + 2 * MARGIN_X
     high = 4000.0
     for _ in range(60):
         middle = (low + high) / 2
@@ -333,7 +337,7 @@ def write_outputs(geometry, lane_width, lane_height, cell_area, shares, macro, o
                   for bank, (y, orient) in geometry["banks"].items()},
         "bands_um": {band: (round(core[1] + low, 3), round(core[1] + high, 3))
                      for band, (low, high) in geometry["bands"].items()},
-        "column_width_um": round(geometry["column_width"], 3),
+        "channel_width_um": round(geometry["column_width"], 3),
         "halo_pin_um": HALO_PIN,
         "halo_side_um": HALO_SIDE,
         "pair_gap_um": PAIR_GAP,

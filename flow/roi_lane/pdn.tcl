@@ -34,10 +34,11 @@ add_pdn_connect -grid lane -layers {Metal1 TopMetal1}
 # ------------------------------------------------------------------------------
 
 # VDD! reaches only about 39 um in from a bank's pin edge and VDDARRAY! covers
-# the rest, so the pitch puts two VDD straps over each.
+# the rest, so the pitch puts two VDD straps over each. A closer pitch leaves
+# no Metal5 track across a bank for the router.
 set bank_strap_width        2.00
 set bank_strap_spacing      4.00
-set bank_strap_pitch        20.00
+set bank_strap_pitch        30.00
 set bank_strap_offset       4.00
 
 define_pdn_grid -name banks -macro -cells $::env(BANK_MACRO) -voltage_domains CORE -grid_over_boundary

@@ -83,6 +83,35 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/interfaces.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2500 150}
 
 # -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+# The TAP's flops hold SCAN_MODE and the instruction, so they stay out.
+export SCAN_CHAIN_BITS     = 32 33 34 35
+export SCAN_EXCLUDE        = u_tap/*
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The trunk to the lanes is over 5 mm long: buffers every 100 um gave 5.9 ns
+# to the lane pins, every 400 um on Metal5 1.8 ns (run top-03). The tree
+# builder takes the lanes' own insertion delay from their timing views.
+export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets \
+                             -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                             -distance_between_buffers 400
+
+export PRE_CTS_TCL         = $(TOP_FLOW)/open_band.tcl
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/edge_diodes.tcl
+export EDGE_DIODES         = loads
+export SKIP_REPORT_METRICS = 1
+
+# -----------------------------------------------------------------------------
 # Gate
 # -----------------------------------------------------------------------------
 

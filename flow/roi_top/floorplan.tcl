@@ -138,6 +138,11 @@ place_pin_row [concat tck tms tdi tdo trst_n scan_en [port_names scan_in*] [port
   0 [dict get $floorplan_pins west_y0] 0 $pitch
 
 # -----------------------------------------------------------------------------
+# Scan flops
+# -----------------------------------------------------------------------------
+source $::env(FLOW_COMMON)/scan_swap.tcl
+
+# -----------------------------------------------------------------------------
 # Summary
 # -----------------------------------------------------------------------------
 puts "floorplan: die $floorplan_die, core $floorplan_core, channel $floorplan_channel um"

@@ -86,5 +86,10 @@ foreach inst [$block getInsts] {
 }
 puts "interfaces: [dict size $placed] frame buffer registers placed over their macro pins"
 
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
 # buffers from timing-driven placement
+global_connect
+source $::env(FLOW_COMMON)/scan_stitch.tcl
 global_connect
