@@ -57,13 +57,16 @@ module top_frame_build
   localparam int FLUSH_CYCLES = 7;
 
   typedef struct packed {
-    logic                hit;
-    logic                slice_end;
     logic [1:0]          link;
     logic [UPPER_W-1:0]  le_upper;
     logic [HIT_W-1:0]    hit_word;
     logic [END_W-1:0]    end_info;
   } entry_t;
+
+  typedef struct packed {
+    logic hit;
+    logic slice_end;
+  } kind_t;
 
   typedef struct packed {
     logic [RING_COUNT_W-1:0] count;
@@ -99,21 +102,6 @@ module top_frame_build
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Per-lane input queue, ring pointer and end queue
-  // ---------------------------------------------------------------------------
-  logic [LANES-1:0]        head_valid;
-  logic [LANES-1:0]        head_hit;
-  logic [LANES-1:0]        head_end;
-  logic [WORD_DATA_W-1:0]  head_word [LANES];
-  logic [LANES-1:0]        queue_pop;
-  logic [RING_COUNT_W-1:0] ring_write_ptr [LANES];
-  logic [RING_W-1:0]       write_slot;
-  logic [LANES-1:0]        ring_full;
-  logic [LANES-1:0]        end_full;
-  logic [LANES-1:0]        write_want;
-  logic [LANES-1:0]        write_grant;
-
   function automatic logic [QUEUE_PTR_W-1:0] queue_next(input logic [QUEUE_PTR_W-1:0] pointer);
     if (pointer == QUEUE_PTR_W'(QUEUE_DEPTH - 1)) begin
       return '0;
@@ -121,15 +109,68 @@ module top_frame_build
     return pointer + 1'b1;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Per-lane word store
+  // ---------------------------------------------------------------------------
+  // Each store is read through a registered copy of the take pointer, one
+  // cycle after the take, so no path runs from a store through the arbiter,
+  // or from the arbiter back to a store, within one cycle.
+  logic [LANES-1:0]        queue_push;
+  logic [QUEUE_PTR_W-1:0]  queue_write_ptr [LANES];
+  logic [QUEUE_PTR_W-1:0]  queue_take_ptr [LANES];
+  logic [WORD_DATA_W-1:0]  taken_word [LANES];
+  logic [END_W-1:0]        taken_end_info [LANES];
+
+  assign queue_push = lane_valid & {LANES{!flush_block}};
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_store
+    entry_t                 store [QUEUE_DEPTH];
+    entry_t                 taken;
+    logic [QUEUE_PTR_W-1:0] write_ptr;
+    logic [QUEUE_PTR_W-1:0] read_ptr;
+
+    always_ff @(posedge clk) begin
+      if (queue_push[lane]) begin
+        store[write_ptr] <= {lane_data[lane][61:45], lane_data[lane][HIT_W-1:0], lane_end_info[lane]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || discard) begin
+        write_ptr <= '0;
+      end else if (queue_push[lane]) begin
+        write_ptr <= queue_next(write_ptr);
+      end
+    end
+
+    // take pointer, one cycle late
+    always_ff @(posedge clk) begin
+      read_ptr <= queue_take_ptr[lane];
+    end
+
+    assign taken                 = store[read_ptr];
+    assign queue_write_ptr[lane] = write_ptr;
+    assign taken_word[lane]      = {taken.link, taken.le_upper, taken.hit_word};
+    assign taken_end_info[lane]  = taken.end_info;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Per-lane queue control, ring pointer and end queue
+  // ---------------------------------------------------------------------------
+  logic [LANES-1:0]        ring_full;
+  logic [LANES-1:0]        write_want;
+  logic [LANES-1:0]        write_grant;
+  logic [RING_COUNT_W-1:0] ring_write_ptr [LANES];
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    entry_t                  in_entry;
-    logic                    queue_push;
+    kind_t                   kinds [QUEUE_DEPTH];
+    kind_t                   next_kind;
+    logic [QUEUE_PTR_W-1:0]  take_ptr;
+    logic [QUEUE_CNT_W-1:0]  waiting;
+    logic                    next_hit;
+    logic                    next_end;
+    logic                    take;
     logic                    ready;
-    entry_t                  queue [QUEUE_DEPTH];
-    entry_t                  head_entry;
-    logic [QUEUE_PTR_W-1:0]  queue_write_ptr;
-    logic [QUEUE_PTR_W-1:0]  queue_read_ptr;
-    logic [QUEUE_CNT_W-1:0]  queue_count;
     logic [RING_COUNT_W-1:0] ring_ptr;
     logic [RING_COUNT_W-1:0] read_ptr;
     logic [RING_COUNT_W-1:0] slice_count;
@@ -137,49 +178,43 @@ module top_frame_build
     logic [END_PTR_W-1:0]    end_write_ptr;
     logic [END_PTR_W-1:0]    end_read_ptr;
     logic [END_PTR_W:0]      end_queue_count;
-    logic                    end_push;
-    end_entry_t              end_push_entry;
+    logic                    end_full;
+    logic                    end_write;
+    logic [RING_COUNT_W-1:0] end_write_count;
     end_entry_t              end_head;
 
-    // queue, written straight from the lane boundary
-    assign in_entry   = {lane_hit[lane], lane_end[lane], lane_data[lane][61:45], lane_data[lane][HIT_W-1:0],
-                         lane_end_info[lane]};
-    assign queue_push = lane_valid[lane] && !flush_block;
-
+    // transfer kinds for the arbiter
     always_ff @(posedge clk) begin
-      if (queue_push) begin
-        queue[queue_write_ptr] <= in_entry;
+      if (queue_push[lane]) begin
+        kinds[queue_write_ptr[lane]] <= {lane_hit[lane], lane_end[lane]};
       end
     end
+
+    assign next_kind = kinds[take_ptr];
+    assign next_hit  = (waiting != '0) && next_kind.hit;
+    assign next_end  = (waiting != '0) && next_kind.slice_end;
 
     always_ff @(posedge clk) begin
       if (rst || discard) begin
-        queue_write_ptr <= '0;
-        queue_read_ptr  <= '0;
-        queue_count     <= '0;
+        take_ptr <= '0;
+        waiting  <= '0;
       end else begin
-        if (queue_push) begin
-          queue_write_ptr <= queue_next(queue_write_ptr);
+        if (take) begin
+          take_ptr <= queue_next(take_ptr);
         end
-        if (queue_pop[lane]) begin
-          queue_read_ptr <= queue_next(queue_read_ptr);
-        end
-        queue_count <= queue_count + QUEUE_CNT_W'(queue_push) - QUEUE_CNT_W'(queue_pop[lane]);
+        waiting <= waiting + QUEUE_CNT_W'(queue_push[lane]) - QUEUE_CNT_W'(take);
       end
     end
 
-    assign head_entry       = queue[queue_read_ptr];
-    assign head_word[lane]  = {head_entry.link, head_entry.le_upper, head_entry.hit_word};
-    assign head_valid[lane] = (queue_count != '0);
-    assign head_hit[lane]   = head_valid[lane] && head_entry.hit;
-    assign head_end[lane]   = head_valid[lane] && head_entry.slice_end;
+    assign queue_take_ptr[lane] = take_ptr;
 
-    // credit
+    // A taken word leaves the store in the next cycle, when its slot may be
+    // written again, so the credit counts only the words not yet taken.
     always_ff @(posedge clk) begin
       if (rst) begin
         ready <= 1'b0;
       end else begin
-        ready <= !flush_block && (queue_count <= QUEUE_CNT_W'(QUEUE_DEPTH - IN_FLIGHT));
+        ready <= !flush_block && (waiting <= QUEUE_CNT_W'(QUEUE_DEPTH - IN_FLIGHT));
       end
     end
 
@@ -197,8 +232,8 @@ module top_frame_build
 
     assign ring_write_ptr[lane] = ring_ptr;
     assign ring_full[lane]      = (ring_ptr[RING_W] != read_ptr[RING_W]) && (ring_ptr[RING_W-1:0] == read_ptr[RING_W-1:0]);
-    assign write_want[lane] = head_hit[lane] && !ring_full[lane] && !(head_end[lane] && end_full[lane]);
-    assign queue_pop[lane]  = head_hit[lane] ? write_grant[lane] : (head_valid[lane] && !(head_end[lane] && end_full[lane]));
+    assign write_want[lane]     = next_hit && !ring_full[lane] && !(next_end && end_full);
+    assign take                 = next_hit ? write_grant[lane] : ((waiting != '0) && !(next_end && end_full));
 
     always_ff @(posedge clk) begin
       if (rst || discard) begin
@@ -208,38 +243,47 @@ module top_frame_build
       end
     end
 
-    // slice hit count and end queue
-    assign end_full[lane]      = (end_queue_count == (END_PTR_W+1)'(END_QUEUE_DEPTH));
-    assign end_push            = queue_pop[lane] && head_end[lane];
-    assign end_push_entry      = {slice_count + RING_COUNT_W'(head_entry.hit), head_entry.end_info};
-    assign end_head            = end_queue[end_read_ptr];
-    assign end_available[lane] = (end_queue_count != '0);
+    // slice hit count, and the end stored a cycle after its take
+    assign end_full = ((end_queue_count + (END_PTR_W+1)'(end_write)) == (END_PTR_W+1)'(END_QUEUE_DEPTH));
+
+    always_ff @(posedge clk) begin
+      end_write_count <= slice_count + RING_COUNT_W'(next_kind.hit);
+    end
+
+    always_ff @(posedge clk) begin
+      if (end_write) begin
+        end_queue[end_write_ptr] <= {end_write_count, taken_end_info[lane]};
+      end
+    end
+
+    // An end still on its way to an empty queue is offered directly, so the
+    // uplink sees it in the cycle after its take.
+    assign end_head            = (end_queue_count == '0) ? {end_write_count, taken_end_info[lane]} : end_queue[end_read_ptr];
+    assign end_available[lane] = (end_queue_count != '0) || end_write;
     assign end_count[lane]     = end_head.count;
     assign end_info[lane]      = end_head.end_info;
 
     always_ff @(posedge clk) begin
-      if (end_push) begin
-        end_queue[end_write_ptr] <= end_push_entry;
-      end
-    end
-
-    always_ff @(posedge clk) begin
       if (rst || discard) begin
         slice_count     <= '0;
+        end_write       <= 1'b0;
         end_write_ptr   <= '0;
         end_read_ptr    <= '0;
         end_queue_count <= '0;
       end else begin
-        if (end_push) begin
-          slice_count   <= '0;
-          end_write_ptr <= end_write_ptr + 1'b1;
+        end_write <= take && next_end;
+        if (take && next_end) begin
+          slice_count <= '0;
         end else if (write_grant[lane]) begin
           slice_count <= slice_count + 1'b1;
+        end
+        if (end_write) begin
+          end_write_ptr <= end_write_ptr + 1'b1;
         end
         if (end_pop) begin
           end_read_ptr <= end_read_ptr + 1'b1;
         end
-        end_queue_count <= end_queue_count + (END_PTR_W+1)'(end_push) - (END_PTR_W+1)'(end_pop);
+        end_queue_count <= end_queue_count + (END_PTR_W+1)'(end_write) - (END_PTR_W+1)'(end_pop);
       end
     end
   end
@@ -247,14 +291,13 @@ module top_frame_build
   // ---------------------------------------------------------------------------
   // Ring write, one lane a cycle, round-robin
   // ---------------------------------------------------------------------------
-  logic [1:0]             grant_lane;
-  logic [1:0]             last_lane;
-  logic [1:0]             candidate;
-  logic [WORD_DATA_W-1:0] grant_word;
-  logic                   stage_valid;
-  logic [1:0]             stage_lane;
-  logic [RING_W-1:0]      stage_slot;
-  logic [WORD_DATA_W-1:0] stage_word;
+  logic [1:0]        grant_lane;
+  logic [1:0]        last_lane;
+  logic [1:0]        candidate;
+  logic [RING_W-1:0] write_slot;
+  logic              stage_valid;
+  logic [1:0]        stage_lane;
+  logic [RING_W-1:0] stage_slot;
 
   always_comb begin
     grant_lane = last_lane;
@@ -267,7 +310,6 @@ module top_frame_build
     write_grant             = '0;
     write_grant[grant_lane] = |write_want;
     write_slot              = RING_W'(ring_write_ptr[grant_lane]);
-    grant_word              = head_word[grant_lane];
   end
 
   always_ff @(posedge clk) begin
@@ -282,15 +324,14 @@ module top_frame_build
     end
   end
 
-  // granted word
+  // granted lane and slot
   always_ff @(posedge clk) begin
     stage_lane <= grant_lane;
     stage_slot <= write_slot;
-    stage_word <= grant_word;
   end
 
   // A hit reaches the macro two cycles after its grant, and the uplink reads
-  // it no earlier than three cycles after the grant of its slice end.
+  // it no earlier than three cycles after the take of its slice end.
   always_ff @(posedge clk) begin
     if (rst || discard) begin
       write_enable <= 1'b0;
@@ -299,10 +340,10 @@ module top_frame_build
     end
   end
 
-  // write register beside the frame buffer
+  // write register beside the frame buffer, fed from the granted lane's store
   always_ff @(posedge clk) begin
     write_address <= {stage_lane, stage_slot};
-    write_data    <= {stage_lane, stage_word[WORD_DATA_W-1:HIT_W], 5'b0, stage_word[HIT_W-1:0]};
+    write_data    <= {stage_lane, taken_word[stage_lane][WORD_DATA_W-1:HIT_W], 5'b0, taken_word[stage_lane][HIT_W-1:0]};
   end
 
 endmodule
