@@ -34,6 +34,7 @@ CTL_DOWNLINK_ERROR = 6
 CTL_FIGURE = 7
 CTL_OVERFLOW = 8
 CTL_TOTALS = 9
+CTL_TWIN = 10
 
 TAP_RESET = 0
 TAP_IR = 1
@@ -899,8 +900,41 @@ def run_resets():
     return model
 
 
+# The time base repeats every 23 cycles with 25 ticks, so 25 slices are
+# exactly 1,288 cycles. Lane L gets the same hits in slices first + L and
+# first + L + 25 while the block is otherwise quiet, so both pass through the
+# lane in the same cycles and their headers must come exactly 1,288 cycles
+# apart. Consecutive slices take turns in the sorter's two slice places, so
+# each pair has one of each.
+TWIN_GAP = 25
+TWIN_CYCLES = 1288
+TWIN_HITS = 12
+
+
+def twin_slices(s, epoch, first):
+    rng = random.Random(first)
+    words = []
+    for index in range(TWIN_HITS):
+        words.append((rng.randint(8, 55), rng.randrange(4), rng.randrange(128), rng.randint(0, 9), rng.randrange(4096)))
+    for slice_number in range(first, first + LANES):
+        later = slice_number + TWIN_GAP
+        require(epoch.starts[later + 1] - epoch.starts[slice_number + 1] == TWIN_CYCLES, "twin: time base period")
+        require(epoch.aging[later] - epoch.aging[slice_number] == TWIN_CYCLES, "twin: aging period")
+    for group in (first, first + TWIN_GAP):
+        for cycle in range(epoch.starts[group] - 300, epoch.aging[group + LANES - 1] + 100):
+            require(not s.stimulus.links.get(cycle), "twin: link words near slice %d" % group)
+    for lane in range(LANES):
+        link = lane * LINKS_PER_LANE + 1
+        for slice_number in (first + lane, first + lane + TWIN_GAP):
+            start = s.plan.slice_start_tick(epoch, slice_number)
+            for index, (offset, header, column, row, te) in enumerate(words):
+                cycle = epoch.starts[slice_number + 1] + 4 + 3 * index
+                s.stimulus.link(cycle, link, make_hit(header, column, row, start + offset, te))
+        s.control(0, CTL_TWIN, (first + lane) | TWIN_GAP << 20 | TWIN_CYCLES << 28)
+
+
 def run_sorter():
-    s = Scenario("sorter", 6000, seed=1212, slack=1200)
+    s = Scenario("sorter", 8000, seed=1212, slack=1200)
     s.plan_timeline()
     rng = s.rng
     tables = {
@@ -1055,6 +1089,7 @@ def run_sorter():
     for cycle in range(epoch.aging[base] - 20, epoch.aging[base] + 200, 40):
         s.set_ready(cycle, 0)
         s.set_ready(cycle + 6, 1)
+    twin_slices(s, epoch, base + 90)
     model = s.finish()
     counts = {frame.slice: [len(hits) for hits in frame.lane_hits] for frame in frames_of(model)}
     require(counts[base][0] > 32 and counts[base + 1][0] > 32, "sorter: %s %s" % (counts[base], counts[base + 1]))

@@ -16,6 +16,7 @@ module roi_tb;
   localparam int MAX_EPOCHS  = 16;
   localparam int MAX_EVENTS  = 1024;
   localparam int MAX_TAP     = 64;
+  localparam int MAX_TWINS   = 8;
 
   localparam logic [3:0] KIND_LINK     = 4'h1;
   localparam logic [3:0] KIND_DOWNLINK = 4'h2;
@@ -31,6 +32,7 @@ module roi_tb;
   localparam logic [7:0] CTL_FIGURE          = 8'h07;
   localparam logic [7:0] CTL_OVERFLOW        = 8'h08;
   localparam logic [7:0] CTL_TOTALS          = 8'h09;
+  localparam logic [7:0] CTL_TWIN            = 8'h0A;
 
   localparam logic [3:0] TAP_RESET   = 4'h0;
   localparam logic [3:0] TAP_IR      = 4'h1;
@@ -190,6 +192,11 @@ module roi_tb;
   int          tap_cycle [MAX_TAP];
   logic [43:0] tap_argument [MAX_TAP];
   int          tap_done;
+  int          twin_count;
+  logic [19:0] twin_slice [MAX_TWINS];
+  int          twin_gap [MAX_TWINS];
+  int          twin_cycles [MAX_TWINS];
+  int          header_cycle [MAX_FRAMES];
 
   bit          tap_in_reset;
   bit          trace_uplink;
@@ -223,6 +230,7 @@ module roi_tb;
     end_cycle = -1;
     event_count = 0;
     tap_count = 0;
+    twin_count = 0;
     totals_mode = 1'b0;
     expect_overflow = 1'b0;
     figure_start = -1;
@@ -252,6 +260,14 @@ module roi_tb;
         end
         if (operation == CTL_TOTALS) begin
           totals_mode = 1'b1;
+        end
+        if (operation == CTL_TWIN && twin_count == MAX_TWINS) begin
+          fail("too many twin slices in the stimulus");
+        end else if (operation == CTL_TWIN) begin
+          twin_slice[twin_count] = argument[19:0];
+          twin_gap[twin_count] = int'(argument[27:20]);
+          twin_cycles[twin_count] = int'(argument[43:28]);
+          twin_count++;
         end
         if (operation == CTL_OVERFLOW) begin
           expect_overflow = 1'b1;
@@ -714,6 +730,7 @@ module roi_tb;
 
     header_exact = word == expect_word;
     frame_seen[frame] = 1'b1;
+    header_cycle[frame] = present_since;
     frame_now = frame;
     next_frame = frame + 1;
     in_frame = 1'b1;
@@ -870,6 +887,33 @@ module roi_tb;
   // ---------------------------------------------------------------------------
   // End of run
   // ---------------------------------------------------------------------------
+  function automatic int seen_frame(input logic [19:0] slice);
+    for (int f = 0; f < frame_count; f++) begin
+      if (frame_seen[f] && frame_slice[f] == slice) begin
+        return f;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Twin slices have the same hits in the same cycles of a repeating time
+  // base, so their headers must be exactly a time-base period apart.
+  task automatic check_twins();
+    int first;
+    int second;
+    for (int t = 0; t < twin_count; t++) begin
+      first = seen_frame(twin_slice[t]);
+      second = seen_frame(twin_slice[t] + 20'(twin_gap[t]));
+      if (first < 0 || second < 0) begin
+        fail($sformatf("twin slices %0d and %0d: a frame was not seen", twin_slice[t], twin_slice[t] + twin_gap[t]));
+      end else if (header_cycle[second] - header_cycle[first] != twin_cycles[t]) begin
+        fail($sformatf("twin slices %0d and %0d: headers at cycles %0d and %0d, expected %0d apart",
+                       twin_slice[t], twin_slice[t] + twin_gap[t], header_cycle[first], header_cycle[second],
+                       twin_cycles[t]));
+      end
+    end
+  endtask
+
   task automatic finish_run();
     longint lost;
     longint accepted;
@@ -889,6 +933,7 @@ module roi_tb;
     if (tap_done != tap_count) begin
       fail($sformatf("%0d of %0d TAP actions done", tap_done, tap_count));
     end
+    check_twins();
     if (expect_overflow && overflow_frames == 0) begin
       fail("no slice overflowed");
     end
