@@ -5,6 +5,9 @@
 include = "signoff/roi_lane.limits.toml"
 design  = "designs/roi_lane.json"
 
+[vars]
+power_run = "workload"
+
 [files]
 synth = "build/roi_lane/results/1_2_yosys.v"
 odb   = "build/roi_lane/results/6_final.odb"
@@ -84,6 +87,8 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 # Power
 # ==============================================================
 
+# The heavier of the full-rate workload and the all-bank BIST run sets the
+# power: -D power_run=bist_traffic gives the BIST run's figure.
 [power]
-workload = "test=workload"
+workload = "test=$power_run"
 mode     = "func"

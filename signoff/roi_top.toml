@@ -6,6 +6,9 @@ include  = "signoff/roi_top.limits.toml"
 design   = "design.json"
 patience = 4
 
+[vars]
+power_run = "workload"
+
 [files]
 synth = "build/roi_top/results/1_2_yosys.v"
 odb   = "build/roi_top/results/6_final.odb"
@@ -139,6 +142,8 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 # Power
 # ==============================================================
 
+# The heavier of the full-rate workload and the all-bank BIST run sets the
+# power: -D power_run=bist_traffic gives the BIST run's figure.
 [power]
-workload = "test=workload"
+workload = "test=$power_run"
 mode     = "func"

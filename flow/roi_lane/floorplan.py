@@ -2,7 +2,7 @@
 # ==============================================================================
 # floorplan.py    Lane outline, bands, banks and pin plan
 # ==============================================================================
-# The four banks stand in one column flush with the east core edge, as two
+# The four banks stand in one column near the east core edge, as two
 # back-to-back pairs whose pin edges face the logic bands: ingest band, bank 0
 # (pins up), bank 1 (pins down), readout band, bank 2 (pins up), bank 3 (pins
 # down), output band. The strip west of each pair is a routing channel that
@@ -22,6 +22,9 @@
 #   lane width            solved so that four lanes, three 40 um channels, the
 #                         top's 20 um link strip and its 300 um band make 5:2
 #   margins               4.8 east and west, 7.56 north and south
+#   east channel          48 um between the banks and the east core edge
+#   output escape         75.6 um routing strip between the output band and
+#                         bank 3, for the nets between the band and the channel
 #
 # Outputs: a make fragment with DIE_AREA and CORE_AREA, a Tcl plan that the
 # floorplan hooks apply to the objects they find by query, and a JSON summary
@@ -52,7 +55,7 @@ DIE_ASPECT            = 2.5
 LANES                 = 4
 CHANNEL               = 40.0                        # plain channel between lanes, at most 40 um
 LINK_STRIP            = 20.0                        # top's link port buffers above the lanes
-TOP_BAND              = 300.0                       # frame buffer band along the south of the die
+TOP_BAND              = 100 * ROW_HEIGHT            # frame buffer band along the south of the die
 
 # ------------------------------------------------------------------------------
 # Lane margins (um)
@@ -63,6 +66,8 @@ MARGIN_Y              = 2 * ROW_HEIGHT              # die edge to core, north an
 HALO_PIN              = 3 * ROW_HEIGHT              # keep-out on a bank's pin edge, for pin escape
 HALO_SIDE             = 10 * SITE_WIDTH             # keep-out between a bank and the logic column
 CHANNEL_MINIMUM       = 100.0                       # upright routing channel beside each pair
+CHANNEL_EAST          = 100 * SITE_WIDTH            # short upright path past the pairs' east ends
+OUTPUT_ESCAPE         = 20 * ROW_HEIGHT             # routing strip between the output band and bank 3
 PAIR_GAP              = 2 * ROW_HEIGHT              # between the banks of a back-to-back pair
 BAND_MINIMUM          = 12 * ROW_HEIGHT             # smallest logic band
 CLOCK_CLEARANCE       = 20.0                        # free edge on each side of the clock pin
@@ -199,7 +204,7 @@ def band_areas(top, modules, sizes):
 def lane_geometry(core_width, cell_area, shares, macro):
     """Bands sized so that the placeable area holds the cells at the target."""
     needed = cell_area / UTILIZATION
-    stack = 4 * macro[1] + 2 * PAIR_GAP + 4 * HALO_PIN
+    stack = 4 * macro[1] + 2 * PAIR_GAP + 3 * HALO_PIN + OUTPUT_ESCAPE
     band_total = max((needed - (core_width - macro[0]) * stack) / core_width, 3 * BAND_MINIMUM)
     for _ in range(8):
         geometry = stack_bands(core_width, band_total, shares, macro)
@@ -212,10 +217,9 @@ def lane_geometry(core_width, cell_area, shares, macro):
 
 def stack_bands(core_width, band_total, shares, macro):
     macro_width, macro_height = macro
-    # flush with the east core edge, which lies on the site grid
-    macro_x = snap(core_width - macro_width, SITE_WIDTH, "down")
+    macro_x = snap(core_width - macro_width - CHANNEL_EAST, SITE_WIDTH, "down")
     column = macro_x - HALO_SIDE
-    stack = 4 * macro_height + 2 * PAIR_GAP + 4 * HALO_PIN
+    stack = 4 * macro_height + 2 * PAIR_GAP + 3 * HALO_PIN + OUTPUT_ESCAPE
     total_share = sum(shares.values())
     heights = {}
     for band in ("ingest", "readout", "output"):
@@ -227,7 +231,7 @@ def stack_bands(core_width, band_total, shares, macro):
     bands = {}
     banks = {}
     bands["output"] = (0.0, heights["output"])
-    y = heights["output"] + HALO_PIN
+    y = heights["output"] + OUTPUT_ESCAPE
     banks[3] = (y, "R0")
     y += macro_height + PAIR_GAP
     banks[2] = (y, "MX")
@@ -275,7 +279,7 @@ def solve_width(cell_area, shares, macro, fixed_width=None):
 
     if fixed_width:
         return lane_at(fixed_width)
-    low = macro[0] + HALO_SIDE + CHANNEL_MINIMUM + 2 * MARGIN_X
+    low = macro[0] + HALO_SIDE + CHANNEL_MINIMUM + CHANNEL_EAST + 2 * MARGIN_X
     high = 4000.0
     for _ in range(60):
         middle = (low + high) / 2

@@ -27,7 +27,7 @@ REGISTER_ROWS    = 10       # interface registers on the frame buffer pin side
 # The frame buffer blocks Metal1 to Metal4 over 1.4 mm of the band, and about
 # 500 nets cross that span east to west, so the corridor above it is sized
 # for their Metal3 and Metal5 tracks rather than for the clock tree alone.
-CORRIDOR_ROWS    = 18       # lane buses and the clock tree under the lanes
+CORRIDOR_ROWS    = 26       # lane buses and the clock tree under the lanes
 SIDE_MIN         = 48.0     # narrowest region beside the frame buffer
 WEST_MIN         = 48.0     # narrowest TAP, BIST and reset region
 CLOCK_PIN_X      = 40.0     # clk from the southwest corner
