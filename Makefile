@@ -178,7 +178,7 @@ TOP_STAGE_INPUTS_floorplan = flow/roi_top/floorplan.py flow/roi_top/floorplan.tc
                              flow/roi_top/pdn.tcl flow/roi_top/taps.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
 TOP_STAGE_INPUTS_gp        = flow/roi_top/interfaces.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
 TOP_STAGE_INPUTS_cts       = flow/common/post_cts.tcl flow/common/clock_balance.tcl flow/roi_top/open_band.tcl
-TOP_STAGE_INPUTS_route     = flow/common/edge_diodes.tcl
+TOP_STAGE_INPUTS_route     = flow/common/edge_diodes.tcl flow/roi_top/pre_route.tcl
 TOP_STAGE_INPUTS_early     = $(TOP_RTL) rtl/roi_lane.sv design.json $(TOP_SDC) $(TOP_SETTINGS) \
                              flow/common/design_files.py flow/roi_top/lane_ports.py
 

@@ -69,6 +69,13 @@ set scan_inputs     [get_ports {scan_en scan_in*}]
 set scan_outputs    [get_ports scan_out*]
 set async_inputs    [get_ports {rst_n trst_n}]
 
+# Outside shift, scan_en is held low, so the chain inputs reach only scan
+# flops' unselected SCD pins. The lanes' timing views keep the arc from
+# scan_in to the chain's first flop, which scan_en no longer disables there.
+if {$roi_mode in {func bist tap capture}} {
+  set_false_path -from [get_ports scan_in*]
+}
+
 # ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------

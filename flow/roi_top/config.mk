@@ -107,7 +107,7 @@ export PRE_CTS_TCL         = $(TOP_FLOW)/open_band.tcl
 # Routing
 # -----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/edge_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_route.tcl
 export EDGE_DIODES         = loads
 export SKIP_REPORT_METRICS = 1
 
