@@ -30,7 +30,7 @@ LANE_LEFS     = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 LANE_SETTINGS = flow/roi_lane/config.mk flow/common/ihp.mk
 LANE_SDC      = constraints/roi_lane.sdc constraints/roi_modes.sdc
 
-lane: lane-gds
+lane: lane-eco
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -92,6 +92,24 @@ lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-gp:        $(LANE_RESULTS)/3_3_place_gp.odb
 lane-place:     $(LANE_RESULTS)/3_place.odb
 lane-cts:       $(LANE_RESULTS)/4_cts.odb
+# Repair of the routed lane on global-route parasitics; the repaired lane is
+# finished in a folder of its own
+LANE_ECO      = $(LANE_BUILD)/eco
+LANE_ECO_ORFS = $(ORFS) DESIGN_CONFIG=flow/roi_lane/config.mk LANE_BUILD=$(LANE_BUILD) \
+                WORK_HOME=$(LANE_ECO) LOG_DIR=$(LANE_ECO)/logs OBJECTS_DIR=$(LANE_ECO)/objects \
+                REPORTS_DIR=$(LANE_ECO)/reports RESULTS_DIR=$(LANE_ECO)/results NUM_CORES=$(THREADS) \
+                VERILOG_FILES="$(LANE_RTL)"
+LANE_STAGE_INPUTS_eco       = flow/common/eco.tcl
+
+$(LANE_ECO)/results/6_1_fill.odb: $(LANE_RESULTS)/6_final.gds $(LANE_STAMPS)/eco.sha256
+	mkdir -p $(LANE_ECO)/results $(LANE_ECO)/reports $(LANE_ECO)/logs $(LANE_ECO)/objects
+	$(LANE_ORFS) ECO_RESULTS=$(LANE_ECO)/results RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=flow/common/eco.tcl
+
+$(LANE_ECO)/results/6_final.gds: $(LANE_ECO)/results/6_1_fill.odb
+	cp $(LANE_RESULTS)/lane_outline.mk $(LANE_RESULTS)/lane_plan.tcl $(LANE_ECO)/results/
+	$(LANE_ECO_ORFS) do-6_report do-gds
+
+lane-eco:       $(LANE_ECO)/results/6_final.gds
 lane-grt:       $(LANE_RESULTS)/5_1_grt.odb
 lane-route:     $(LANE_RESULTS)/5_route.odb
 lane-final:     $(LANE_RESULTS)/6_final.odb
@@ -209,7 +227,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_ECO)/results/6_final.gds
 	$(TOP_ORFS) do-gds
 
 top-synth:     $(TOP_RESULTS)/1_synth.odb
@@ -284,11 +302,14 @@ SIGNOFF_OUT ?= build/signoff
 FLAT_OUT    ?= build/flat
 LEVELS_OUT  ?= build/levels
 
-# lane views from the routed lane, one corner a session
-lane-views-final: $(LANE_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=6_final
+# lane views from the repaired lane, one corner a session
+lane-views-final: $(LANE_ECO)/results/6_final.gds
+	for corner in slow typ fast; do \
+	  $(LANE_ECO_ORFS) CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(LANE_VIEWS) \
+	    RUN_LOG_NAME_STEM=views_$$corner run RUN_SCRIPT=flow/common/views.tcl || exit 1; \
+	done
 
-signoff-lane: $(LANE_RESULTS)/6_final.gds
+signoff-lane: $(LANE_ECO)/results/6_final.gds
 	$(SIGNOFF) run signoff/roi_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/roi_lane
 
 signoff-top: $(TOP_RESULTS)/6_final.gds
@@ -309,7 +330,11 @@ NETSIM       = build/netsim
 LANE_NETLIST = $(NETSIM)/roi_lane_final.v
 TOP_NETLIST  = $(NETSIM)/roi_top_final.v
 
-$(NETSIM)/%_final.v: build/%/results/6_final.odb
+$(LANE_NETLIST): $(LANE_ECO)/results/6_final.odb
+	mkdir -p $(NETSIM)
+	NETSIM_ODB=$< NETSIM_NETLIST=$@ openroad -no_init -exit tests/cases/write_netlist.tcl
+
+$(TOP_NETLIST): $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(NETSIM)
 	NETSIM_ODB=$< NETSIM_NETLIST=$@ openroad -no_init -exit tests/cases/write_netlist.tcl
 

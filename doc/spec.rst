@@ -586,8 +586,17 @@ band to the middle of the die, and from there a balanced H-tree reaches each
 lane's clock pin at the middle of its south edge and the top's own leaf
 clusters. Every lane copy then has the same internal latency. The insertion
 delay from the ``clk`` pin to any flop or SRAM clock pin is at most 5.1 ns,
-planned as 2.0 ns at the top and 1.8 ns in the lane, and the skew over all
-flops and SRAMs of both levels is at most 0.6 ns, in every mode.
+and the skew over all flops and SRAMs of both levels is at most 0.6 ns, in
+every mode.
+
+The lane's tree is an H-tree from its clock pin, with leaf clusters of eight
+sinks (the library's fanout limit). Its insertion delay is about 2.4 to 2.9 ns
+at the slow corner (the lane's timing view), not the 1.8 ns first planned,
+because the tree needs 14 levels to reach 7,178 sinks and the clock pin lies
+1 mm from the lane's centre. The top's trunk and H-tree have their buffers up
+to 400 um apart and route on Metal4 to TopMetal1, so that the lane pins are
+reached in about 1.8 ns. The tree builder takes the lanes' internal delay from
+their timing views and delays the top's own register tree by the difference.
 
 The clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate``
 wrapper. They gate the BIST engines and the idle readout. Their test enable is

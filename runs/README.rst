@@ -22,9 +22,20 @@ lane-02   lane    detailed placement             -0.809 ns    -1.3 ns   not repa
 lane-03   lane    clock tree and repair          +0.071 ns    0         +0.028 ns      8,280 (a)  --    1.026 mm2
 lane-04   lane    detailed placement             +0.332 ns    0         -0.622 ns (b)  --         --    0.940 mm2
 lane-05   lane    global route after the tree    --           --        --             7,532      --    --
+lane-06   lane    clock tree and repair          +0.062 ns    0         +0.030 ns      8,856 (a)  --    --
+lane-07   lane    global route after the tree    +0.083 ns    0         +0.030 ns      6,428      --    --
+lane-08   lane    global route (stopped)         --           --        --             12,692 (c) --    --
+lane-09   lane    global route (stopped)         +0.023 ns    0         +0.030 ns      5,961 (c)  --    --
+lane-10   lane    global route after the tree    +0.082 ns    0         +0.030 ns      0          --    --
+lane-11   lane    GDS, sign-off (d)              -2.716 ns    -254.9 ns -0.507 ns      0          0 (e) 1.038 mm2
 top-01    top     detailed placement             -0.42 ns     -1.37 ns  -0.75 ns (b)   ~20,000    --    see record
 top-02    top     global route estimate          -0.244 ns    -1.2 ns   -0.74 ns (b)   0          --    0.309 mm2
+top-03    top     clock tree (trials)            --           --        --             --         --    --
+top-04    top     GDS                            see record   --        +0.030 ns (f)  0          0 (e) 0.414 mm2
 ========= ======= ============================== ============ ========= ============== ========== ===== ==========
 
-(a) before the tree. (b) before hold repair. No run has reached routing, so
-no DRC count exists.
+(a) before the tree. (b) before hold repair. (c) at an extra iteration, when
+the run was stopped. (d) sign-off with extracted parasitics, func mode, slow
+corner. (e) the router's own check; the kit's deck is in the sign-off run.
+(f) the flow's own timing mode after global-route repair, estimated.
+Lane-01 to lane-05 and top-01 to top-03 used earlier RTL, as their records say.

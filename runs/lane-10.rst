@@ -11,7 +11,8 @@ between the band and the west channel. A 48 um channel between the banks and
 the east core edge gives the east ends of the bands a short path past the
 pairs. The top's south band was also given its true height (100 rows) in the
 lane's 5:2 solution, so the lane became 1473.12 x 2007.18 um, with the
-placeable area at 52% of the scan-inserted cell area (1,601,654 um2).
+placeable area of 1,604,311 um2 holding the 832,837 um2 of scan-inserted cells at
+51.9%.
 
 Global routing after the tree finished without overflow, and its antenna
 repair ended with no violation::

@@ -10,8 +10,8 @@ power_run = "workload"
 
 [files]
 synth = "build/roi_lane/results/1_2_yosys.v"
-odb   = "build/roi_lane/results/6_final.odb"
-gds   = "build/roi_lane/results/6_final.gds"
+odb   = "build/roi_lane/eco/results/6_final.odb"
+gds   = "build/roi_lane/eco/results/6_final.gds"
 
 # ==============================================================
 # Port budgets of the partition
@@ -92,3 +92,17 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 [power]
 workload = "test=$power_run"
 mode     = "func"
+
+# ==============================================================
+# Allowed structures
+# ==============================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain moves to another clock branch and at each chain's end"
+
+[[allow]]
+what   = "constant_output"
+names  = ["out_data[40]", "out_data[41]", "out_data[42]", "out_data[43]", "out_data[44]"]
+reason = "the five reserved bits of a frame hit word, which the frame format fixes at zero"

@@ -7,7 +7,9 @@ design   = "design.json"
 patience = 4
 
 [vars]
-power_run = "workload"
+power_run    = "workload"
+# the lane as it is signed off: eco/results after the ECO stage
+lane_results = "eco/results"
 
 [files]
 synth = "build/roi_top/results/1_2_yosys.v"
@@ -64,7 +66,7 @@ model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 [[macro]]
 name = "roi_lane"
 lef  = "build/roi_lane/views/roi_lane.lef"
-gds  = "build/roi_lane/results/6_final.gds"
+gds  = "build/roi_lane/$lane_results/6_final.gds"
 lib  = { slow = "build/roi_lane/views/roi_lane_slow.lib", typical = "build/roi_lane/views/roi_lane_typ.lib", fast = "build/roi_lane/views/roi_lane_fast.lib" }
 
 # ==============================================================
@@ -147,3 +149,12 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 [power]
 workload = "test=$power_run"
 mode     = "func"
+
+# ==============================================================
+# Allowed structures
+# ==============================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain moves to another clock branch and at each chain's end"

@@ -344,6 +344,8 @@ def write_outputs(geometry, lane_width, lane_height, cell_area, shares, macro, o
         "channel_width_um": round(geometry["column_width"], 3),
         "halo_pin_um": HALO_PIN,
         "halo_side_um": HALO_SIDE,
+        "east_channel_um": CHANNEL_EAST,
+        "output_escape_um": OUTPUT_ESCAPE,
         "pair_gap_um": PAIR_GAP,
         "clock_x_um": clock_x,
     }

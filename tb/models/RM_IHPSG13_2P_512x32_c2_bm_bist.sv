@@ -61,6 +61,21 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   int          fault_last [MAX_FAULTS];
   int          clock_edges;
 
+  // A netlist writer can prefix an instance name with "u_" once more
+  // (u_u_banks for u_banks), so paths are compared without the repeat.
+  function automatic string plain_path(input string text);
+    string plain;
+    plain = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (i + 4 <= text.len() && text.substr(i, i + 3) == "u_u_") begin
+        i++;
+        continue;
+      end
+      plain = {plain, text.substr(i, i)};
+    end
+    return plain;
+  endfunction
+
   function automatic bit contains(input string text, input string part);
     if (part.len() == 0 || part.len() > text.len()) begin
       return 1'b0;
@@ -125,7 +140,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     int    start;
     fault_count = 0;
     clock_edges = 0;
-    path = $sformatf("%m");
+    path = plain_path($sformatf("%m"));
     if ($value$plusargs("sram_stuck=%s", faults)) begin
       start = 0;
       for (int i = 0; i <= faults.len(); i++) begin

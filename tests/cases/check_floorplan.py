@@ -206,8 +206,9 @@ def check_banks(check, design, plan, settings, sizes, pin_edges):
         check.expect(component["status"] in ("FIXED", "FIRM"), f"bank {index} is fixed ({component['status']})")
         check.expect(abs(component["y"] - planned["y_um"]) < 0.01 and abs(component["x"] - plan["macro_x_um"]) < 0.01,
                      f"bank {index} at the plan's place ({component['x']:.2f}, {component['y']:.2f})")
-        check.expect(core_east - (component["x"] + width) < 0.48,
-                     f"bank {index} flush with the east core edge")
+        east_gap = core_east - (component["x"] + width)
+        check.expect(abs(east_gap - plan["east_channel_um"]) < 0.48,
+                     f"bank {index} leaves the {plan['east_channel_um']} um east channel ({east_gap:.2f} um)")
         orient = component["orient"]
         check.expect(orient == {"R0": "N", "MX": "FS"}[planned["orient"]],
                      f"bank {index} orientation {orient} is the plan's {planned['orient']}")
@@ -219,7 +220,8 @@ def check_banks(check, design, plan, settings, sizes, pin_edges):
         check.expect(facing == wanted, f"bank {index} pins face {facing}")
         band = min(bands.values(), key=lambda b: min(abs(b[0] - edge), abs(b[1] - edge)))
         gap = band[0] - edge if pins_up else edge - band[1]
-        check.expect(0 <= gap <= plan["halo_pin_um"] + 3.78,
+        allowed = plan["output_escape_um"] if index == 3 else plan["halo_pin_um"]
+        check.expect(0 <= gap <= allowed + 3.78,
                      f"bank {index} pin edge faces a logic band across {gap:.2f} um")
     return banks
 

@@ -1,0 +1,50 @@
+.. ============================================================================
+.. top-04.rst    Top routed to GDS with the lane of lane-10
+.. ============================================================================
+
+top-04: the top routed
+======================
+
+The top was built from the RTL of commit fd8ca6b with the timing views of the
+lane of lane-10 (taken after its tree, one corner per session) and routed to
+GDS. The die is 6048.00 x 2419.20 um (5:2), with a south band of 100 rows
+(378 um) that holds a 26-row corridor over the frame buffer.
+
+Scan insertion swapped 3,036 flops (61 TAP flops left out) into four chains
+of 759 flops with 5 lockup latches. The clock tree builder, with buffers up to
+400 um apart, inserted 33 delay buffers at the root of the top's register tree
+to match the lanes' internal delay. Hold repair after the tree added 506
+buffers.
+
+The first global route, with the clock free to use any layer, ended without
+overflow, but the tree's long branches had been routed on Metal2 and Metal3:
+one buffer's delay rose to 1.15 ns at the fast corner and 246 endpoints missed
+hold by up to 1.21 ns. With the clock nets held to Metal4 and above
+(``flow/roi_top/pre_route.tcl``) global routing again ended without overflow
+and its repair left hold at +0.030 ns in the flow's own mode::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          227483         42575           18.72%             0 /  0 /  0
+    Metal3          401687        141263           35.17%             0 /  0 /  0
+    Metal4          551520         37015            6.71%             0 /  0 /  0
+    Metal5          734340        169611           23.10%             0 /  0 /  0
+    TopMetal1       152984          1955            1.28%             0 /  0 /  0
+
+Detailed routing ended with no violation and no antenna violation. 1,092 edge
+diodes stand beside the gates that the lanes drive, and antenna repair added
+128 more. The flow's own timing mode leaves ``scan_en`` free, so repair chased
+the scan enable's path to lane 3 at -1.7 ns at the flow's 8.695 ns period,
+which sign-off times at the shift period of 40 ns.
+
+The figures from ``tests/cases/level_checks.py`` on this layout::
+
+    standard cells                20245 cells       414113 um2 (128317 fill cells left out)
+    hold buffers                    792 cells        12933 um2   3.12 % of cell area (limit 10 %)
+    chains                            4 of 759, 759, 759, 759 flops, 5 lockup latches, spread 0.00 %
+    region                   placeable um2    cells um2  util %
+    west                             27390         2892    10.6
+    downlink                        262576       176937    67.4
+    uplink                          343404       217643    63.4
+
+The picture ``top-04-routed.png`` shows the routed top with the lanes as
+their abstracts, and ``top-04-placed.png`` the placed band by unit.
