@@ -9,41 +9,59 @@ uplink. A 16-bit downlink carries configuration and ROI requests. It is built
 in IHP SG13G2 at 115 MHz as four identical lane partitions (`roi_lane`) under a
 shared top (`roi_top`), with 18 SRAMs, full scan, memory BIST and a JTAG TAP.
 
-The design is **not signed off**. See the status below.
+The design is **not signed off**. Both levels are routed to GDS and have been
+through `signoff run` in every mode at both corners (runs lane-11, lane-12 and
+top-04, from commit 19970b7 and the RTL of fd8ca6b); each miss stands in
+`signoff/pending` with its figure.
 
-![Placed lane partition, run lane-04](runs/lane-small.png)
+![Routed lane partition, run lane-11](runs/lane-11-routed.png)
 
-The picture is one lane partition after detailed placement (run lane-04):
-the four banks (pink keep-outs) in back-to-back pairs on the east side, the
-ingest band (olive) and binner (red) to the north, the sorter (brown) and
-readout (navy) between the pairs, and the ROI matcher (green) beside the
-southern pair.
+The picture is one lane partition after detailed routing (run lane-11): the
+ingest band at the top, the two bank pairs blocked over the full width with
+the routing channels west and east of them, the readout band between the
+pairs and the narrow output band at the bottom, with the clock pin at the
+middle of the south edge.
+
+## RTL freeze
+
+RTL freeze is declared at commit fd8ca6b, the RTL of every layout run from
+lane-10 and top-04 on. Later RTL changes need a reason from a report, a
+review or a failing test. The measured cell areas at floorplan, with every
+flop counted at its scan twin's size, and the outlines they give are listed
+in the table below.
+
+| Level | Cell area at floorplan | Placeable area | Outline |
+|---|---|---|---|
+| Lane | 832,837 um2 | 1,604,311 um2 (51.9%) | 1473.12 x 2007.18 um |
+| Top, logic regions | 329,237 um2 | 633,370 um2 (52.0%) | die 6048.00 x 2419.20 um (5:2) |
 
 ## Targets and results
 
-The targets are the specification's. Figures name the run that made them,
-and every run is on the RTL of commit 357280c unless the run record says
-otherwise. Figures from placement use an ideal clock and estimated wires.
+The targets are the specification's. Figures name the run that made them.
+Sign-off figures are extracted, in functional mode at the slow corner unless
+stated. The top of top-04 holds the lane of lane-11.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, hits accepted per lane | 1,000 per kcycle | 1,000 per kcycle, 0 lost | bench `workload`, signoff in CI, 5846415 |
-| Bench runs on the RTL | all pass | 12 of 12 | signoff bench in CI, 5846415 |
-| Line and branch coverage | 90%, 90% | 99.5%, 98.3% | signoff coverage, 357280c |
-| Mutants caught, all and control | 85%, 70% | 100% (30 of 30), 80% (16 of 20) | signoff mutants in CI, 5846415 |
-| Lane logic cells (planned 18,000, bar 1.5 x 36,000) | 54,000 | 39,424 | lane-04 |
-| Lane setup WNS, slow corner, placed | -0.43 ns (5% of the period) | +0.332 ns | lane-04 |
-| Top setup WNS, slow corner, placed | -0.43 ns | -0.244 ns, with the lane's views after its tree | top-02 |
-| Top global route overflow | 0 before detailed routing | 0 | top-02 |
-| Utilization at floorplan, top | 52% | 51.4% and 49.2% in the logic regions, 41.8% over all placeable area | top-02 |
-| Utilization at floorplan, lane | 52% | 52.2% of 1.590 mm2 | lane-03 |
-| Scan chains per lane, balance | 8, within 2% | 8 of 897 flops, 10 lockup latches | lane flow in CI, 5846415 |
-| Lane clock skew over its registers | 0.6 ns for both levels | 0.66 ns (lane alone) | lane-03 |
-| Lane mean insertion delay | 1.8 ns planned (5.1 ns in all) | 2.25 ns | lane-03 |
-| Setup and hold, every mode, both corners, extracted | no violation | not measured | |
-| Static IR drop | 0.6% lane, 1.0% top | not measured | |
-| Hold buffers | under 10% of cell area | not measured at sign-off | |
-| DRC, LVS, antennas | clean | not measured | |
+| Throughput, hits accepted per lane | 1,000 per kcycle | 1,000 per kcycle, 0 lost | bench `workload`, lane-11 |
+| Bench runs on the RTL, gate-level runs | all pass | 12 of 12; 24 of 24 gate-level at each level | lane-12, top-04 |
+| Line and branch coverage | 90%, 90% | 99.5%, 98.3% | top-04 |
+| Mutants caught, all and control | 85%, 70% | top 100% and 85%; lane alone 83.3% and 95% | 64d62b8, lane-11 |
+| Lane synthesized cells (bar 1.5 x 36,000) | 54,000 | 47,280 (39,942 logic) | lane-11 |
+| Lane global-route overflow, routing, DRC, LVS | 0, clean | 0, 0 violations, DRC pass, LVS pass | lane-10, lane-11 |
+| Lane antennas | none | none after routing; 4 after the ECO stage | lane-11, lane-12 |
+| Lane setup WNS | 0 | -2.716 ns; -1.915 ns after the ECO stage | lane-11, lane-12 |
+| Lane hold WNS | 0 | -0.507 ns; -0.237 ns after the ECO stage | lane-11, lane-12 |
+| Lane slew and capacitance misses | 0 | 256 and 101; 44 and 66 after the ECO stage | lane-11, lane-12 |
+| Lane static IR drop | 0.6% | 0.304% | lane-11 |
+| Lane power, full-rate workload | no limit (figure only) | 97.6 mW (clock 44.8 mW) | lane-11 |
+| Lane clock latency and skew, own registers | 0.6 ns skew over both levels | 2.583 ns, 0.612 ns | lane-11 |
+| Top setup and hold WNS | 0 | -0.546 ns, -0.50 ns (lane 3's outputs to the frame builder) | top-04 |
+| Top static IR drop | 1.0% | 14.7% (VDD), 16.1% (VSS) at lane 3 | top-04 |
+| Top routing | no short | 8 shorts of the top's VSS rails to the lanes' final obstructions | top-04 |
+| Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 897 flops, 10 lockup latches; 4 of 759, 5 latches | lane-11, top-04 |
+| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass | top-04 with lane-11 |
+| Hold-buffer area | under 10% of cell area | lane 0.44%, top 3.12% | lane-11, top-04 |
 
 ## Status
 
@@ -51,34 +69,28 @@ Closed:
 
 - The specification, interface description, design review table and the
   Python reference model.
-- The RTL at full size (four lanes of 4 banks, 8 ROI windows each, the
-  512x64 frame buffer, BIST engines and the TAP), with the self-checking bench
-  passing all twelve runs and its coverage and mutant bars.
-- Constraints for every mode at both levels, and both levels through detailed
-  placement on their floorplans, the top with the lane's real views and no
-  global-route overflow.
+- The RTL at full size, frozen at fd8ca6b, with the self-checking bench
+  passing all twelve runs and its coverage and mutant bars at the top.
+- Constraints for every mode at both levels.
+- Both levels through scan insertion, clock tree, global and detailed routing
+  and GDS, each with a `signoff run` in every mode and corner.
+- The project's own scripts in `tests/cases`: scan shift simulation through
+  every chain, four-state reset simulation, BIST through the TAP, flat timing
+  across both levels, insertion delay and skew, and chain, hold-buffer and
+  utilization figures. Each was seen to fail on a bad input, and each ran on
+  the final netlists except where the run records say otherwise.
 
-Open, each with its figure in the table above or in `runs/`:
+Open, each with its figure in `signoff/pending`:
 
-- No level is routed, so nothing beyond placement is signed off. `make
-  signoff` has not been run.
-- The lane's clock tree spreads 0.66 ns over its own registers, more than
-  the skew budget that both levels share.
-- The top's placed timing swings with its floorplan, because the frame
-  builder's per-lane queues hang off shared control 1.4 to 3 mm away (run
-  top-02). Its utilization over all placeable area is 41.8%, since the link
-  strip and the west region are nearly empty, and the top floorplan check
-  fails on that. The south band is 347.76 um, above the 300 um first planned,
-  to give the nets over the frame buffer a routing corridor.
-- The lane counts 39,424 logic cells against the 18,000 planned. It passes
-  the sign-off bar of 1.5 times the locked 36,000, but the die grows with it.
-- `signoff/pending` lists the two misses measured so far by the project's
-  own checks (the lane's clock skew and the top's overall utilization). No
-  full `signoff run` has been made, so it lists no sign-off check yet.
-- The scan shift simulation, the four-state reset simulation, flat timing
-  across the hierarchy, the insertion-delay and skew script, the hold-buffer
-  area script and the BIST simulation on the final netlist are not written
-  yet.
+- Timing closure of the routed lane: the ECO stage halved the setup miss,
+  and a second round on extracted parasitics is the next step (run lane-12).
+- The top is to be rebuilt with the final lane views: its rails short to the
+  lanes' final obstructions and its hold misses come from the routed lane's
+  output timing (run top-04).
+- The top's power grid drops 14.7% at lane 3 against 1.0%.
+- The top's DRC with the lanes merged had not finished when this was written.
+- `make signoff` has not been run from a clean checkout in one go; its steps
+  were run one by one, as the run records say.
 
 ## Building and testing
 
@@ -89,9 +101,11 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the RTL bench, coverage and mutants, the lane through global placement with its checks, and the early sign-off of both levels. On a fresh clone with an empty home it took 25 minutes at the 12 threads that CI uses (9 of them in the mutant check), over the 20-minute aim, and 39 minutes at 4 threads |
-| `make lane-place`, `make top-place` | A level through detailed placement |
-| `make signoff` | Every level from a clean checkout to GDS, then `signoff` and the project's own checks |
+| `make ci` | The test command: sign-off of the RTL bench, coverage and mutants, the lane through global placement with its checks, and the early sign-off of both levels |
+| `make lane`, `make top` | A level from RTL to GDS |
+| `make lane-eco` | Timing and electrical repair of the routed lane, finished to GDS in `build/roi_lane/eco` |
+| `make signoff` | Every level from a clean checkout to GDS, then `signoff` on both levels and the project's own checks, with a pass or FAIL line per step |
+| `make flat-timing`, `make level-checks`, `make netlist-sims` | The project's own checks on the final databases and sign-off outputs |
 | `python3 model/gen_vectors.py` | Regenerates the bench vectors in `tb/vectors` from the reference model |
 
 `build/` is a link to a folder under `/var/cache` and is not committed.
