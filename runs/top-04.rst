@@ -48,3 +48,38 @@ The figures from ``tests/cases/level_checks.py`` on this layout::
 
 The picture ``top-04-routed.png`` shows the routed top with the lanes as
 their abstracts, and ``top-04-placed.png`` the placed band by unit.
+
+Sign-off
+--------
+
+A ``signoff run`` of ``signoff/roi_top.toml`` with every check but DRC, with
+the lane of lane-11 and its final timing views, passed lock, size, design,
+structure, placement, equivalence, antenna, grid, coverage, bench, parasitics,
+power (437.9 mW on the full-rate workload), corners, gate-level simulation,
+RTL proof, LVS, mutants and goals. It failed the following::
+
+    FAIL  slack       setup -0.546 ns (34 endpoints), hold -0.50 ns (215 at the fast corner), scan_out output hold -0.309 ns
+    FAIL  ir          drop 14.712% on VDD and 16.063% on VSS at lane 3 (at most 1%)
+    FAIL  routing     8 shorts of VSS on Metal1 to the lanes' obstructions
+    FAIL  macros      the lane LEF's obstructions differ from those the top was routed with
+    FAIL  clocks      port registers up to 1.105 ns from the mean arrival (7 of 92), one clock slew of 163 ps
+    FAIL  electrical  28 slew and 35 capacitance misses in the uplink, fanout 16 on the tck root buffer
+    FAIL  crossings   scan_in to the lanes outside shift, not yet listed when the run started
+    FAIL  levels      the lane's own run fails
+
+The shorts, the macro mismatch and much of the hold miss have one cause: the
+top was built with the lane views taken after the lane's tree, and signed off
+with the views of the routed lane, whose obstructions on Metal1 to Metal5 and
+output timing differ. The top is to be rebuilt with the final views. The DRC
+deck on the merged GDS was started in a run of its own and had not finished
+when this record was written.
+
+The scan shift, four-state reset and BIST-through-TAP simulations
+(``tests/cases``) all passed on the final top netlist with the four lane
+netlists of lane-11: 36 chains intact (chains 32 to 35 of 759 flops), ``ul_valid``
+and ``tdo`` known for 209 cycles after reset, and BIST status done=1 pass=1 on
+the clean run and pass=0 with map 0x22222 on the faulted run.
+
+The all-bank BIST run (``-D power_run=bist_traffic``) gave 85.7 mW for a
+lane, against 97.6 mW on the full-rate workload, so the workload sets the
+lane's power.
