@@ -83,3 +83,13 @@ the clean run and pass=0 with map 0x22222 on the faulted run.
 The all-bank BIST run (``-D power_run=bist_traffic``) gave 85.7 mW for a
 lane, against 97.6 mW on the full-rate workload, so the workload sets the
 lane's power.
+
+Flat timing across both levels (``tests/cases/flat_timing.py`` and
+``clock_insertion.py``) ran on the final netlists of this top and the lane of
+lane-11 with the flow's own extraction, since sign-off keeps no SPEF after its
+run. Both scripts fail, because 2,595 drivers have no parasitics in that
+extraction. Their sessions read, as estimates, a setup TNS of -356 ns at the
+slow corner, hold TNS of -90 to -104 ns, insertion up to 6.65 ns and 2.69 ns of
+skew over both levels, with the lanes' clock pins at 1.63 to 2.15 ns. The
+top's tree therefore needs the lanes' branches balanced and its own register
+tree shortened before the top can close.

@@ -127,6 +127,12 @@ reason = "pass and fail change only while done is low, and the TAP captures them
 
 [[crossing]]
 scheme = "other"
+from   = ["scan_in*"]
+modes  = ["func", "capture", "bist", "tap"]
+reason = "outside shift scan_en is held low, so the chain inputs reach only scan flops' deselected SCD pins; they are timed in shift"
+
+[[crossing]]
+scheme = "other"
 from   = ["trst_n"]
 reason = "the TAP's asynchronous reset, released with TMS high, where every TAP register's next value is its reset value"
 

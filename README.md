@@ -59,6 +59,7 @@ stated. The top of top-04 holds the lane of lane-11.
 | Top setup and hold WNS | 0 | -0.546 ns, -0.50 ns (lane 3's outputs to the frame builder) | top-04 |
 | Top static IR drop | 1.0% | 14.7% (VDD), 16.1% (VSS) at lane 3 | top-04 |
 | Top routing | no short | 8 shorts of the top's VSS rails to the lanes' final obstructions | top-04 |
+| Insertion delay and skew over both levels (flat, estimate) | 5.1 ns, 0.6 ns | 6.65 ns, 2.69 ns; the flat run fails for 2,595 drivers without parasitics | top-04 with lane-11 |
 | Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 897 flops, 10 lockup latches; 4 of 759, 5 latches | lane-11, top-04 |
 | Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass | top-04 with lane-11 |
 | Hold-buffer area | under 10% of cell area | lane 0.44%, top 3.12% | lane-11, top-04 |
@@ -77,8 +78,9 @@ Closed:
 - The project's own scripts in `tests/cases`: scan shift simulation through
   every chain, four-state reset simulation, BIST through the TAP, flat timing
   across both levels, insertion delay and skew, and chain, hold-buffer and
-  utilization figures. Each was seen to fail on a bad input, and each ran on
-  the final netlists except where the run records say otherwise.
+  utilization figures. Each was seen to fail on a bad input. The netlist
+  simulations and the level figures passed on the final netlists; flat timing
+  and insertion ran there and failed, as listed under open.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -88,6 +90,10 @@ Open, each with its figure in `signoff/pending`:
   lanes' final obstructions and its hold misses come from the routed lane's
   output timing (run top-04).
 - The top's power grid drops 14.7% at lane 3 against 1.0%.
+- The top's clock tree: the lanes' clock pins arrive 0.52 ns apart and the
+  top's own registers up to 6.3 ns, so insertion and skew over both levels
+  miss by far (estimates from the flat sessions, which themselves fail for
+  want of parasitics on 2,595 drivers).
 - The top's DRC with the lanes merged had not finished when this was written.
 - `make signoff` has not been run from a clean checkout in one go; its steps
   were run one by one, as the run records say.
