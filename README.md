@@ -11,8 +11,9 @@ shared top (`roi_top`), with 18 SRAMs, full scan, memory BIST and a JTAG TAP.
 
 The design is **not signed off**. Both levels are routed to GDS and have been
 through `signoff run` in every mode at both corners (runs lane-11, lane-12 and
-top-04, from commit 19970b7 and the RTL of fd8ca6b); each miss stands in
-`signoff/pending` with its figure.
+top-04: layouts from the flow of commit 5e617d9 and the RTL of fd8ca6b, the
+ECO stage of 19970b7, the top's DRC still running when this was written);
+each miss stands in `signoff/pending` with its figure.
 
 ![Routed lane partition, run lane-11](runs/lane-11-routed.png)
 
