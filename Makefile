@@ -52,7 +52,7 @@ LANE_STAGE_INPUTS_plan      = flow/roi_lane/floorplan.py
 LANE_STAGE_INPUTS_floorplan = flow/roi_lane/floorplan.tcl flow/roi_lane/keepout.tcl flow/roi_lane/pdn.tcl \
                               flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
 LANE_STAGE_INPUTS_gp        = flow/common/post_global_place.tcl flow/common/scan_stitch.tcl
-LANE_STAGE_INPUTS_cts       = flow/common/post_cts.tcl flow/common/clock_balance.tcl
+LANE_STAGE_INPUTS_cts       = flow/common/post_cts.tcl
 LANE_STAGE_INPUTS_route     = flow/common/edge_diodes.tcl flow/roi_lane/pre_route.tcl
 
 $(LANE_RESULTS)/1_synth.odb: $(LANE_STAMPS)/synth.sha256
@@ -195,7 +195,7 @@ TOP_STAGE_INPUTS_synth     = $(TOP_RTL) design.json $(TOP_SDC) $(TOP_SETTINGS) $
 TOP_STAGE_INPUTS_floorplan = flow/roi_top/floorplan.py flow/roi_top/floorplan.tcl flow/roi_top/rows.tcl \
                              flow/roi_top/pdn.tcl flow/roi_top/taps.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
 TOP_STAGE_INPUTS_gp        = flow/roi_top/interfaces.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
-TOP_STAGE_INPUTS_cts       = flow/common/post_cts.tcl flow/common/clock_balance.tcl flow/roi_top/open_band.tcl
+TOP_STAGE_INPUTS_cts       = flow/common/post_cts.tcl flow/roi_top/open_band.tcl
 TOP_STAGE_INPUTS_route     = flow/common/edge_diodes.tcl flow/roi_top/pre_route.tcl
 TOP_STAGE_INPUTS_early     = $(TOP_RTL) rtl/roi_lane.sv design.json $(TOP_SDC) $(TOP_SETTINGS) \
                              flow/common/design_files.py flow/roi_top/lane_ports.py

@@ -28,7 +28,7 @@ channel still held the ROI matcher, whose traffic to the readout band took
 channel capacity. The Metal2 region adjustment meant for the channel was set
 at floorplan and did not reach the global router.
 
-A first clock-balancing step (``flow/common/clock_balance.tcl``, which delays
+A first clock-balancing step (``flow/common/clock_balance.tcl`` of commit f1face1, since removed, which delays
 early subtrees by chains of clock buffers) brought the register arrivals to
 2.77 to 2.98 ns with 108 buffers. The setup slack after the tree and repair was
 +0.083 ns, with 232 hold buffers.

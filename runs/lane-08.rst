@@ -23,7 +23,7 @@ band then crossed the pair::
 The next run keeps the full-width pairs and sizes the output band for its
 own units again (12 rows, 45.36 um).
 
-Clock balancing (``flow/common/clock_balance.tcl``) was tried again on this
+Clock balancing (``flow/common/clock_balance.tcl`` of commit f1face1, since removed) was tried again on this
 placement. Without it the register arrival ran from 2.69 to 3.06 ns (1st
 percentile to maximum, median 2.77 ns). Each pass that delayed the early
 subtrees also slowed the latest one through the added load, so after five

@@ -6,10 +6,6 @@
 # the tree is built, so the constraints are read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
-if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
-  source $::env(FLOW_COMMON)/clock_balance.tcl
-  detailed_placement
-}
 estimate_parasitics -placement
 
 repair_timing_helper

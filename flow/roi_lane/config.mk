@@ -64,14 +64,6 @@ export POST_GLOBAL_PLACE_TCL   = $(FLOW_COMMON)/post_global_place.tcl
 export SCAN_CHAIN_BITS         = 0 1 2 3 4 5 6 7
 
 # ------------------------------------------------------------------------------
-# Clock tree
-# ------------------------------------------------------------------------------
-
-# The tree is left as built: delaying its early subtrees (clock_balance.tcl)
-# raised the insertion delay by 0.5 ns for 0.05 ns less spread (run lane-08).
-export CLOCK_BALANCE           = 0
-
-# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
