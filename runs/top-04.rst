@@ -64,7 +64,8 @@ RTL proof, LVS, mutants and goals. It failed the following::
     FAIL  macros      the lane LEF's obstructions differ from those the top was routed with
     FAIL  clocks      port registers up to 1.105 ns from the mean arrival (7 of 92), one clock slew of 163 ps
     FAIL  electrical  28 slew and 35 capacitance misses in the uplink, fanout 16 on the tck root buffer
-    FAIL  crossings   scan_in to the lanes outside shift, not yet listed when the run started
+    FAIL  crossings   scan_in to the lanes outside shift, not yet listed when the run started (passes
+                      with the [[crossing]] entry, in a run of the crossings check alone)
     FAIL  levels      the lane's own run fails
 
 The shorts, the macro mismatch and much of the hold miss have one cause: the
