@@ -590,13 +590,28 @@ and the skew over all flops and SRAMs of both levels is at most 0.6 ns, in
 every mode.
 
 The lane's tree is an H-tree from its clock pin, with leaf clusters of eight
-sinks (the library's fanout limit). Its insertion delay is about 2.4 to 2.9 ns
+sinks (the library's fanout limit). Its insertion delay is about 2.3 to 3.1 ns
 at the slow corner (the lane's timing view), not the 1.8 ns first planned,
 because the tree needs 14 levels to reach 7,178 sinks and the clock pin lies
-1 mm from the lane's centre. The top's trunk and H-tree have their buffers up
-to 400 um apart and route on Metal4 to TopMetal1, so that the lane pins are
-reached in about 1.8 ns. The tree builder takes the lanes' internal delay from
-their timing views and delays the top's own register tree by the difference.
+1 mm from the lane's centre.
+
+The top's trunk and H-tree are built by the flow's own script
+(``flow/roi_top/clock_tree.tcl``), not by the tree builder. The trunk runs
+from the pin up to the band and along it to the root in the middle of the
+die, with a buffer every 450 um. From the root, two branches and four leaves
+form an H-tree whose halves are mirror images, and each leaf buffer drives
+one lane's clock pin, so every lane pin sees the same buffers and wire
+lengths. The clock nets route on Metal4 to TopMetal1.
+
+The top's own registers hang from taps in six clusters: the TAP, BIST and
+reset registers west of the downlink side (tapped from the trunk's first
+stage), the frame buffer's clock pins, and the downlink and uplink sides,
+each split in two at the median of its registers (tapped from the root). The
+tree builder makes each cluster's tree. The lanes' registers see the clock at
+their pin's arrival plus the lane's own tree, which the lane's slow timing
+view gives; ``flow/roi_top/clock_balance.tcl`` then inserts delay cells ahead
+of each cluster's tap until its mean arrival at the slow corner is closest to
+that of the lanes' registers.
 
 The clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate``
 wrapper. They gate the BIST engines and the idle readout. Their test enable is
@@ -632,6 +647,22 @@ of the full-rate workload and all-bank BIST, which is 1.6% at that workload's
 own current. The levels' drops add, so the limit is shared as 1.0% for the top
 and 0.6% for the lane. SRAM supply pins (VDD!, VDDARRAY!, VSS!) run upright on
 Metal4 and are joined by Metal5 straps across the macros.
+
+The lanes own every layer up to TopMetal1, so TopMetal2 is the top's only
+conductor across them, and the lane's TopMetal1 pins do not carry the top's
+current in the sign-off's drop analysis. The top's grid
+(``flow/roi_top/pdn.tcl`` and ``topmetal2.tcl``) therefore runs TopMetal2
+north-south over the lanes: a 22 um strap over each full-height supply pin of
+each lane, from the band to the north edge, joined to the pin by TopVia2
+along its length. In the band, TopMetal2 runs east-west in 28 um bars of
+both rails across the die; the two highest are the buses under the lanes.
+VSS straps run into the upper bus. VDD straps stop 5 um short of it and reach
+the lower bus by a 10 um TopMetal1 jumper under it. TopMetal1 stripes under
+every second pin pair of the lanes join the standard-cell rails to the bars
+and, in the north strip, to the straps. A south tap is a 300 um finger from
+the die edge to its rail's bus; a north tap is the ends of its rail's straps
+within 300 um of the tap point. A grid of horizontal TopMetal2 pairs and
+single 10 um taps, the first plan, dropped 14.7% (run top-04).
 
 11. Test
 ========

@@ -115,6 +115,20 @@ proc pin_place {block name} {
   return ""
 }
 
+# a buffer between a scan port and the chain, standing at the port's pin
+proc port_buffer {block master port from to} {
+  set buffer [odb::dbInst_create $block $master "scan_port_buffer_[regsub -all {[][]} $port _]"]
+  set place [pin_place $block $port]
+  if {$place eq ""} {
+    error "scan_stitch.tcl: port $port has no pin"
+  }
+  $buffer setLocation {*}$place
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm X] connect $to
+}
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set count [llength $sequence]
 set chains [llength $chain_bits]
 set latches 0
@@ -123,7 +137,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
   set last [expr {($chain + 1) * $count / $chains - 1}]
   set bit [lindex $chain_bits $chain]
-  set previous [port_net $block "scan_in\[$bit\]"]
+  set port "scan_in\[$bit\]"
+  set previous [odb::dbNet_create $block "scan_in_${bit}_buffered"]
+  port_buffer $block $buffer_master $port [port_net $block $port] $previous
   set previous_clock ""
   foreach flop [lrange $sequence $first $last] {
     set clock [[$flop findITerm CLK] getNet]
@@ -149,7 +165,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
   }
-  lockup $block $latch_master $tie_master $launching [incr latches] $out_net [pin_place $block "scan_out\[$bit\]"]
+  set latch_net [odb::dbNet_create $block "scan_out_${bit}_latched"]
+  lockup $block $latch_master $tie_master $launching [incr latches] $latch_net [pin_place $block "scan_out\[$bit\]"]
+  port_buffer $block $buffer_master "scan_out\[$bit\]" $latch_net $out_net
   lappend lengths [expr {$last - $first + 1}]
 }
 

@@ -95,14 +95,23 @@ export SCAN_EXCLUDE        = u_tap/*
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# The trunk to the lanes is over 5 mm long: buffers every 100 um gave 5.9 ns
-# to the lane pins, every 400 um on Metal5 1.8 ns (run top-03). The tree
-# builder takes the lanes' own insertion delay from their timing views.
+# The trunk and the H-tree to the lanes are the top's own (clock_tree.tcl):
+# buffers every CLOCK_STAGE_UM along Metal5 and above. The tree builder makes
+# only the trees of the top's register clusters, the TAP clock and the BIST
+# engines' gated clock, and clock_balance.tcl delays each cluster to the
+# lanes' registers.
+export CLOCK_TRUNK_CELL    = sg13g2_buf_16
+export CLOCK_TREE_CELL     = sg13g2_buf_16
+export CLOCK_TAP_CELL      = sg13g2_buf_8
+export CLOCK_STAGE_UM      = 450
+export CLOCK_DELAY_CELLS   = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
 export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets \
                              -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                             -distance_between_buffers 400
+                             -distance_between_buffers 400 \
+                             -clk_nets {clk_regs_west clk_regs_memories clk_regs_down1 clk_regs_down2 clk_regs_up1 clk_regs_up2 tck u_bist/engine_clk}
 
-export PRE_CTS_TCL         = $(TOP_FLOW)/open_band.tcl
+export PRE_CTS_TCL         = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL        = $(TOP_FLOW)/post_cts.tcl
 
 # -----------------------------------------------------------------------------
 # Routing

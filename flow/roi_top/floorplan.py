@@ -38,14 +38,18 @@ SLOT_PITCH       = 200.0    # slots along the trunk and the corridor
 PIN_PITCH        = 2.4      # ordinary pins on the south and west edges
 
 # Supply grid
-TM2_WIDTH        = 5.0
-TM2_SPACING      = 2.5
-TM2_PAIRS        = 14       # horizontal VDD and VSS pairs over the die
-TM1_WIDTH        = 4.0
-TM1_PER_LANE     = 12       # vertical pairs per lane pitch, on the 0.005 um grid
-TAP_WIDTH        = 10.0     # supply tap on the die edge
-TAP_CLEARANCE    = 3.0      # other rail's strap cut back around a tap
-TAP_SPLIT        = 30.0     # VDD tap west, VSS tap east of each tap point
+TM1_WIDTH        = 4.0      # stripes under the lanes' pin pairs, every second pair
+STRAP_WIDTH      = 22.0     # TopMetal2 strap over each lane supply pin
+BAR_WIDTH        = 28.0     # TopMetal2 bars across the band; slits start at 30
+TM2_GAP          = 5.0      # wide TopMetal2 lines
+JUMPER_WIDTH     = 10.0     # TopMetal1 jumper under the upper bus
+JUMPER_OVERLAP   = 10.0     # jumper under the end of its strap
+LANE_CLEARANCE   = 2.0      # jumper to the lane's TopMetal1 obstruction
+UPPER_BUS        = "VSS"    # its straps run into it; the other rail jumps
+TAP_HALF_WIDTH   = 300.0    # north taps span the tap point by this much each way
+TAP_DEPTH        = 5.0      # north tap pins at the straps' ends
+TAP_CLEARANCE    = 3.0      # other rail's bar cut back around a south finger
+TAP_SPLIT        = 10.0     # south fingers: VDD west, VSS east of the tap point
 
 # Share of each unit's cells by region, as top-level instance names. The frame
 # build's input queues follow their lanes to both sides of the frame buffer,
@@ -78,6 +82,31 @@ def read_macro(path, name):
         if rect:
             pins[match.group(1)] = [float(v) for v in rect.groups()]
     return float(size.group(1)), float(size.group(2)), pins
+
+
+def read_supply_pins(path, name, layer="TopMetal1"):
+    """Centres of the full-height supply pins of a macro on one layer."""
+    text = open(path).read()
+    start = re.search(r"^MACRO\s+%s\s*$" % re.escape(name), text, re.M)
+    body = text[start.end():text.index("END %s" % name, start.end())]
+    height = float(re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body).group(2))
+    centres = {}
+    for net in ("VDD", "VSS"):
+        match = re.search(r"^\s*PIN\s+%s\b(.*?)^\s*END\s+%s\s*$" % (net, net), body, re.M | re.S)
+        if not match:
+            sys.exit("floorplan.py: no supply pin %s in %s" % (net, path))
+        xs = []
+        for block in re.split(r"LAYER\s+", match.group(1))[1:]:
+            if not block.startswith(layer):
+                continue
+            for rect in re.finditer(r"RECT\s+([\d.\-]+)\s+([\d.\-]+)\s+([\d.\-]+)\s+([\d.\-]+)", block):
+                x0, y0, x1, y1 = (float(v) for v in rect.groups())
+                if y1 - y0 > height / 2:
+                    xs.append((x0 + x1) / 2)
+        if len(xs) < 2:
+            sys.exit("floorplan.py: %s of %s has fewer than two full-height %s pins" % (net, name, layer))
+        centres[net] = sorted(xs)
+    return centres
 
 
 def read_site(path, name):
@@ -260,17 +289,41 @@ def plan(args):
     uplink_x0 = up_boxes[1][0] + PIN_PITCH * 4
     west_y0 = core_y0 + PIN_PITCH * 4
 
-    # supply grid: horizontal TopMetal2 pairs from the band to the strip
-    pair = 2 * TM2_WIDTH + TM2_SPACING
-    first = core_y0 + 2.0
-    last = core_y1 - pair - 0.5
-    tm2_pitch = round(snap_down((last - first) / (TM2_PAIRS - 1), 0.01), 2)
+    # supply grid: TopMetal2 bars across the band, the two highest being the
+    # buses under the lanes, and straps over the lanes' pins
+    lower_bus = "VDD" if UPPER_BUS == "VSS" else "VSS"
+    jumper_top = lane_y - LANE_CLEARANCE
+    upper_top = jumper_top - JUMPER_OVERLAP - TM2_GAP
+    bus = {UPPER_BUS: [round(upper_top - BAR_WIDTH, 3), round(upper_top, 3)]}
+    bus[lower_bus] = [round(bus[UPPER_BUS][0] - TM2_GAP - BAR_WIDTH, 3), round(bus[UPPER_BUS][0] - TM2_GAP, 3)]
+    bars = []
+    pitch = 2 * (BAR_WIDTH + TM2_GAP)
+    offset = 0.0
+    while bus[lower_bus][0] - offset >= core_y0:
+        for net in (lower_bus, UPPER_BUS):
+            y0, y1 = bus[net]
+            bars.append([net, round(y0 - offset, 3), round(y1 - offset, 3)])
+        offset += pitch
+
+    # TopMetal1 stripes under every second pin pair of lane 0, VSS first
+    pins = read_supply_pins(args.lane_lef, "roi_lane")
+    pin_pitch = pins["VSS"][1] - pins["VSS"][0]
+    first = lanes[0]["origin"][0] + min(pins["VSS"][0], pins["VDD"][0])
+    tm1_first = "VSS" if pins["VSS"][0] < pins["VDD"][0] else "VDD"
+    tm1_spacing = abs(pins["VDD"][0] - pins["VSS"][0]) - TM1_WIDTH
+    tm1_pitch = 2 * pin_pitch
+    tm1_offset = (first - core[0]) % tm1_pitch
+
     taps = []
     for fraction in (1 / 6, 1 / 2, 5 / 6):
         x = round(snap_down(die_w * fraction, site_w), 3)
-        for edge in ("north", "south"):
-            taps.append({"net": "VDD", "edge": edge, "x": round(x - TAP_SPLIT / 2, 3)})
-            taps.append({"net": "VSS", "edge": edge, "x": round(x + TAP_SPLIT / 2, 3)})
+        for net in ("VDD", "VSS"):
+            taps.append({"net": net, "edge": "north", "x0": round(x - TAP_HALF_WIDTH, 3),
+                         "x1": round(x + TAP_HALF_WIDTH, 3)})
+        taps.append({"net": "VDD", "edge": "south", "x0": round(x - TAP_SPLIT / 2 - TAP_HALF_WIDTH, 3),
+                     "x1": round(x - TAP_SPLIT / 2, 3)})
+        taps.append({"net": "VSS", "edge": "south", "x0": round(x + TAP_SPLIT / 2, 3),
+                     "x1": round(x + TAP_SPLIT / 2 + TAP_HALF_WIDTH, 3)})
 
     placeable_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in placeable)
     region_area = {
@@ -280,12 +333,6 @@ def plan(args):
         "strip": (strip_box[2] - strip_box[0]) * (strip_box[3] - strip_box[1]),
         "slots": sum((b[2] - b[0]) * (b[3] - b[1]) for b in slots),
     }
-
-    # TopMetal1 pairs at a fraction of the lane pitch, one pair centred in each
-    # channel, where it joins the band's grid to the lanes' and the strip's
-    # (the grid's offset places the first strap's centre line)
-    tm1_pitch = lane_pitch / TM1_PER_LANE
-    tm1_offset = (lanes[0]["box"][2] + channel / 2 - TM1_WIDTH - core[0]) % tm1_pitch
 
     return {
         "die": box(0, 0, die_w, die_h), "core": core, "site": [site_w, row_h],
@@ -306,11 +353,11 @@ def plan(args):
                                            + abs(branches[0] - leaves[0]) + lane_y - tree_y, 1)},
         "pins": {"clock": clock_pins, "downlink_x0": round(downlink_x0, 3), "uplink_x0": round(uplink_x0, 3),
                  "west_y0": round(west_y0, 3), "pitch": PIN_PITCH},
-        "supply": {"tm2_width": TM2_WIDTH, "tm2_spacing": TM2_SPACING, "tm2_pitch": tm2_pitch,
-                   "tm2_offset": round(first - core_y0, 3), "tm2_pairs": TM2_PAIRS,
-                   "tm1_width": TM1_WIDTH, "tm1_pitch": round(tm1_pitch, 3), "tm1_offset": round(tm1_offset, 3),
-                   "tap_width": TAP_WIDTH,
-                   "tap_clearance": TAP_CLEARANCE, "taps": taps},
+        "supply": {"tm1_width": TM1_WIDTH, "tm1_spacing": round(tm1_spacing, 3), "tm1_pitch": round(tm1_pitch, 3),
+                   "tm1_offset": round(tm1_offset, 3), "tm1_first": tm1_first,
+                   "strap_width": STRAP_WIDTH, "jumper_width": JUMPER_WIDTH, "jumper_overlap": JUMPER_OVERLAP,
+                   "lane_clearance": LANE_CLEARANCE, "tm2_gap": TM2_GAP, "bus": bus, "bars": bars,
+                   "tap_depth": TAP_DEPTH, "tap_clearance": TAP_CLEARANCE, "taps": taps},
         "notes": notes,
     }
 

@@ -2,27 +2,33 @@
 # taps.tcl    Supply taps on TopMetal2 at the north and south edges
 # =============================================================================
 
+# Each tap is a window of the die edge that belongs to one rail. At the south
+# edge a finger as wide as the window runs from the edge to the rail's bus
+# under the lanes, and the other rail's bars that it crosses are cut back
+# around it. At the north edge the rail's straps reach the edge, and the tap is the
+# ends of those straps inside the window.
+
 source $::env(OBJECTS_DIR)/floorplan_numbers.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set tm2 [[ord::get_db_tech] findLayer TopMetal2]
-set die_y1 [expr { round([lindex $floorplan_die 3] * $dbu) }]
-set half [expr { round([dict get $floorplan_supply tap_width] * $dbu / 2) }]
+set die_top [expr { round([lindex $floorplan_die 3] * $dbu) }]
+set depth [expr { round([dict get $floorplan_supply tap_depth] * $dbu) }]
 set clearance [expr { round([dict get $floorplan_supply tap_clearance] * $dbu) }]
 
 # -----------------------------------------------------------------------------
-# TopMetal2 straps of a rail, south to north, and a via's top layer
+# TopMetal2 shapes of a rail, and a via's top layer
 # -----------------------------------------------------------------------------
-proc rail_straps { net layer } {
-  set straps {}
+proc rail_shapes { net layer } {
+  set shapes {}
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       if { ![$sbox isVia] && [$sbox getTechLayer] eq $layer } {
-        lappend straps $sbox
+        lappend shapes $sbox
       }
     }
   }
-  lsort -command { apply {{a b} { expr { [$a yMin] - [$b yMin] } }} } $straps
+  return $shapes
 }
 
 proc via_top { sbox } {
@@ -33,53 +39,8 @@ proc via_top { sbox } {
   $via getTopLayer
 }
 
-# -----------------------------------------------------------------------------
-# One tap: a TopMetal2 finger from the rail's outermost strap to the die edge
-# -----------------------------------------------------------------------------
-# The finger crosses the other rail's outermost strap, which is cut back
-# around it together with its TopMetal2 vias under the cut.
-foreach tap [dict get $floorplan_supply taps] {
-  set net [$block findNet [dict get $tap net]]
-  set other [$block findNet [expr { [dict get $tap net] eq "VDD" ? "VSS" : "VDD" }]]
-  set x [expr { round([dict get $tap x] * $dbu) }]
-  set x0 [expr { $x - $half }]
-  set x1 [expr { $x + $half }]
-  set own [rail_straps $net $tm2]
-  set crossed [rail_straps $other $tm2]
-
-  if { [dict get $tap edge] eq "north" } {
-    set strap [lindex $own end]
-    set y0 [$strap yMin]
-    set y1 $die_y1
-  } else {
-    set strap [lindex $own 0]
-    set y0 0
-    set y1 [$strap yMax]
-  }
-
-  foreach sbox $crossed {
-    if { [$sbox yMax] <= $y0 || [$sbox yMin] >= $y1 || [$sbox xMax] <= $x0 || [$sbox xMin] >= $x1 } {
-      continue
-    }
-    set swire [$sbox getSWire]
-    set gap0 [expr { $x0 - $clearance }]
-    set gap1 [expr { $x1 + $clearance }]
-    foreach piece [$swire getWires] {
-      if { [$piece isVia] && [via_top $piece] eq $tm2 && [$piece xMax] > $gap0 && [$piece xMin] < $gap1 \
-          && [$piece yMax] > [$sbox yMin] && [$piece yMin] < [$sbox yMax] } {
-        odb::dbSBox_destroy $piece
-      }
-    }
-    set left  [list [$sbox xMin] [$sbox yMin] $gap0 [$sbox yMax]]
-    set right [list $gap1 [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-    set shape [$sbox getWireShapeType]
-    odb::dbSBox_destroy $sbox
-    odb::dbSBox_create $swire $tm2 {*}$left $shape
-    odb::dbSBox_create $swire $tm2 {*}$right $shape
-  }
-
-  odb::dbSBox_create [$strap getSWire] $tm2 $x0 $y0 $x1 $y1 STRIPE
-
+proc tap_pin { net boxes } {
+  set block [ord::get_db_block]
   set term [$block findBTerm [$net getName]]
   if { $term eq "NULL" } {
     set term [odb::dbBTerm_create $net [$net getName]]
@@ -87,7 +48,82 @@ foreach tap [dict get $floorplan_supply taps] {
     $term setIoType INOUT
   }
   set pin [odb::dbBPin_create $term]
-  odb::dbBox_create $pin $tm2 $x0 $y0 $x1 $y1
+  foreach box $boxes {
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer TopMetal2] {*}$box
+  }
   $pin setPlacementStatus FIRM
-  puts [format "taps: %s %s edge at x %.2f um" [$net getName] [dict get $tap edge] [expr { $x / double($dbu) }]]
+}
+
+# -----------------------------------------------------------------------------
+# Cut a shape back around a window, with its TopMetal2 vias there
+# -----------------------------------------------------------------------------
+proc cut_around { sbox x0 x1 } {
+  set swire [$sbox getSWire]
+  set tm2 [$sbox getTechLayer]
+  foreach piece [$swire getWires] {
+    if { [$piece isVia] && [via_top $piece] eq $tm2 && [$piece xMax] > $x0 && [$piece xMin] < $x1 \
+        && [$piece yMax] > [$sbox yMin] && [$piece yMin] < [$sbox yMax] } {
+      odb::dbSBox_destroy $piece
+    }
+  }
+  set shape [$sbox getWireShapeType]
+  set pieces {}
+  if { [$sbox xMin] < $x0 } {
+    lappend pieces [list [$sbox xMin] [$sbox yMin] $x0 [$sbox yMax]]
+  }
+  if { [$sbox xMax] > $x1 } {
+    lappend pieces [list $x1 [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+  }
+  odb::dbSBox_destroy $sbox
+  foreach piece $pieces {
+    odb::dbSBox_create $swire $tm2 {*}$piece $shape
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Taps
+# -----------------------------------------------------------------------------
+foreach tap [dict get $floorplan_supply taps] {
+  set net [$block findNet [dict get $tap net]]
+  set other [$block findNet [expr { [dict get $tap net] eq "VDD" ? "VSS" : "VDD" }]]
+  set x0 [expr { round([dict get $tap x0] * $dbu) }]
+  set x1 [expr { round([dict get $tap x1] * $dbu) }]
+
+  if { [dict get $tap edge] eq "north" } {
+    set boxes {}
+    foreach sbox [rail_shapes $net $tm2] {
+      if { [$sbox yMax] == $die_top && [$sbox xMin] >= $x0 && [$sbox xMax] <= $x1 } {
+        lappend boxes [list [$sbox xMin] [expr { $die_top - $depth }] [$sbox xMax] $die_top]
+      }
+    }
+    if { [llength $boxes] == 0 } {
+      error "taps: no [$net getName] strap reaches the north edge in [dict get $tap x0] to [dict get $tap x1] um"
+    }
+    tap_pin $net $boxes
+    puts [format "taps: %s north, %d strap ends in %.2f to %.2f um" [$net getName] [llength $boxes] \
+      [dict get $tap x0] [dict get $tap x1]]
+    continue
+  }
+
+  # south: a finger from the edge to the rail's bus under the lanes
+  set bus [dict get $floorplan_supply bus [$net getName]]
+  set y0 [expr { round([lindex $bus 0] * $dbu) }]
+  set lowest "NULL"
+  foreach sbox [rail_shapes $net $tm2] {
+    if { [$sbox xMin] <= $x0 && [$sbox xMax] >= $x1 && [$sbox yMin] == $y0 } {
+      set lowest $sbox
+    }
+  }
+  if { $lowest eq "NULL" } {
+    error "taps: no [$net getName] bus spans [dict get $tap x0] to [dict get $tap x1] um"
+  }
+  set y1 [$lowest yMax]
+  foreach sbox [rail_shapes $other $tm2] {
+    if { [$sbox yMin] < $y1 && [$sbox xMax] > $x0 && [$sbox xMin] < $x1 } {
+      cut_around $sbox [expr { $x0 - $clearance }] [expr { $x1 + $clearance }]
+    }
+  }
+  odb::dbSBox_create [$lowest getSWire] $tm2 $x0 0 $x1 $y1 STRIPE
+  tap_pin $net [list [list $x0 0 $x1 $y1]]
+  puts [format "taps: %s south, finger %.2f to %.2f um" [$net getName] [dict get $tap x0] [dict get $tap x1]]
 }

@@ -1,0 +1,6 @@
+# =============================================================================
+# pre_cts.tcl    Band opened, then the clock trunk and H-tree
+# =============================================================================
+
+source $::env(TOP_FLOW)/open_band.tcl
+source $::env(TOP_FLOW)/clock_tree.tcl
