@@ -684,7 +684,10 @@ directed simulations that are not part of the testbench.
    * - The sorter full when a hit arrives
      - As in specification section 4.7. An entry sent in the same cycle frees
        its place first, so no eviction happens then.
-     - ``sorter``, ``timeset``, ``wrap``
+     - ``sorter``, ``timeset``, ``wrap``. In ``sorter`` the last candidate
+       of a pass, which the readout waits for before it ends the pass, is
+       also the first to find the sorter full, once refused and once
+       evicting an entry.
    * - ``rst_n`` during a frame
      - The frame stops without a trailer. Words can be taken up to F+2.
        ``ul_valid`` is gated by the top's reset and is low from F+3, the first

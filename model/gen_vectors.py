@@ -933,8 +933,188 @@ def twin_slices(s, epoch, first):
         s.control(0, CTL_TWIN, (first + lane) | TWIN_GAP << 20 | TWIN_CYCLES << 28)
 
 
+# -----------------------------------------------------------------------------
+# Sorter run, second table
+# -----------------------------------------------------------------------------
+# After the twin slices every lane gets a second table from slice 150 on.
+# Windows 0 to 6 each take one band of 16 rows for a limited time, and
+# window 7 takes rows 112 to 127 at every time. 150 slices are exactly 7,728
+# cycles, so this part sees the time base in the same phase as the first.
+SECOND_SLICE = 150
+SECOND_SHIFT = 7728
+SECOND_CYCLES = 6200
+TIME_WINDOWS = 7
+WINDOW_LENGTH = 500
+EDGE_SPREAD = 300
+FULL_ROWS = (112, 127)
+
+
+class SecondPart:
+    def __init__(self, scenario, seed):
+        self.s = scenario
+        self.rng = random.Random(seed)
+        self.epoch = scenario.plan.epochs[0]
+        self.first_tick = scenario.plan.slice_start_tick(self.epoch, SECOND_SLICE)
+        self.first_cycle = self.epoch.starts[SECOND_SLICE]
+        self.ticks = [scenario.lane_tick(cycle) for cycle in range(scenario.end)]
+        self.taken = {lane: set() for lane in range(LANES)}
+        require(self.first_cycle - self.epoch.starts[0] == SECOND_SHIFT, "sorter: second table shift")
+
+    def slice(self, number):
+        return SECOND_SLICE + number
+
+    def window_start(self, lane, index):
+        return (self.first_tick + 600 + 180 * index + 30 * lane) % TICK_MOD
+
+    def tables(self):
+        tables = {}
+        for lane in range(LANES):
+            windows = [window(16 * index, 16 * index + 15, 0, 127, self.window_start(lane, index), WINDOW_LENGTH)
+                       for index in range(TIME_WINDOWS)]
+            windows.append(window(*FULL_ROWS))
+            tables[lane] = windows
+        return tables
+
+    # first cycle from which the hit is between low and high ticks old
+    def cycle_for(self, le_ext, low, high):
+        for cycle in range(self.first_cycle, self.s.end):
+            age = (self.ticks[cycle] - le_ext) % TICK_MOD
+            if low <= age <= high:
+                return cycle
+        raise ModelError("sorter: no cycle for tick %d" % le_ext)
+
+    # one word per lane and cycle, so that no FIFO fills
+    def put(self, cycle, link, data, spread=300):
+        lane = link // LINKS_PER_LANE
+        for candidate in range(cycle, cycle + spread):
+            if candidate not in self.taken[lane] and self.s.link_free(candidate, link):
+                self.taken[lane].add(candidate)
+                self.s.stimulus.link(candidate, link, data)
+                return candidate
+        raise ModelError("sorter: lane %d has no free cycle after %d" % (lane, cycle))
+
+    def hit_at(self, le_ext, link, header, column, row, age=(20, 420), spread=0):
+        te = le_ext + self.rng.randint(1, 400)
+        data = make_hit(header, column, row, le_ext % 4096, te)
+        cycle = self.cycle_for(le_ext, *age) + spread
+        return self.put(cycle, link, data)
+
+
+# Hits within 300 ticks of both time edges of every limited window, so that
+# each compare sees values on both sides of its bound on both read ways.
+def window_edges(part, hits_per_edge=30):
+    rng = part.rng
+    count = 0
+    for lane in range(LANES):
+        for index in range(TIME_WINDOWS):
+            start = part.window_start(lane, index)
+            for edge in (start, start + WINDOW_LENGTH):
+                for _ in range(hits_per_edge):
+                    le_ext = (edge + rng.randint(-EDGE_SPREAD, EDGE_SPREAD)) % TICK_MOD
+                    link = lane * LINKS_PER_LANE + rng.randrange(LINKS_PER_LANE)
+                    row = 16 * index + rng.randrange(16)
+                    part.hit_at(le_ext, link, rng.randrange(4), rng.randrange(128), row, spread=rng.randrange(30))
+                    count += 1
+    return count
+
+
+# Pixels of one cluster share link and leading edge, so their keys differ
+# only in the address. The first of each pair is held in the sorter when the
+# second is compared with it.
+def clusters(part, first_slice, pairs=6, fillers=12):
+    s = part.s
+    rng = part.rng
+    epoch = part.epoch
+    for lane in range(LANES):
+        for slice_number in (first_slice, first_slice + 2, first_slice + 4):
+            start = s.plan.slice_start_tick(epoch, slice_number)
+            cycle = epoch.starts[slice_number + 1] + 10
+            order = []
+            for pair in range(pairs):
+                link = lane * LINKS_PER_LANE + rng.randrange(LINKS_PER_LANE)
+                offset = rng.randint(8, 55)
+                column = rng.randrange(128) & ~2
+                row = rng.randint(FULL_ROWS[0] + 1, FULL_ROWS[1] - 1)
+                if pair % 3 == 0:
+                    second = (column, row + 1)
+                elif pair % 3 == 1:
+                    second = (column | 2, row - 1)
+                else:
+                    second = (column | 1, row)
+                order.append(("first", link, offset, column, row))
+                order.append(("second", link, offset) + second)
+            words = []
+            for kind, link, offset, column, row in order:
+                if kind == "first":
+                    words.append((link, offset, column, row))
+                    for _ in range(fillers // pairs):
+                        words.append((lane * LINKS_PER_LANE + rng.randrange(LINKS_PER_LANE), rng.randint(8, 55),
+                                      rng.randrange(128), rng.randint(*FULL_ROWS)))
+            words += [(link, offset, column, row) for kind, link, offset, column, row in order if kind == "second"]
+            for link, offset, column, row in words:
+                le_ext = (start + offset) % TICK_MOD
+                data = make_hit(rng.randrange(4), column, row, le_ext % 4096, le_ext + rng.randint(1, 400))
+                cycle = part.put(cycle, link, data) + 1
+
+
+# With an odd number of words of one slot, two a cycle are read from the
+# banks and the one before last is read alone, last of all. It is made the
+# 33rd key that matches, behind words that match no window, so it enters the
+# sorter alone and is the first to find it full. No other word of the lane
+# arrives from eight slices before until the slice is read, so nothing else
+# is held or written then.
+def full_sorter(part, slice_number, words=45, refuse=True):
+    s = part.s
+    rng = part.rng
+    epoch = part.epoch
+    start = s.plan.slice_start_tick(epoch, slice_number)
+    last = words - 2
+    for lane in range(LANES):
+        link = lane * LINKS_PER_LANE + 2
+        offsets = list(range(9, 41))
+        rng.shuffle(offsets)
+        keys = []
+        for index in range(words):
+            if index < 32:
+                offset, row = offsets[index], rng.randint(*FULL_ROWS)
+            elif index == last:
+                offset, row = (55 if refuse else 8), rng.randint(*FULL_ROWS)
+            else:
+                offset, row = rng.randint(8, 55), rng.randint(0, 15)
+            keys.append((offset, row))
+        cycle = epoch.starts[slice_number + 1] + 10
+        for offset, row in keys:
+            le_ext = (start + offset) % TICK_MOD
+            data = make_hit(rng.randrange(4), rng.randrange(128), row, le_ext % 4096, le_ext + rng.randint(1, 400))
+            cycle = part.put(cycle, link, data) + 1
+
+
+def second_table(s, start):
+    part = SecondPart(s, seed=1717)
+    epoch = part.epoch
+    cycle = s.write_tables(start, part.tables(), commit_slice=SECOND_SLICE)
+    require(cycle + 60 < epoch.aging[SECOND_SLICE], "sorter: second table commit too late")
+    offered = window_edges(part)
+    clusters(part, part.slice(52))
+    full_sorter(part, part.slice(66), words=45, refuse=True)
+    full_sorter(part, part.slice(84), words=49, refuse=False)
+    require(min(min(cycles) for cycles in part.taken.values()) > start, "sorter: second table traffic too early")
+    require(max(max(cycles) for cycles in part.taken.values()) < epoch.starts[part.slice(88)],
+            "sorter: traffic runs into the last full slice")
+    return offered
+
+
+def check_second_table(model, offered):
+    counts = {frame.slice: [len(hits) for hits in frame.lane_hits] for frame in frames_of(model)}
+    for number in (66, 84):
+        slice_number = SECOND_SLICE + number
+        require(counts[slice_number] == [33] * LANES, "sorter: slice %d keeps %s" % (slice_number, counts[slice_number]))
+    kept = sum(sum(counts[number]) for number in counts if SECOND_SLICE <= number < SECOND_SLICE + 50)
+    require(0 < kept < offered, "sorter: window edges keep %d of %d words" % (kept, offered))
+
+
 def run_sorter():
-    s = Scenario("sorter", 8000, seed=1212, slack=1200)
+    s = Scenario("sorter", SECOND_SHIFT + SECOND_CYCLES, seed=1212, slack=1200)
     s.plan_timeline()
     rng = s.rng
     tables = {
@@ -1090,6 +1270,7 @@ def run_sorter():
         s.set_ready(cycle, 0)
         s.set_ready(cycle + 6, 1)
     twin_slices(s, epoch, base + 90)
+    offered = second_table(s, epoch.aging[base + 90 + TWIN_GAP + LANES - 1] + 100)
     model = s.finish()
     counts = {frame.slice: [len(hits) for hits in frame.lane_hits] for frame in frames_of(model)}
     require(counts[base][0] > 32 and counts[base + 1][0] > 32, "sorter: %s %s" % (counts[base], counts[base + 1]))
@@ -1098,6 +1279,7 @@ def run_sorter():
         require(refused == (39, 33), "sorter: lane %d keeps %s above a full sorter" % (lane, refused))
     full = [frame for frame in frames_of(model) if frame.slice == base + 4][0]
     require(full.lane_copies[2] == 128 and drop_reasons(model).get("bank", 0) >= 7, "sorter: %s" % drop_reasons(model))
+    check_second_table(model, offered)
     return model
 
 

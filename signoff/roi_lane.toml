@@ -6,12 +6,13 @@ include = "signoff/roi_lane.limits.toml"
 design  = "designs/roi_lane.json"
 
 [vars]
-power_run = "workload"
+power_run    = "workload"
+lane_results = "eco/results"
 
 [files]
 synth = "build/roi_lane/results/1_2_yosys.v"
-odb   = "build/roi_lane/eco/results/6_final.odb"
-gds   = "build/roi_lane/eco/results/6_final.gds"
+odb   = "build/roi_lane/$lane_results/6_final.odb"
+gds   = "build/roi_lane/$lane_results/6_final.gds"
 
 # ==============================================================
 # Port budgets of the partition
