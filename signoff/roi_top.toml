@@ -10,11 +10,13 @@ patience = 4
 power_run    = "workload"
 # the lane as it is signed off: eco/results after the ECO stage
 lane_results = "eco/results"
+# the top as it is signed off: eco/results after the stage that renames nets
+top_results  = "eco/results"
 
 [files]
 synth = "build/roi_top/results/1_2_yosys.v"
-odb   = "build/roi_top/results/6_final.odb"
-gds   = "build/roi_top/results/6_final.gds"
+odb   = "build/roi_top/$top_results/6_final.odb"
+gds   = "build/roi_top/$top_results/6_final.gds"
 
 # ==============================================================
 # Port budgets beyond the specification's

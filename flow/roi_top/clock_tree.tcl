@@ -48,7 +48,7 @@ proc stages { name master input path stage_um } {
       }
       set along [expr { $along - $piece }]
     }
-    set inst [odb::dbInst_create $block $master "${name}_$index"]
+    set inst [odb::dbInst_create $block $master "${name}_buf_$index"]
     $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
@@ -144,7 +144,7 @@ foreach side {down up} {
   dict set clusters ${side}2 [lmap pair [lrange $sorted $half end] { lindex $pair 1 }]
 }
 
-set trunk_first [[[$block findInst clk_trunk_1] findITerm X] getNet]
+set trunk_first [[[$block findInst clk_trunk_buf_1] findITerm X] getNet]
 set record [open $::env(OBJECTS_DIR)/clock_clusters.tcl w]
 puts $record "# written by clock_tree.tcl: the sinks of each cluster of the top's registers"
 puts $record "set clock_clusters \[dict create\]"

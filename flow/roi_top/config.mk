@@ -105,6 +105,7 @@ export CLOCK_TREE_CELL     = sg13g2_buf_16
 export CLOCK_TAP_CELL      = sg13g2_buf_8
 export CLOCK_STAGE_UM      = 450
 export CLOCK_DELAY_CELLS   = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
+export CLOCK_FANOUT_LIMIT  = 8
 export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets \
                              -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                              -distance_between_buffers 400 \

@@ -1,6 +1,7 @@
 # =============================================================================
-# post_cts.tcl    Clusters balanced to the lanes, then the common repair
+# post_cts.tcl    Fanout split, clusters balanced, then the common repair
 # =============================================================================
 
+source $::env(FLOW_COMMON)/clock_fanout.tcl
 source $::env(TOP_FLOW)/clock_balance.tcl
 source $::env(FLOW_COMMON)/post_cts.tcl
