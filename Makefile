@@ -47,13 +47,15 @@ $(LANE_STAMPS)/%.sha256: FORCE
 	$(STAMP) $@ $(LANE_STAGE_INPUTS_$*) -- $* "$(TOOLS)" "$(LANE_RTL)" "$(filter-out THREADS=% LANE_VIEW_SOURCE=% PYTHON=% SIGNOFF=%,$(MAKEOVERRIDES))"
 
 LANE_STAGE_INPUTS_synth     = $(LANE_RTL) designs/roi_lane.json $(LANE_SDC) $(LANE_SETTINGS) \
-                              flow/common/design_files.py
+                              flow/common/design_files.py flow/roi_lane/synth_names.tcl
 LANE_STAGE_INPUTS_plan      = flow/roi_lane/floorplan.py
 LANE_STAGE_INPUTS_floorplan = flow/roi_lane/floorplan.tcl flow/roi_lane/keepout.tcl flow/roi_lane/pdn.tcl \
                               flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
 LANE_STAGE_INPUTS_gp        = flow/common/post_global_place.tcl flow/common/scan_stitch.tcl
-LANE_STAGE_INPUTS_cts       = flow/common/post_cts.tcl
-LANE_STAGE_INPUTS_route     = flow/common/edge_diodes.tcl flow/roi_lane/pre_route.tcl
+LANE_STAGE_INPUTS_cts       = flow/common/post_cts.tcl flow/roi_lane/pre_cts.tcl flow/roi_lane/post_cts.tcl \
+                              flow/roi_lane/clock_balance.tcl
+LANE_STAGE_INPUTS_route     = flow/common/edge_diodes.tcl flow/roi_lane/pre_route.tcl flow/roi_lane/post_grt.tcl \
+                              flow/roi_lane/clock_balance.tcl
 
 $(LANE_RESULTS)/1_synth.odb: $(LANE_STAMPS)/synth.sha256
 	$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -109,7 +111,31 @@ $(LANE_ECO)/results/6_final.gds: $(LANE_ECO)/results/6_1_fill.odb
 	cp $(LANE_RESULTS)/lane_outline.mk $(LANE_RESULTS)/lane_plan.tcl $(LANE_ECO)/results/
 	$(LANE_ECO_ORFS) do-6_report do-gds
 
+# Second repair of the routed lane, timed on sign-off's extraction of the
+# first repair's result
+LANE_ECO2      = $(LANE_BUILD)/eco2
+LANE_ECO2_ORFS = $(ORFS) DESIGN_CONFIG=flow/roi_lane/config.mk LANE_BUILD=$(LANE_BUILD) \
+                 WORK_HOME=$(LANE_ECO2) LOG_DIR=$(LANE_ECO2)/logs OBJECTS_DIR=$(LANE_ECO2)/objects \
+                 REPORTS_DIR=$(LANE_ECO2)/reports RESULTS_DIR=$(LANE_ECO2)/results NUM_CORES=$(THREADS) \
+                 VERILOG_FILES="$(LANE_RTL)"
+LANE_ECO2_RUN  = $(LANE_ECO2_ORFS) ECO_SOURCE=$(LANE_ECO)/results ECO_RESULTS=$(LANE_ECO2)/results \
+                 ECO_SPEF_DIR=$(LANE_ECO2)/extraction/parasitics run RUN_SCRIPT=flow/common/eco_spef.tcl
+LANE_STAGE_INPUTS_eco2      = flow/common/eco_spef.tcl
+
+# The edit stage saves its database and ends; routing runs in a new session.
+$(LANE_ECO2)/results/6_1_fill.odb: $(LANE_ECO)/results/6_final.gds $(LANE_STAMPS)/eco2.sha256
+	mkdir -p $(LANE_ECO2)/results $(LANE_ECO2)/reports $(LANE_ECO2)/logs $(LANE_ECO2)/objects
+	$(SIGNOFF) run signoff/roi_lane.toml -j $(THREADS) --only parasitics --out $(LANE_ECO2)/extraction
+	$(LANE_ECO2_RUN) ECO_START=edit RUN_LOG_NAME_STEM=eco_spef_edit
+	$(LANE_ECO2_RUN) ECO_START=route RUN_LOG_NAME_STEM=eco_spef_route
+
+$(LANE_ECO2)/results/6_final.gds: $(LANE_ECO2)/results/6_1_fill.odb
+	cp $(LANE_RESULTS)/lane_outline.mk $(LANE_RESULTS)/lane_plan.tcl $(LANE_ECO2)/results/
+	cp $(LANE_ECO2)/results/6_1_fill.sdc $(LANE_ECO2)/results/6_final.sdc
+	$(LANE_ECO2_ORFS) do-6_report do-gds
+
 lane-eco:       $(LANE_ECO)/results/6_final.gds
+lane-eco2:      $(LANE_ECO2)/results/6_final.gds
 lane-grt:       $(LANE_RESULTS)/5_1_grt.odb
 lane-route:     $(LANE_RESULTS)/5_route.odb
 lane-final:     $(LANE_RESULTS)/6_final.odb
@@ -193,9 +219,12 @@ $(TOP_STAMPS)/%.sha256: FORCE
 TOP_STAGE_INPUTS_synth     = $(TOP_RTL) design.json $(TOP_SDC) $(TOP_SETTINGS) $(TOP_VIEWS) \
                              flow/common/design_files.py
 TOP_STAGE_INPUTS_floorplan = flow/roi_top/floorplan.py flow/roi_top/floorplan.tcl flow/roi_top/rows.tcl \
-                             flow/roi_top/pdn.tcl flow/roi_top/taps.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
+                             flow/roi_top/pdn.tcl flow/roi_top/topmetal2.tcl flow/roi_top/taps.tcl \
+                             flow/common/tracks.tcl flow/common/fastroute.tcl
 TOP_STAGE_INPUTS_gp        = flow/roi_top/interfaces.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
-TOP_STAGE_INPUTS_cts       = flow/common/post_cts.tcl flow/roi_top/open_band.tcl
+TOP_STAGE_INPUTS_cts       = flow/common/post_cts.tcl flow/roi_top/pre_cts.tcl flow/roi_top/open_band.tcl \
+                             flow/roi_top/clock_tree.tcl flow/roi_top/clock_balance.tcl flow/roi_top/post_cts.tcl \
+                             flow/common/clock_fanout.tcl
 TOP_STAGE_INPUTS_route     = flow/common/edge_diodes.tcl flow/roi_top/pre_route.tcl
 TOP_STAGE_INPUTS_early     = $(TOP_RTL) rtl/roi_lane.sv design.json $(TOP_SDC) $(TOP_SETTINGS) \
                              flow/common/design_files.py flow/roi_top/lane_ports.py
@@ -227,9 +256,30 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_ECO)/results/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_ECO2)/results/6_final.gds
 	$(TOP_ORFS) do-gds
 
+# Repair of the routed top on global-route parasitics, after the top's own
+# edits (eco_edit.tcl): net names, tap clearance, clock tap clones and clock
+# fanout. The repaired top is finished in a folder of its own.
+TOP_ECO       = $(TOP_BUILD)/eco
+TOP_ECO_ORFS  = $(ORFS) DESIGN_CONFIG=flow/roi_top/config.mk TOP_BUILD=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) \
+                WORK_HOME=$(TOP_ECO) LOG_DIR=$(TOP_ECO)/logs OBJECTS_DIR=$(TOP_BUILD)/objects \
+                REPORTS_DIR=$(TOP_ECO)/reports RESULTS_DIR=$(TOP_ECO)/results NUM_CORES=$(THREADS) \
+                VERILOG_FILES="$(TOP_RTL)"
+
+TOP_ECO_INPUTS = flow/common/eco.tcl flow/roi_top/eco_edit.tcl flow/common/net_names.tcl \
+                 flow/roi_top/tap_clearance.tcl flow/common/clock_fanout.tcl
+
+$(TOP_ECO)/results/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_INPUTS)
+	mkdir -p $(TOP_ECO)/results $(TOP_ECO)/reports $(TOP_ECO)/logs
+	$(TOP_ORFS) ECO_RESULTS=$(TOP_ECO)/results ECO_EDIT_TCL=flow/roi_top/eco_edit.tcl ECO_PARASITICS=placement ECO_REPAIR_TIMING=0 ECO_GLOBAL_ROUTE=full \
+	  RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=flow/common/eco.tcl
+
+$(TOP_ECO)/results/6_final.gds: $(TOP_ECO)/results/6_1_fill.odb
+	$(TOP_ECO_ORFS) do-6_report do-gds
+
+top-eco:       $(TOP_ECO)/results/6_final.gds
 top-synth:     $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-gp:        $(TOP_RESULTS)/3_3_place_gp.odb
@@ -303,16 +353,16 @@ FLAT_OUT    ?= build/flat
 LEVELS_OUT  ?= build/levels
 
 # lane views from the repaired lane, one corner a session
-lane-views-final: $(LANE_ECO)/results/6_final.gds
+lane-views-final: $(LANE_ECO2)/results/6_final.gds
 	for corner in slow typ fast; do \
-	  $(LANE_ECO_ORFS) CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(LANE_VIEWS) \
+	  $(LANE_ECO2_ORFS) CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(LANE_VIEWS) \
 	    RUN_LOG_NAME_STEM=views_$$corner run RUN_SCRIPT=flow/common/views.tcl || exit 1; \
 	done
 
-signoff-lane: $(LANE_ECO)/results/6_final.gds
+signoff-lane: $(LANE_ECO2)/results/6_final.gds
 	$(SIGNOFF) run signoff/roi_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/roi_lane
 
-signoff-top: $(TOP_RESULTS)/6_final.gds
+signoff-top: $(TOP_ECO)/results/6_final.gds
 	$(SIGNOFF) run signoff/roi_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/roi_top
 
 # flat timing and clock insertion over both levels, from sign-off's netlists and extraction
@@ -330,7 +380,7 @@ NETSIM       = build/netsim
 LANE_NETLIST = $(NETSIM)/roi_lane_final.v
 TOP_NETLIST  = $(NETSIM)/roi_top_final.v
 
-$(LANE_NETLIST): $(LANE_ECO)/results/6_final.odb
+$(LANE_NETLIST): $(LANE_ECO2)/results/6_final.odb
 	mkdir -p $(NETSIM)
 	NETSIM_ODB=$< NETSIM_NETLIST=$@ openroad -no_init -exit tests/cases/write_netlist.tcl
 

@@ -4,7 +4,9 @@
 
 # The routed level misses slew, capacitance, setup and hold that the
 # placement estimates hid. The repair runs on global-route parasitics, and
-# only the nets that it touches are routed again.
+# only the nets that it touches are routed again. A level's own edits of the
+# routed database (ECO_EDIT_TCL) follow the repair, and their nets are routed
+# again with the rest.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -13,63 +15,118 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# ------------------------------------------------------------------------------
+# Cells and their nets before any edit
+# ------------------------------------------------------------------------------
+
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getId]}]
+  }
+  list [[$inst getMaster] getName] {*}[$inst getLocation] $nets
+}
+
 remove_fillers
-global_route -allow_congestion
-estimate_parasitics -global_routing
-
-# ------------------------------------------------------------------------------
-# Cells before repair
-# ------------------------------------------------------------------------------
-
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [cell_state $inst]
+}
+
+# ECO_PARASITICS = placement where repair cannot build a net's tree from the
+# global routes (RSZ-0074 on the top)
+global_route -allow_congestion
+if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
 }
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-global_route -start_incremental
+# ECO_GLOBAL_ROUTE = full routes every net again after the repair, where the
+# incremental router leaves a new net without guides (DRT-0222 on the top)
+set incremental [expr {![info exists ::env(ECO_GLOBAL_ROUTE)] || $::env(ECO_GLOBAL_ROUTE) ne "full"}]
+if {$incremental} {
+  global_route -start_incremental
+}
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 0.05
+# ECO_REPAIR_TIMING = 0 leaves timing alone where the incremental router
+# cannot follow the timing repair (GRT-0703 on the top)
+if {![info exists ::env(ECO_REPAIR_TIMING)] || $::env(ECO_REPAIR_TIMING)} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin 0.05
+}
 detailed_placement
 check_placement -verbose
-global_route -end_incremental
+if {$incremental} {
+  global_route -end_incremental
+}
+
+# the level's own edits of the routed database (ECO_EDIT_TCL), after the
+# repair, which would otherwise buffer a clock net that an edit lengthens
+if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
+  source $::env(ECO_EDIT_TCL)
+  detailed_placement
+}
 
 # ------------------------------------------------------------------------------
-# Nets of new, resized or moved cells lose their wires
+# Nets of new, resized, moved or rewired cells lose their wires
 # ------------------------------------------------------------------------------
 
-set touched [dict create]
+set ::touched [dict create]
+proc touch {id} {
+  if {$id eq ""} {
+    return
+  }
+  set net [odb::dbNet_getValidNet [ord::get_db_block] $id]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    dict set ::touched $id $net
+  }
+}
+dict for {name state} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    foreach net [lindex $state 3] {
+      touch $net
+    }
+  }
+}
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   set name [$inst getName]
+  set now [cell_state $inst]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
+  foreach net [lindex $now 3] {
+    touch $net
+  }
+  if {[dict exists $before $name]} {
+    foreach net [lindex [dict get $before $name] 3] {
+      touch $net
     }
   }
 }
 set rerouted 0
-dict for {name net} $touched {
+dict for {name net} $::touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr rerouted
   }
 }
-puts "eco: [dict size $touched] nets touched, $rerouted wires removed"
+puts "eco: [dict size $::touched] nets touched, $rerouted wires removed"
+if {!$incremental} {
+  global_route -allow_congestion
+}
 
 # ------------------------------------------------------------------------------
 # Route, antennas and fill
 # ------------------------------------------------------------------------------
 
+orfs_write_db $::env(ECO_RESULTS)/6_0_eco_edited.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 set round 0
 while {[check_antennas] && $round < 3} {

@@ -4,9 +4,6 @@
 
 # A Verilog netlist cannot hold a wire and a cell of one name. Each net that
 # shares its name with an instance gets the suffix _net. Geometry is unchanged.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
@@ -20,6 +17,3 @@ foreach net [$block getNets] {
   }
 }
 puts "net_names: $renamed nets renamed"
-
-orfs_write_db $::env(ECO_RESULTS)/6_1_fill.odb
-orfs_write_sdc $::env(ECO_RESULTS)/6_1_fill.sdc

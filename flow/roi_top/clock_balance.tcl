@@ -60,17 +60,26 @@ proc arrivals {} {
   return $result
 }
 
-# a delay cell ahead of a buffer's input, placed at the buffer
+# a delay cell ahead of a buffer's input, placed at the buffer; every load of
+# that input moves behind it, clones of the buffer included
 proc delay_cell { buffer cell name } {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $inst setLocation {*}[$buffer getLocation]
   $inst setPlacementStatus PLACED
   set input [[$buffer findITerm A] getNet]
+  set loads {}
+  foreach iterm [$input getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $net
   return $inst
@@ -135,10 +144,18 @@ dict for {cluster sinks} $clock_clusters {
       # no cell brings the mean closer: the last one comes out again
       set input [[$cell_inst findITerm A] getNet]
       set output [[$cell_inst findITerm X] getNet]
-      [$last findITerm A] disconnect
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads $iterm
+        }
+      }
       odb::dbInst_destroy $cell_inst
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+      }
       odb::dbNet_destroy $output
-      [$last findITerm A] connect $input
       estimate_parasitics -placement
       incr count -1
       break

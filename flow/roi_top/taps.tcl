@@ -127,3 +127,4 @@ foreach tap [dict get $floorplan_supply taps] {
   tap_pin $net [list [list $x0 0 $x1 $y1]]
   puts [format "taps: %s south, finger %.2f to %.2f um" [$net getName] [dict get $tap x0] [dict get $tap x1]]
 }
+source $::env(TOP_FLOW)/tap_clearance.tcl
