@@ -22,6 +22,9 @@ export ROI_SDC_MODE            = flow
 export ROI_CONSTRAINTS         = constraints
 export ABC_CLOCK_PERIOD_IN_PS  = 8695
 
+# register arrays keep their elements' names through synthesis
+export SYNTH_CANONICALIZE_TCL  = $(LANE_FLOW)/synth_names.tcl
+
 # ------------------------------------------------------------------------------
 # Banks
 # ------------------------------------------------------------------------------
@@ -62,6 +65,28 @@ export POST_GLOBAL_PLACE_TCL   = $(FLOW_COMMON)/post_global_place.tcl
 # ------------------------------------------------------------------------------
 
 export SCAN_CHAIN_BITS         = 0 1 2 3 4 5 6 7
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The clock routes on Metal4 and Metal5 and is timed with their resistance.
+# The clock gates move to the middle of their registers before the tree is
+# built, and the SRAMs' clock pins join the register tree after it, each
+# beside a leaf buffer. Registers far from their driver get a buffer of their
+# own, and delay goes ahead of early leaves, once after the tree and again on
+# the global routes (clock_balance.tcl).
+export CTS_BUF_DISTANCE           = 200
+export PRE_CTS_TCL                = $(LANE_FLOW)/pre_cts.tcl
+export POST_CTS_TCL               = $(LANE_FLOW)/post_cts.tcl
+export POST_GLOBAL_ROUTE_TCL      = $(LANE_FLOW)/post_grt.tcl
+export LANE_CLOCK_LAYERS          = Metal4-Metal5
+export LANE_CLOCK_CELL            = sg13g2_buf_16
+export LANE_CLOCK_REACH           = 150
+export LANE_CLOCK_DELAY_CELL      = sg13g2_buf_2
+export LANE_CLOCK_DELAY_STEP      = 0.15
+export LANE_CLOCK_TARGET_QUANTILE = 0.5
+export LANE_CLOCK_ROUTED_QUANTILE = 0.95
 
 # ------------------------------------------------------------------------------
 # Routing
