@@ -273,7 +273,7 @@ TOP_ECO_INPUTS = flow/common/eco.tcl flow/roi_top/eco_edit.tcl flow/common/net_n
 
 $(TOP_ECO)/results/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_INPUTS)
 	mkdir -p $(TOP_ECO)/results $(TOP_ECO)/reports $(TOP_ECO)/logs
-	$(TOP_ORFS) ECO_RESULTS=$(TOP_ECO)/results ECO_EDIT_TCL=flow/roi_top/eco_edit.tcl ECO_PARASITICS=placement ECO_REPAIR_TIMING=0 ECO_GLOBAL_ROUTE=full \
+	$(TOP_ORFS) ECO_RESULTS=$(TOP_ECO)/results ECO_EDIT_TCL=flow/roi_top/eco_edit.tcl ECO_REPAIR=0 \
 	  RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=flow/common/eco.tcl
 
 $(TOP_ECO)/results/6_final.gds: $(TOP_ECO)/results/6_1_fill.odb
@@ -384,7 +384,7 @@ $(LANE_NETLIST): $(LANE_ECO2)/results/6_final.odb
 	mkdir -p $(NETSIM)
 	NETSIM_ODB=$< NETSIM_NETLIST=$@ openroad -no_init -exit tests/cases/write_netlist.tcl
 
-$(TOP_NETLIST): $(TOP_RESULTS)/6_final.odb
+$(TOP_NETLIST): $(TOP_ECO)/results/6_final.odb
 	mkdir -p $(NETSIM)
 	NETSIM_ODB=$< NETSIM_NETLIST=$@ openroad -no_init -exit tests/cases/write_netlist.tcl
 

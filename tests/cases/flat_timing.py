@@ -13,6 +13,7 @@ from pathlib import Path
 
 MODES          = ["func", "shift", "capture", "bist", "tap"]
 CORNERS        = ["slow", "fast"]
+CORNER_NAMES   = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}   # sign-off's names
 SESSION        = Path(__file__).with_name("flat_sta.tcl")
 FIGURES        = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
 NUMBER         = r"(-?[0-9.]+(?:e[-+]?[0-9]+)?)"
@@ -41,9 +42,9 @@ def add_arguments(parser):
     parser.add_argument("--top-netlist", default="build/signoff/roi_top/layout/final.v")
     parser.add_argument("--lane-netlist", default="build/signoff/roi_lane/layout/final.v")
     parser.add_argument("--top-spef", default="build/signoff/roi_top/parasitics/{corner}.spef",
-                        help="{corner} stands for slow or fast")
+                        help="{corner} stands for sign-off's corner name, slow_1p08V_125C or fast_1p32V_m40C")
     parser.add_argument("--lane-spef", default="build/signoff/roi_lane/parasitics/{corner}.spef",
-                        help="{corner} stands for slow or fast")
+                        help="{corner} stands for sign-off's corner name, slow_1p08V_125C or fast_1p32V_m40C")
     parser.add_argument("--no-spef", action="store_true", help="wires without parasitics (estimate)")
     parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
     parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
@@ -57,8 +58,8 @@ def add_arguments(parser):
 def session_inputs(args, corner):
     inputs = {"FLAT_TOP_NETLIST": args.top_netlist, "FLAT_LANE_NETLIST": args.lane_netlist}
     if not args.no_spef:
-        inputs["FLAT_TOP_SPEF"] = args.top_spef.format(corner=corner)
-        inputs["FLAT_LANE_SPEF"] = args.lane_spef.format(corner=corner)
+        inputs["FLAT_TOP_SPEF"] = args.top_spef.format(corner=CORNER_NAMES[corner])
+        inputs["FLAT_LANE_SPEF"] = args.lane_spef.format(corner=CORNER_NAMES[corner])
     return inputs
 
 

@@ -10,10 +10,12 @@ in IHP SG13G2 at 115 MHz as four identical lane partitions (`roi_lane`) under a
 shared top (`roi_top`), with 18 SRAMs, full scan, memory BIST and a JTAG TAP.
 
 The design is **not signed off**. Both levels are routed to GDS and have been
-through `signoff run` in every mode at both corners (runs lane-11, lane-12 and
-top-04: layouts from the flow of commit 5e617d9 and the RTL of fd8ca6b, the
-ECO stage of 19970b7, the top's DRC still running when this was written);
-each miss stands in `signoff/pending` with its figure.
+through `signoff run` in every mode at both corners: the lane after its
+second ECO stage (run lane-13, every check) and the top with its new supply
+grid and clock tree (run top-05, every check but DRC, whose run on the top's
+GDS had not finished when this was written). Layouts come from the flow of
+commit 1eae35a (top) and 19970b7 with the ECO stages of af54b77 (lane), the
+RTL from fd8ca6b. Each miss stands in `signoff/pending` with its figure.
 
 ![Routed lane partition, run lane-11](runs/lane-11-routed.png)
 
@@ -40,30 +42,32 @@ in the table below.
 
 The targets are the specification's. Figures name the run that made them.
 Sign-off figures are extracted, in functional mode at the slow corner unless
-stated. The top of top-04 holds the lane of lane-11.
+stated. The top of top-05 holds the lane of lane-13.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, hits accepted per lane | 1,000 per kcycle | 1,000 per kcycle, 0 lost | bench `workload`, lane-11 |
-| Bench runs on the RTL, gate-level runs | all pass | 12 of 12; 24 of 24 gate-level at each level | lane-12, top-04 |
-| Line and branch coverage | 90%, 90% | 99.5%, 98.3% | top-04 |
-| Mutants caught, all and control | 85%, 70% | top 100% and 85%; lane alone 83.3% and 95% | 64d62b8, lane-11 |
-| Lane synthesized cells (bar 1.5 x 36,000) | 54,000 | 47,280 (39,942 logic) | lane-11 |
-| Lane global-route overflow, routing, DRC, LVS | 0, clean | 0, 0 violations, DRC pass, LVS pass | lane-10, lane-11 |
-| Lane antennas | none | none after routing; 4 after the ECO stage | lane-11, lane-12 |
-| Lane setup WNS | 0 | -2.716 ns; -1.915 ns after the ECO stage | lane-11, lane-12 |
-| Lane hold WNS | 0 | -0.507 ns; -0.237 ns after the ECO stage | lane-11, lane-12 |
-| Lane slew and capacitance misses | 0 | 256 and 101; 44 and 66 after the ECO stage | lane-11, lane-12 |
-| Lane static IR drop | 0.6% | 0.304% | lane-11 |
-| Lane power, full-rate workload | no limit (figure only) | 97.6 mW (clock 44.8 mW) | lane-11 |
-| Lane clock latency and skew, own registers | 0.6 ns skew over both levels | 2.583 ns, 0.612 ns | lane-11 |
-| Top setup and hold WNS | 0 | -0.546 ns, -0.50 ns (lane 3's outputs to the frame builder) | top-04 |
-| Top static IR drop | 1.0% | 14.7% (VDD), 16.1% (VSS) at lane 3 | top-04 |
-| Top routing | no short | 8 shorts of the top's VSS rails to the lanes' final obstructions | top-04 |
-| Insertion delay and skew over both levels (flat, estimate) | 5.1 ns, 0.6 ns | 6.65 ns, 2.69 ns; the flat run fails for 2,595 drivers without parasitics | top-04 with lane-11 |
-| Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 897 flops, 10 lockup latches; 4 of 759, 5 latches | lane-11, top-04 |
-| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass | top-04 with lane-11 |
-| Hold-buffer area | under 10% of cell area | lane 0.44%, top 3.12% | lane-11, top-04 |
+| Throughput, hits accepted per lane | 1,000 per kcycle | 1,000 per kcycle, 0 lost | bench `workload`, lane-13 |
+| Bench runs on the RTL, gate-level runs | all pass | 12 of 12; 24 of 24 gate-level at each level | lane-13, top-05 |
+| Line and branch coverage | 90%, 90% | top 99.5%, 98.3%; lane 99.2%, 97.9% | top-05, lane-13 |
+| Mutants caught, all and control | 85%, 70% | top 100% and 85%; lane alone 90% and 100% | top-05, lane-13 |
+| Lane synthesized cells (bar 1.5 x 36,000) | 54,000 | 47,280 (39,942 logic) | lane-13 |
+| Lane routing, DRC, LVS | clean | 0 violations, DRC pass, LVS pass | lane-13 |
+| Lane antennas | none | 11 nets on Metal2 (worst ratio 440) | lane-13 |
+| Lane setup and hold WNS | 0 | +0.047 ns; -0.080 ns (4 endpoints, bank 0's write data) | lane-13 |
+| Lane slew and capacitance misses | 0 | 4 (bank 1's data pins) and 0 | lane-13 |
+| Lane static IR drop | 0.6% | 0.24% | lane-13 |
+| Lane power, full-rate workload | no limit (figure only) | 98.7 mW | lane-13 |
+| Lane clock latency and skew, own registers | 0.6 ns skew over both levels | 2.596 ns, 0.677 ns | lane-13 |
+| Top setup and hold WNS | 0 | -0.029 ns (7 endpoints); -0.006 ns, and -0.022 ns at the fast corner | top-05 |
+| Top static IR drop | 1.0% | 0.64% (VDD), 0.61% (VSS), at 437 mW with the lanes' own runs' power; 14.7% in top-04 | top-05 |
+| Top routing, LVS of the top's own wiring | clean | pass, pass | top-05 |
+| Top slew, capacitance and fanout misses | 0 | 34, 30, and two clock roots at 16 (limit 8) | top-05 |
+| Top port registers off the mean clock arrival | 0.5 ns | 2.659 ns at one (the last chain's lockup latch), 91 of 92 within | top-05 |
+| Top clock: lane pins, top registers (slow) | within 0.6 ns | lane pins within 15 ps at the tree (estimate); top registers' mean 5.128 ns | top-05 |
+| Insertion delay and skew over both levels (flat) | 5.1 ns, 0.6 ns | not measured on these layouts; the top registers' mean alone is 5.128 ns | top-05 |
+| Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 897 flops, 10 lockup latches; 4 of 759, 5 latches | lane-13, top-05 |
+| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass (not rerun on lane-13 and top-05) | top-04 with lane-11 |
+| Hold-buffer area | under 10% of cell area | lane 0.93%, top 0.52% | lane-13, top-05 |
 
 ## Status
 
@@ -85,17 +89,23 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- Timing closure of the routed lane: the ECO stage halved the setup miss,
-  and a second round on extracted parasitics is the next step (run lane-12).
-- The top is to be rebuilt with the final lane views: its rails short to the
-  lanes' final obstructions and its hold misses come from the routed lane's
-  output timing (run top-04).
-- The top's power grid drops 14.7% at lane 3 against 1.0%.
-- The top's clock tree: the lanes' clock pins arrive 0.52 ns apart and the
-  top's own registers up to 6.3 ns, so insertion and skew over both levels
-  miss by far (estimates from the flat sessions, which themselves fail for
-  want of parasitics on 2,595 drivers).
-- The top's DRC with the lanes merged had not finished when this was written.
+- The lane: hold at bank 0's write data (-0.080 ns), slew at four of bank
+  1's data pins, 11 antenna nets, the RTL proof, which pairs registers by a
+  name that synthesis changes, and 0.677 ns of register skew (run lane-13).
+  The lane's new clock-tree steps and the synthesis naming hook are in the
+  flow but have not yet built a routed lane: a trial build reached detailed
+  routing, and its balancing on global routes added 2,973 buffers to narrow
+  the spread only from 0.53 to 0.43 ns, raising the mean to 2.27 ns (global-route
+  estimates at the slow corner), so that step is still to be judged.
+- The top: setup -0.029 ns and hold -0.022 ns, 34 slew and 30 capacitance
+  misses, two clock roots at fanout 16, and one lockup latch whose clock
+  came ahead of its cluster's delay (run top-05). The flow now splits the
+  roots and moves clones behind the delay; both act from the top's next
+  tree. An ECO that repaired and routed the top again in full took its
+  clock off Metal4 and above and lost 1.9 ns of setup, so it was not kept.
+- The top's DRC, which had not finished when this was written.
+- Flat timing and insertion over both levels, and the netlist simulations,
+  on these layouts.
 - `make signoff` has not been run from a clean checkout in one go; its steps
   were run one by one, as the run records say.
 
@@ -110,7 +120,8 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | The test command: sign-off of the RTL bench, coverage and mutants, the lane through global placement with its checks, and the early sign-off of both levels. `.ci/run` passed on a fresh clone of commit b0f1637 with an empty home in 26 minutes at 12 threads (8 of them in the mutant check), over the 20-minute aim |
 | `make lane`, `make top` | A level from RTL to GDS |
-| `make lane-eco` | Timing and electrical repair of the routed lane, finished to GDS in `build/roi_lane/eco` |
+| `make lane-eco`, `make lane-eco2` | First and second repair of the routed lane, finished to GDS in `build/roi_lane/eco` and `build/roi_lane/eco2` |
+| `make top-eco` | The top's own edits of its routed database (net names, tap clearance), finished to GDS in `build/roi_top/eco` |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff` on both levels and the project's own checks, with a pass or FAIL line per step |
 | `make flat-timing`, `make level-checks`, `make netlist-sims` | The project's own checks on the final databases and sign-off outputs |
 | `python3 model/gen_vectors.py` | Regenerates the bench vectors in `tb/vectors` from the reference model |
