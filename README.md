@@ -64,9 +64,9 @@ stated. The top of top-05 holds the lane of lane-13.
 | Top slew, capacitance and fanout misses | 0 | 34, 30, and two clock roots at 16 (limit 8) | top-05 |
 | Top port registers off the mean clock arrival | 0.5 ns | 2.659 ns at one (the last chain's lockup latch), 91 of 92 within | top-05 |
 | Top clock: lane pins, top registers (slow) | within 0.6 ns | lane pins within 15 ps at the tree (estimate); top registers' mean 5.128 ns | top-05 |
-| Insertion delay and skew over both levels (flat) | 5.1 ns, 0.6 ns | not measured on these layouts; the top registers' mean alone is 5.128 ns | top-05 |
+| Insertion delay and skew over both levels (flat, estimate) | 5.1 ns, 0.6 ns | 5.66 ns, 2.90 ns (one lockup latch at 2.49 ns; 96% of sinks within 0.48 ns); the flat run fails for 2,654 drivers without parasitics | top-05 with lane-13 |
 | Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 897 flops, 10 lockup latches; 4 of 759, 5 latches | lane-13, top-05 |
-| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass (not rerun on lane-13 and top-05) | top-04 with lane-11 |
+| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass | top-05 with lane-13 |
 | Hold-buffer area | under 10% of cell area | lane 0.93%, top 0.52% | lane-13, top-05 |
 
 ## Status
@@ -104,8 +104,8 @@ Open, each with its figure in `signoff/pending`:
   tree. An ECO that repaired and routed the top again in full took its
   clock off Metal4 and above and lost 1.9 ns of setup, so it was not kept.
 - The top's DRC, which had not finished when this was written.
-- Flat timing and insertion over both levels, and the netlist simulations,
-  on these layouts.
+- Flat timing over both levels: sign-off's extraction leaves 2,654 drivers
+  without parasitics in the flat session, so only estimates stand.
 - `make signoff` has not been run from a clean checkout in one go; its steps
   were run one by one, as the run records say.
 
