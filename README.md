@@ -13,9 +13,12 @@ The design is **not signed off**. Both levels are routed to GDS and have been
 through `signoff run` in every mode at both corners: the lane after its
 second ECO stage (run lane-13, every check) and the top with its new supply
 grid and clock tree (run top-05, every check but DRC, whose run on the top's
-GDS had not finished when this was written). Layouts come from the flow of
-commit 1eae35a (top) and 19970b7 with the ECO stages of af54b77 (lane), the
-RTL from fd8ca6b. Each miss stands in `signoff/pending` with its figure.
+GDS had not finished when this was written). The top's layout comes from
+the flow of commit ac43f73 with the naming stage of f2723c2, the lane's from
+the flow of 19970b7 with the ECO stage of 19970b7 and the second ECO stage
+of af54b77 (not run end to end in its committed form; see run lane-13), the
+RTL from fd8ca6b. The figures below are of commit 9202a30's records. Each
+miss stands in `signoff/pending` with its figure.
 
 ![Routed lane partition, run lane-11](runs/lane-11-routed.png)
 
