@@ -5,7 +5,7 @@
 top-05: new supply grid and clock tree
 =======================================
 
-The top was built again from synthesis (flow of commit 1eae35a, RTL of
+The top was built again from synthesis (flow of commit ac43f73, RTL of
 fd8ca6b) with the timing views and abstract of the lane of lane-12, each
 view written in a session of its own corner, and routed to GDS.
 
