@@ -17,7 +17,7 @@ set depth [expr { round([dict get $floorplan_supply tap_depth] * $dbu) }]
 set clearance [expr { round([dict get $floorplan_supply tap_clearance] * $dbu) }]
 
 # -----------------------------------------------------------------------------
-# TopMetal2 shapes of a rail, and a via's top layer
+# TopMetal2 shapes of a rail
 # -----------------------------------------------------------------------------
 proc rail_shapes { net layer } {
   set shapes {}
@@ -29,14 +29,6 @@ proc rail_shapes { net layer } {
     }
   }
   return $shapes
-}
-
-proc via_top { sbox } {
-  set via [$sbox getTechVia]
-  if { $via eq "NULL" } {
-    set via [$sbox getBlockVia]
-  }
-  $via getTopLayer
 }
 
 proc tap_pin { net boxes } {
@@ -55,17 +47,11 @@ proc tap_pin { net boxes } {
 }
 
 # -----------------------------------------------------------------------------
-# Cut a shape back around a window, with its TopMetal2 vias there
+# Cut a shape back around a window; its vias there go in tap_clearance.tcl
 # -----------------------------------------------------------------------------
 proc cut_around { sbox x0 x1 } {
   set swire [$sbox getSWire]
   set tm2 [$sbox getTechLayer]
-  foreach piece [$swire getWires] {
-    if { [$piece isVia] && [via_top $piece] eq $tm2 && [$piece xMax] > $x0 && [$piece xMin] < $x1 \
-        && [$piece yMax] > [$sbox yMin] && [$piece yMin] < [$sbox yMax] } {
-      odb::dbSBox_destroy $piece
-    }
-  }
   set shape [$sbox getWireShapeType]
   set pieces {}
   if { [$sbox xMin] < $x0 } {
