@@ -37,40 +37,23 @@ foreach inst [$block getInsts] {
 # ECO_REPAIR = 0 leaves out the repair: only the level's own edits are made
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 
-# ECO_PARASITICS = placement where repair cannot build a net's tree from the
-# global routes (RSZ-0074 on the top)
 if {$repair} {
   global_route -allow_congestion
-  if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "placement"} {
-    estimate_parasitics -placement
-  } else {
-    estimate_parasitics -global_routing
-  }
+  estimate_parasitics -global_routing
 }
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-# ECO_GLOBAL_ROUTE = full routes every net again after the repair, where the
-# incremental router leaves a new net without guides (DRT-0222 on the top)
-set incremental [expr {$repair && (![info exists ::env(ECO_GLOBAL_ROUTE)] || $::env(ECO_GLOBAL_ROUTE) ne "full")}]
 if {$repair} {
-  if {$incremental} {
-    global_route -start_incremental
-  }
+  global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  # ECO_REPAIR_TIMING = 0 leaves timing alone where the incremental router
-  # cannot follow the timing repair (GRT-0703 on the top)
-  if {![info exists ::env(ECO_REPAIR_TIMING)] || $::env(ECO_REPAIR_TIMING)} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
-    repair_timing -hold -hold_margin 0.05
-  }
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin 0.05
   detailed_placement
   check_placement -verbose
-  if {$incremental} {
-    global_route -end_incremental
-  }
+  global_route -end_incremental
 }
 
 # the level's own edits of the routed database (ECO_EDIT_TCL), after the
@@ -125,7 +108,8 @@ dict for {name net} $::touched {
   }
 }
 puts "eco: [dict size $::touched] nets touched, $rerouted wires removed"
-if {[dict size $::touched] > 0 && !$incremental} {
+# without the repair's incremental route, the edited nets get guides here
+if {[dict size $::touched] > 0 && !$repair} {
   global_route -allow_congestion
 }
 
