@@ -53,7 +53,7 @@ LANE_STAGE_INPUTS_floorplan = flow/roi_lane/floorplan.tcl flow/roi_lane/keepout.
                               flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
 LANE_STAGE_INPUTS_gp        = flow/common/post_global_place.tcl flow/common/scan_stitch.tcl
 LANE_STAGE_INPUTS_cts       = flow/common/post_cts.tcl flow/roi_lane/pre_cts.tcl flow/roi_lane/post_cts.tcl \
-                              flow/roi_lane/clock_balance.tcl
+                              flow/roi_lane/clock_balance.tcl flow/roi_lane/clock_tree.tcl
 LANE_STAGE_INPUTS_route     = flow/common/edge_diodes.tcl flow/roi_lane/pre_route.tcl flow/roi_lane/post_grt.tcl \
                               flow/roi_lane/clock_balance.tcl
 
@@ -94,45 +94,44 @@ lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-gp:        $(LANE_RESULTS)/3_3_place_gp.odb
 lane-place:     $(LANE_RESULTS)/3_place.odb
 lane-cts:       $(LANE_RESULTS)/4_cts.odb
-# Repair of the routed lane on global-route parasitics; the repaired lane is
-# finished in a folder of its own
-LANE_ECO      = $(LANE_BUILD)/eco
-LANE_ECO_ORFS = $(ORFS) DESIGN_CONFIG=flow/roi_lane/config.mk LANE_BUILD=$(LANE_BUILD) \
-                WORK_HOME=$(LANE_ECO) LOG_DIR=$(LANE_ECO)/logs OBJECTS_DIR=$(LANE_ECO)/objects \
-                REPORTS_DIR=$(LANE_ECO)/reports RESULTS_DIR=$(LANE_ECO)/results NUM_CORES=$(THREADS) \
-                VERILOG_FILES="$(LANE_RTL)"
-LANE_STAGE_INPUTS_eco       = flow/common/eco.tcl
-
-$(LANE_ECO)/results/6_1_fill.odb: $(LANE_RESULTS)/6_final.gds $(LANE_STAMPS)/eco.sha256
-	mkdir -p $(LANE_ECO)/results $(LANE_ECO)/reports $(LANE_ECO)/logs $(LANE_ECO)/objects
-	$(LANE_ORFS) ECO_RESULTS=$(LANE_ECO)/results RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=flow/common/eco.tcl
-
-$(LANE_ECO)/results/6_final.gds: $(LANE_ECO)/results/6_1_fill.odb
-	cp $(LANE_RESULTS)/lane_outline.mk $(LANE_RESULTS)/lane_plan.tcl $(LANE_ECO)/results/
-	$(LANE_ECO_ORFS) do-6_report do-gds
-
-# Second repair of the routed lane, timed on sign-off's extraction of the
-# first repair's result
+# Two repairs of the routed lane, each timed on sign-off's extraction of the
+# database before it (eco_spef.tcl); each is finished in a folder of its own.
+# The edit stage saves its database and ends; routing runs in a new session.
+LANE_REL       = ../$(notdir $(LANE_BUILD))
+LANE_ECO       = $(LANE_BUILD)/eco
 LANE_ECO2      = $(LANE_BUILD)/eco2
-LANE_ECO2_ORFS = $(ORFS) DESIGN_CONFIG=flow/roi_lane/config.mk LANE_BUILD=$(LANE_BUILD) \
-                 WORK_HOME=$(LANE_ECO2) LOG_DIR=$(LANE_ECO2)/logs OBJECTS_DIR=$(LANE_ECO2)/objects \
-                 REPORTS_DIR=$(LANE_ECO2)/reports RESULTS_DIR=$(LANE_ECO2)/results NUM_CORES=$(THREADS) \
+lane_eco_orfs  = $(ORFS) DESIGN_CONFIG=flow/roi_lane/config.mk LANE_BUILD=$(LANE_BUILD) \
+                 WORK_HOME=$(1) LOG_DIR=$(1)/logs OBJECTS_DIR=$(1)/objects \
+                 REPORTS_DIR=$(1)/reports RESULTS_DIR=$(1)/results NUM_CORES=$(THREADS) \
                  VERILOG_FILES="$(LANE_RTL)"
-LANE_ECO2_RUN  = $(LANE_ECO2_ORFS) ECO_SOURCE=$(LANE_ECO)/results ECO_RESULTS=$(LANE_ECO2)/results \
-                 ECO_SPEF_DIR=$(LANE_ECO2)/extraction/parasitics run RUN_SCRIPT=flow/common/eco_spef.tcl
+# $(1): the round's folder, $(2): the source's results, $(3): the same below build/roi_lane
+define lane_eco_round
+	mkdir -p $(1)/results $(1)/reports $(1)/logs $(1)/objects
+	$(SIGNOFF) run signoff/roi_lane.toml -j $(THREADS) --only parasitics -D lane_results=$(3) --out $(1)/extraction
+	$(call lane_eco_orfs,$(1)) ECO_SOURCE=$(2) ECO_RESULTS=$(1)/results ECO_SPEF_DIR=$(1)/extraction/parasitics \
+	  ECO_START=edit RUN_LOG_NAME_STEM=eco_spef_edit run RUN_SCRIPT=flow/common/eco_spef.tcl
+	$(call lane_eco_orfs,$(1)) ECO_SOURCE=$(2) ECO_RESULTS=$(1)/results ECO_SPEF_DIR=$(1)/extraction/parasitics \
+	  ECO_START=route RUN_LOG_NAME_STEM=eco_spef_route run RUN_SCRIPT=flow/common/eco_spef.tcl
+endef
+define lane_eco_finish
+	cp $(LANE_RESULTS)/lane_outline.mk $(LANE_RESULTS)/lane_plan.tcl $(1)/results/
+	cp $(1)/results/6_1_fill.sdc $(1)/results/6_final.sdc
+	$(call lane_eco_orfs,$(1)) do-6_report do-gds
+endef
+LANE_STAGE_INPUTS_eco       = flow/common/eco_spef.tcl
 LANE_STAGE_INPUTS_eco2      = flow/common/eco_spef.tcl
 
-# The edit stage saves its database and ends; routing runs in a new session.
+$(LANE_ECO)/results/6_1_fill.odb: $(LANE_RESULTS)/6_final.gds $(LANE_STAMPS)/eco.sha256
+	$(call lane_eco_round,$(LANE_ECO),$(LANE_RESULTS),$(LANE_REL)/results)
+
+$(LANE_ECO)/results/6_final.gds: $(LANE_ECO)/results/6_1_fill.odb
+	$(call lane_eco_finish,$(LANE_ECO))
+
 $(LANE_ECO2)/results/6_1_fill.odb: $(LANE_ECO)/results/6_final.gds $(LANE_STAMPS)/eco2.sha256
-	mkdir -p $(LANE_ECO2)/results $(LANE_ECO2)/reports $(LANE_ECO2)/logs $(LANE_ECO2)/objects
-	$(SIGNOFF) run signoff/roi_lane.toml -j $(THREADS) --only parasitics --out $(LANE_ECO2)/extraction
-	$(LANE_ECO2_RUN) ECO_START=edit RUN_LOG_NAME_STEM=eco_spef_edit
-	$(LANE_ECO2_RUN) ECO_START=route RUN_LOG_NAME_STEM=eco_spef_route
+	$(call lane_eco_round,$(LANE_ECO2),$(LANE_ECO)/results,$(LANE_REL)/eco/results)
 
 $(LANE_ECO2)/results/6_final.gds: $(LANE_ECO2)/results/6_1_fill.odb
-	cp $(LANE_RESULTS)/lane_outline.mk $(LANE_RESULTS)/lane_plan.tcl $(LANE_ECO2)/results/
-	cp $(LANE_ECO2)/results/6_1_fill.sdc $(LANE_ECO2)/results/6_final.sdc
-	$(LANE_ECO2_ORFS) do-6_report do-gds
+	$(call lane_eco_finish,$(LANE_ECO2))
 
 lane-eco:       $(LANE_ECO)/results/6_final.gds
 lane-eco2:      $(LANE_ECO2)/results/6_final.gds
@@ -225,7 +224,7 @@ TOP_STAGE_INPUTS_gp        = flow/roi_top/interfaces.tcl flow/common/scan_swap.t
 TOP_STAGE_INPUTS_cts       = flow/common/post_cts.tcl flow/roi_top/pre_cts.tcl flow/roi_top/open_band.tcl \
                              flow/roi_top/clock_tree.tcl flow/roi_top/clock_balance.tcl flow/roi_top/post_cts.tcl \
                              flow/common/clock_fanout.tcl
-TOP_STAGE_INPUTS_route     = flow/common/edge_diodes.tcl flow/roi_top/pre_route.tcl
+TOP_STAGE_INPUTS_route     = flow/common/edge_diodes.tcl flow/roi_top/pre_route.tcl flow/roi_top/post_grt.tcl
 TOP_STAGE_INPUTS_early     = $(TOP_RTL) rtl/roi_lane.sv design.json $(TOP_SDC) $(TOP_SETTINGS) \
                              flow/common/design_files.py flow/roi_top/lane_ports.py
 

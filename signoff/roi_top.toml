@@ -159,6 +159,16 @@ workload = "test=$power_run"
 mode     = "func"
 
 # ==============================================================
+# Layout decks
+# ==============================================================
+
+# The kit's extra rules are left out, as at a release of a design over
+# 10,000 cells: on the top with its four lanes they took over two hours
+# on their own, and each lane's own run checks them on its GDS.
+[decks]
+extra_rules = false
+
+# ==============================================================
 # Allowed structures
 # ==============================================================
 

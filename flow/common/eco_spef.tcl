@@ -262,20 +262,14 @@ foreach bterm [$block getBTerms] {
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# A sink left on a branch net, far from its driver, moves to the nearest leaf.
-set stray  [get_pins {u_banks/rd_data[225]$_DFF_P_/CLK}]
-set branch [get_nets -of_objects $stray]
-set leaf   [get_nets -of_objects [get_pins clkbuf_leaf_898_clk_regs/X]]
-disconnect_pin $branch $stray
-connect_pin $leaf $stray
-
-# CTS clustered sinks across the bank pairs, so some tree nets run up to
-# 1.8 mm around a pair from one driver. Where that wire costs more than
-# 120 ps, a repeater goes at the channel mouth that halves the route best.
+# A tree net that runs round a bank pair from one driver and costs more than
+# 120 ps of wire gets a repeater at the channel mouth that halves the route
+# best. The trunk (clk_pin and clk_trunk_*) crosses the channels by design.
 set channel_length [expr {[lindex $lane_plan(readout) 0] - [lindex $lane_plan(output) 1]}]
 set clock_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [llength [crossing $net]] && [wire_delay $net] > 0.12} {
+  if {[$net getSigType] ne "CLOCK" || [regexp {^clk_(pin|trunk_)} [$net getName]]} continue
+  if {[llength [crossing $net]] && [wire_delay $net] > 0.12} {
     lappend clock_nets $net
   }
 }

@@ -150,3 +150,174 @@ proc balance_leaves { quantile prefix refresh } {
   puts [format "clock_balance: target %.3f ns, %d cells" $target $count]
 }
 
+
+# ------------------------------------------------------------------------------
+# Delay ahead of early band taps
+# ------------------------------------------------------------------------------
+
+# Each band's cluster (clock_tree.tcl) is delayed until its mean arrival is
+# closest to the latest band's: cells from LANE_CLOCK_BAND_DELAY_CELLS go
+# ahead of the band's tap, the largest first while the shortfall exceeds one
+# and a half of its measured step. A sink belongs to the band its clock pin
+# lies in.
+proc band_of { iterm } {
+  global lane_plan
+  set box [$iterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDefUnits]}]
+  expr {$y < [lindex $lane_plan(readout) 0] ? "output" : ($y < [lindex $lane_plan(ingest) 0] ? "readout" : "ingest")}
+}
+
+proc band_arrivals {} {
+  set result [dict create output {} readout {} ingest {}]
+  report_worst_slack -max > /dev/null
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![is_sink $iterm]} continue
+    dict lappend result [band_of $iterm] [get_property $pin arrival_max_rise]
+  }
+  return $result
+}
+
+proc balance_bands { refresh } {
+  global lane_plan
+  source $::env(LANE_PLAN)
+  source $::env(OBJECTS_DIR)/lane_clock_clusters.tcl
+  set block [ord::get_db_block]
+  set cells $::env(LANE_CLOCK_BAND_DELAY_CELLS)
+  set now [band_arrivals]
+  set target 0.0
+  dict for {band values} $now {
+    if {[llength $values] == 0} {
+      error "clock_balance: no timed sink in the $band band"
+    }
+    set target [expr {max($target, [mean $values])}]
+  }
+  dict for {band tap_name} $lane_clock_taps {
+    set tap [$block findInst $tap_name]
+    if {$tap eq "NULL"} {
+      error "clock_balance: no tap buffer $tap_name"
+    }
+    set before [mean [dict get $now $band]]
+    set mean_now $before
+    set count 0
+    while {$mean_now < $target} {
+      set largest [lindex $cells 0]
+      set trial $cells
+      if {[info exists step($largest)] && $target - $mean_now > 1.5 * $step($largest)} {
+        set trial [list $largest]
+      }
+      set inst ""
+      set best ""
+      foreach cell $trial {
+        if {$inst eq ""} {
+          set inst [insert_ahead [$tap findITerm A] [[ord::get_db] findMaster $cell] clk_band_${band}_[incr count]]
+        } else {
+          $inst swapMaster [[ord::get_db] findMaster $cell]
+        }
+        uplevel #0 $refresh
+        set after [mean [dict get [band_arrivals] $band]]
+        set step($cell) [expr {$after - $mean_now}]
+        if {$best eq "" || abs($after - $target) < abs([lindex $best 1] - $target)} {
+          set best [list $cell $after]
+        }
+      }
+      if {[llength $trial] > 1 && abs([lindex $best 1] - $target) >= abs($mean_now - $target)} {
+        # no cell brings the mean closer: the last one comes out again
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $input
+        odb::dbNet_destroy $output
+        uplevel #0 $refresh
+        incr count -1
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+      set mean_now [lindex $best 1]
+    }
+    uplevel #0 $refresh
+    puts [format "clock_balance: %s band from %.3f to %.3f ns against %.3f ns, %d delay cells" \
+      $band $before [mean [dict get [band_arrivals] $band]] $target $count]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates lifted toward their tap
+# ------------------------------------------------------------------------------
+
+# The tree builder hangs each clock gate on a leaf like a register, and the
+# gate and its own tree then come on top: its registers are late against the
+# rest of their band. A late gate's clock pin moves to the input net of its
+# driver, one stage nearer the tap, while that net has room under the fanout
+# limit and the gated registers' mean stays later than the band's by more
+# than half the stage saved.
+proc gated_sinks { net } {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[is_sink $iterm]} {
+      lappend result [[$iterm getInst] getName]
+    } else {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend result {*}[gated_sinks [$output getNet]]
+        }
+      }
+    }
+  }
+  return $result
+}
+
+proc sink_means { gate_sinks } {
+  set gated {}
+  set free [dict create output {} readout {} ingest {}]
+  report_worst_slack -max > /dev/null
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![is_sink $iterm]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[dict exists $gate_sinks [[$iterm getInst] getName]]} {
+      lappend gated $arrival
+    } else {
+      dict lappend free [band_of $iterm] $arrival
+    }
+  }
+  list $gated $free
+}
+
+proc lift_gates { refresh } {
+  global lane_plan
+  source $::env(LANE_PLAN)
+  set block [ord::get_db_block]
+  foreach gate [$block getInsts] {
+    if {![string match "*slgcp*" [[$gate getMaster] getName]]} continue
+    set gate_sinks [dict create]
+    foreach name [gated_sinks [[$gate findITerm GCLK] getNet]] {
+      dict set gate_sinks $name 1
+    }
+    set clock_pin [$gate findITerm CLK]
+    set band [band_of $clock_pin]
+    lassign [sink_means $gate_sinks] gated free
+    set before [expr {[mean $gated] - [mean [dict get $free $band]]}]
+    set late $before
+    set lifts 0
+    while 1 {
+      set driver [driver_of [$clock_pin getNet]]
+      if {$driver eq "" || ![string match "*buf*" [[[$driver getInst] getMaster] getName]]} break
+      set input [clock_input [$driver getInst]]
+      if {$input eq "" || [llength [[$input getNet] getITerms]] > 8} break
+      set name [[$driver getInst] getName]
+      set saved [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      if {$late < 0.5 * $saved} break
+      $clock_pin disconnect
+      $clock_pin connect [$input getNet]
+      incr lifts
+      uplevel #0 $refresh
+      lassign [sink_means $gate_sinks] gated free
+      set late [expr {[mean $gated] - [mean [dict get $free $band]]}]
+    }
+    puts [format "clock_balance: %s, %d registers, %.3f ns late against the %s band, %.3f ns after %d lifts" \
+      [$gate getName] [dict size $gate_sinks] $before $band $late $lifts]
+  }
+}

@@ -72,11 +72,21 @@ export SCAN_CHAIN_BITS         = 0 1 2 3 4 5 6 7
 
 # The clock routes on Metal4 and Metal5 and is timed with their resistance.
 # The clock gates move to the middle of their registers before the tree is
-# built, and the SRAMs' clock pins join the register tree after it, each
+# built. A trunk through the west channel feeds one tap for each band
+# (clock_tree.tcl), and the tree builder makes a tree below each tap and each
+# clock gate. The SRAMs' clock pins join the register tree after it, each
 # beside a leaf buffer. Registers far from their driver get a buffer of their
-# own, and delay goes ahead of early leaves, once after the tree and again on
-# the global routes (clock_balance.tcl).
+# own, the bands are delayed to a common mean, and delay goes ahead of early
+# leaves, once after the tree and again on the global routes
+# (clock_balance.tcl).
 export CTS_BUF_DISTANCE           = 200
+export CTS_ARGS                   = -sink_clustering_enable -repair_clock_nets \
+                                    -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                    -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                    -clk_nets {clk_regs_output clk_regs_readout clk_regs_ingest u_readout/pipeline_clk u_bist/engine_clk}
+export LANE_CLOCK_TAP_CELL        = sg13g2_buf_8
+export LANE_CLOCK_TRUNK_OFFSET    = 30
+export LANE_CLOCK_BAND_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
 export PRE_CTS_TCL                = $(LANE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL               = $(LANE_FLOW)/post_cts.tcl
 export POST_GLOBAL_ROUTE_TCL      = $(LANE_FLOW)/post_grt.tcl

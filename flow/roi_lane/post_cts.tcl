@@ -141,9 +141,11 @@ puts "post_cts: $moved buffers for far sinks"
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Delay ahead of early leaves
+# Gates lifted, delay ahead of early bands and leaves
 # ------------------------------------------------------------------------------
 
+lift_gates {estimate_parasitics -placement}
+balance_bands {estimate_parasitics -placement}
 balance_leaves $::env(LANE_CLOCK_TARGET_QUANTILE) clk_delay {estimate_parasitics -placement}
 
 source $::env(FLOW_COMMON)/post_cts.tcl

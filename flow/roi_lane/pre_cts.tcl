@@ -1,5 +1,5 @@
 # ==============================================================================
-# pre_cts.tcl    Clock layers, pin buffer, gates moved, banks set aside
+# pre_cts.tcl    Clock layers, pin buffer, gates, banks aside, trunk
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -83,3 +83,9 @@ foreach iterm [$pin_net getITerms] {
   }
 }
 puts "pre_cts: [llength $::lane_bank_clock_pins] bank clock pins set aside, clock on $::env(LANE_CLOCK_LAYERS)"
+
+# ------------------------------------------------------------------------------
+# Trunk and band taps
+# ------------------------------------------------------------------------------
+
+source $::env(LANE_FLOW)/clock_tree.tcl

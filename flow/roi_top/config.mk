@@ -68,6 +68,7 @@ endif
 
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/floorplan.tcl
 export TAPCELL_TCL         = $(TOP_FLOW)/rows.tcl
+export FRAME_BUFFER_HALO   = 4.8
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL        = $(TOP_FLOW)/taps.tcl
 export MAX_ROUTING_LAYER   = TopMetal1

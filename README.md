@@ -95,18 +95,25 @@ Open, each with its figure in `signoff/pending`:
 - The lane: hold at bank 0's write data (-0.080 ns), slew at four of bank
   1's data pins, 11 antenna nets, the RTL proof, which pairs registers by a
   name that synthesis changes, and 0.677 ns of register skew (run lane-13).
-  The lane's new clock-tree steps and the synthesis naming hook are in the
-  flow but have not yet built a routed lane: a trial build reached detailed
-  routing, and its balancing on global routes added 2,973 buffers to narrow
-  the spread only from 0.53 to 0.43 ns, raising the mean to 2.27 ns (global-route
-  estimates at the slow corner), so that step is still to be judged.
+  The lane's flow now builds its tree as a trunk through the west channel
+  with one tap and tree per band, so that no clock net crosses a bank
+  pair, and keeps register arrays' names through synthesis. A build of it
+  (run lane-14, in progress) read at global route a register clock spread
+  of 0.182 ns and a mean of 1.62 ns at the slow corner (nominal, no
+  derate), against 0.818 ns and 2.64 ns for the lane-13 tree there; it is
+  not yet routed, repaired or signed off.
 - The top: setup -0.029 ns and hold -0.022 ns, 34 slew and 30 capacitance
   misses, two clock roots at fanout 16, and one lockup latch whose clock
   came ahead of its cluster's delay (run top-05). The flow now splits the
   roots and moves clones behind the delay; both act from the top's next
   tree. An ECO that repaired and routed the top again in full took its
   clock off Metal4 and above and lost 1.9 ns of setup, so it was not kept.
-- The top's DRC, which had not finished when this was written.
+- The top's DRC: on top-05's GDS (the lanes as black boxes, passed in
+  their own run; the kit's extra rules left out, as at a release of a
+  design of this size) the deck found cells and fill within 0.5 um of the
+  frame buffer macros' west and east edges (NBL.b, NBL.c, NBL.d, NW.b1; 63
+  markers). From the top's next floorplan no row comes within 4.8 um of
+  those macros.
 - Flat timing over both levels: sign-off's extraction leaves 2,654 drivers
   without parasitics in the flat session, so only estimates stand.
 - `make signoff` has not been run from a clean checkout in one go; its steps
