@@ -110,6 +110,14 @@ export PRE_GLOBAL_ROUTE_TCL    = $(LANE_FLOW)/pre_route.tcl
 export EDGE_DIODES             = inputs
 
 # ------------------------------------------------------------------------------
+# Timing views
+# ------------------------------------------------------------------------------
+
+# Transition at the lane's clock pin, ns, by corner: the top's leaf buffers
+# gave 0.110, 0.077 and 0.056 in run top-05's sign-off.
+export VIEW_CLOCK_SLEW         = slow 0.110 typ 0.077 fast 0.056
+
+# ------------------------------------------------------------------------------
 # Gate
 # ------------------------------------------------------------------------------
 

@@ -14,8 +14,10 @@ from pathlib import Path
 MODES          = ["func", "shift", "capture", "bist", "tap"]
 CORNERS        = ["slow", "fast"]
 CORNER_NAMES   = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}   # sign-off's names
-SESSION        = Path(__file__).with_name("flat_sta.tcl")
+SESSION        = Path(__file__).with_name("flat_parasitics.tcl")
+TIMING         = Path(__file__).with_name("flat_sta.tcl")
 FIGURES        = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
+DRIVER_CLASSES = ("unconnected", "unloaded", "loaded", "partial")
 NUMBER         = r"(-?[0-9.]+(?:e[-+]?[0-9]+)?)"
 
 # sta's own report lines; any other line without a tag fails
@@ -27,6 +29,11 @@ RESULT_LINES = {
     "unannotated":     re.compile(r"Found (\d+) unannotated drivers\.$"),
     "partial":         re.compile(r"Found (\d+) partially unannotated drivers\.$"),
 }
+
+# The path search warns once that clk and tck share no period. Every path
+# between them is bounded by set_max_delay -ignore_clock_latency and has no
+# hold check, so no cycle relation is used; any other warning fails.
+ACCEPTED_WARNINGS = ("Warning 1010: No common period was found between clocks clk and tck.",)
 
 
 class SessionError(Exception):
@@ -69,7 +76,7 @@ def stamp(inputs):
     for name, path in sorted(inputs.items()):
         state = os.stat(path)
         lines.append(f"input: {name} {path} {state.st_size} {int(state.st_mtime)}")
-    for path in (SESSION, Path("constraints/roi_top.sdc"), Path("constraints/roi_modes.sdc")):
+    for path in (SESSION, TIMING, Path("constraints/roi_top.sdc"), Path("constraints/roi_modes.sdc")):
         lines.append(f"input: script {path} {path.stat().st_size} {int(path.stat().st_mtime)}")
     return lines
 
@@ -98,9 +105,23 @@ def run_session(args, mode, corner):
 
 
 def check_annotation(args, mode, corner, session):
-    unannotated = session["annotation"]["unannotated"] + session["annotation"]["partial"]
-    if not args.no_spef and unannotated:
-        raise SessionError(f"{mode}/{corner}: {unannotated} drivers without parasitics from the SPEF files")
+    """Every loaded net annotated; a driver without a net or a load needs none."""
+    drivers = session["drivers"]
+    if args.no_spef:
+        if session["listing"] != "skipped":
+            raise SessionError(f"{mode}/{corner}: drivers listed in a run without parasitics")
+        return session
+    if session["listing"] != "end":
+        raise SessionError(f"{mode}/{corner}: unannotated drivers not listed")
+    listed = len(drivers["unconnected"]) + len(drivers["unloaded"]) + len(drivers["loaded"])
+    if listed != session["annotation"]["unannotated"] or len(drivers["partial"]) != session["annotation"]["partial"]:
+        raise SessionError(f"{mode}/{corner}: {listed} and {len(drivers['partial'])} drivers listed, sta found "
+                           f"{session['annotation']['unannotated']} and {session['annotation']['partial']}")
+    missing = drivers["loaded"] + drivers["partial"]
+    if missing:
+        names = ", ".join(missing[:8]) + (f" and {len(missing) - 8} more" if len(missing) > 8 else "")
+        raise SessionError(f"{mode}/{corner}: {len(drivers['loaded'])} loaded nets without parasitics and "
+                           f"{len(drivers['partial'])} partly annotated, at {names}")
     return session
 
 
@@ -132,7 +153,9 @@ def parse(lines, mode, corner):
 
 
 def parse_lines(lines, mode, corner):
-    session = {"sinks": [], "lane_clocks": {}, "figures": {}, "annotation": {}}
+    session = {"sinks": [], "lane_clocks": {}, "figures": {}, "annotation": {}, "listing": None,
+               "worst": {}, "internal": {},
+               "drivers": {name: [] for name in DRIVER_CLASSES}}
     section = None
     for line in lines:
         line = line.strip()
@@ -155,8 +178,16 @@ def parse_lines(lines, mode, corner):
                 session["lane_clocks"][words[1]] = (number(words[2], line), number(words[3], line))
             elif words[0] == "end":
                 session["end"] = True
+            elif words[0] in ("worst", "internal") and len(words) == 5 and words[1] in ("setup", "hold"):
+                session[words[0]][words[1]] = (number(words[2], line), words[3], words[4])
+            elif words[0] == "driver" and len(words) == 4 and words[1] in DRIVER_CLASSES:
+                session["drivers"][words[1]].append(words[2])
+            elif words[0] == "annotation" and words[1:] in (["end"], ["skipped"]):
+                session["listing"] = words[1]
             else:
                 raise SessionError(f"unparsed line: {line}")
+            continue
+        if line in ACCEPTED_WARNINGS:
             continue
         for key, pattern in RESULT_LINES.items():
             match = pattern.match(line)
@@ -173,6 +204,8 @@ def parse_lines(lines, mode, corner):
         else:
             raise SessionError(f"unparsed line: {line}")
     missing = [figure for figure in FIGURES if figure not in session["figures"]]
+    missing += [f"{kind} {check}" for kind in ("worst", "internal") for check in ("setup", "hold")
+                if check not in session[kind]]
     if missing or "end" not in session or len(session["annotation"]) != 2:
         raise SessionError(f"report incomplete (missing {missing or 'end'})")
     return session
@@ -198,7 +231,8 @@ def main():
     args = parser.parse_args()
     results, failures = run_sessions(args)
 
-    print(f"{'mode':8} {'corner':6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>10} {'hold TNS':>11} {'unannotated':>11}")
+    print(f"{'mode':8} {'corner':6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>10} {'hold TNS':>11} "
+          f"{'reg setup':>10} {'reg hold':>10} {'unannotated':>11} {'no load':>7}")
     misses = []
     for mode in args.modes:
         for corner in args.corners:
@@ -207,13 +241,22 @@ def main():
                 continue
             session = results[(mode, corner)]
             figures = session["figures"]
-            unannotated = session["annotation"]["unannotated"] + session["annotation"]["partial"]
+            drivers = session["drivers"]
+            unannotated = len(drivers["loaded"]) + len(drivers["partial"])
+            idle = len(drivers["unconnected"]) + len(drivers["unloaded"])
+            internal = session["internal"]
             print(f"{mode:8} {corner:6} {figures['setup_wns']:10.3f} {figures['setup_tns']:11.3f} "
-                  f"{figures['hold_wns']:10.3f} {figures['hold_tns']:11.3f} {unannotated:11d}")
-            misses += [f"{mode}/{corner} {name} {figures[name]:.3f} ns"
-                       for name in ("setup_wns", "hold_wns") if figures[name] < 0]
+                  f"{figures['hold_wns']:10.3f} {figures['hold_tns']:11.3f} {internal['setup'][0]:10.3f} "
+                  f"{internal['hold'][0]:10.3f} {unannotated:11d} {idle:7d}")
+            for check in ("setup", "hold"):
+                if figures[f"{check}_wns"] < 0:
+                    start, end = session["worst"][check][1:]
+                    misses.append(f"{mode}/{corner} {check}_wns {figures[f'{check}_wns']:.3f} ns, {start} to {end}")
     print("units: ns; netlists", args.top_netlist, args.lane_netlist,
           "without parasitics (estimate)" if args.no_spef else f"with {args.top_spef} and {args.lane_spef}")
+    print("reg setup, reg hold: worst register-to-register slack, which leaves out the port budgets that the")
+    print("SDC counts from the mean clock arrival over both levels' registers")
+    print("unannotated: loaded nets without parasitics; no load: drivers without a net or a load")
 
     for failure in sorted(failures):
         print("FAIL ", failure)
