@@ -118,6 +118,8 @@ define lane_eco_finish
 	cp $(1)/results/6_1_fill.sdc $(1)/results/6_final.sdc
 	$(call lane_eco_orfs,$(1)) do-6_report do-gds
 endef
+# the repaired lane that the top and sign-off take
+LANE_FINAL     = $(LANE_ECO)
 LANE_STAGE_INPUTS_eco       = flow/common/eco_spef.tcl
 LANE_STAGE_INPUTS_eco2      = flow/common/eco_spef.tcl
 
@@ -197,6 +199,7 @@ TOP_VIEWS     = $(LANE_VIEWS)/roi_lane.lef $(LANE_VIEWS)/roi_lane_slow.lib $(LAN
 DESIGN_RTL   := $(shell $(PYTHON) flow/common/design_files.py design.json)
 TOP_RTL       = $(filter-out rtl/roi_lane.sv rtl/lane_%.sv rtl/sram_sp_512x64.sv,$(DESIGN_RTL))
 TOP_ORFS      = $(ORFS) DESIGN_CONFIG=flow/roi_top/config.mk TOP_BUILD=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) \
+                LANE_GDS=$(LANE_FINAL)/results/6_final.gds \
                 WORK_HOME=$(TOP_BUILD) LOG_DIR=$(TOP_BUILD)/logs OBJECTS_DIR=$(TOP_BUILD)/objects \
                 REPORTS_DIR=$(TOP_REPORTS) RESULTS_DIR=$(TOP_RESULTS) NUM_CORES=$(THREADS) \
                 VERILOG_FILES="$(TOP_RTL)"
@@ -255,7 +258,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_ECO2)/results/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_FINAL)/results/6_final.gds
 	$(TOP_ORFS) do-gds
 
 # Repair of the routed top on global-route parasitics, after the top's own
@@ -263,6 +266,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_ECO2)/results/6_fi
 # fanout. The repaired top is finished in a folder of its own.
 TOP_ECO       = $(TOP_BUILD)/eco
 TOP_ECO_ORFS  = $(ORFS) DESIGN_CONFIG=flow/roi_top/config.mk TOP_BUILD=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) \
+                LANE_GDS=$(LANE_FINAL)/results/6_final.gds \
                 WORK_HOME=$(TOP_ECO) LOG_DIR=$(TOP_ECO)/logs OBJECTS_DIR=$(TOP_BUILD)/objects \
                 REPORTS_DIR=$(TOP_ECO)/reports RESULTS_DIR=$(TOP_ECO)/results NUM_CORES=$(THREADS) \
                 VERILOG_FILES="$(TOP_RTL)"
@@ -352,13 +356,13 @@ FLAT_OUT    ?= build/flat
 LEVELS_OUT  ?= build/levels
 
 # lane views from the repaired lane, one corner a session
-lane-views-final: $(LANE_ECO2)/results/6_final.gds
+lane-views-final: $(LANE_FINAL)/results/6_final.gds
 	for corner in slow typ fast; do \
-	  $(LANE_ECO2_ORFS) CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(LANE_VIEWS) \
+	  $(call lane_eco_orfs,$(LANE_FINAL)) CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(LANE_VIEWS) \
 	    RUN_LOG_NAME_STEM=views_$$corner run RUN_SCRIPT=flow/common/views.tcl || exit 1; \
 	done
 
-signoff-lane: $(LANE_ECO2)/results/6_final.gds
+signoff-lane: $(LANE_FINAL)/results/6_final.gds
 	$(SIGNOFF) run signoff/roi_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/roi_lane
 
 signoff-top: $(TOP_ECO)/results/6_final.gds
@@ -379,7 +383,7 @@ NETSIM       = build/netsim
 LANE_NETLIST = $(NETSIM)/roi_lane_final.v
 TOP_NETLIST  = $(NETSIM)/roi_top_final.v
 
-$(LANE_NETLIST): $(LANE_ECO2)/results/6_final.odb
+$(LANE_NETLIST): $(LANE_FINAL)/results/6_final.odb
 	mkdir -p $(NETSIM)
 	NETSIM_ODB=$< NETSIM_NETLIST=$@ openroad -no_init -exit tests/cases/write_netlist.tcl
 

@@ -8,15 +8,17 @@ patience = 4
 
 [vars]
 power_run    = "workload"
-# the lane as it is signed off: eco2/results after the second ECO stage
-lane_results = "eco2/results"
+# the lane as it is signed off: eco/results after the ECO stage
+lane_results = "eco/results"
 # the top as it is signed off: eco/results after the stage that renames nets
 top_results  = "eco/results"
+# the top's build folder
+top_build    = "build/roi_top"
 
 [files]
-synth = "build/roi_top/results/1_2_yosys.v"
-odb   = "build/roi_top/$top_results/6_final.odb"
-gds   = "build/roi_top/$top_results/6_final.gds"
+synth = "$top_build/results/1_2_yosys.v"
+odb   = "$top_build/$top_results/6_final.odb"
+gds   = "$top_build/$top_results/6_final.gds"
 
 # ==============================================================
 # Port budgets beyond the specification's

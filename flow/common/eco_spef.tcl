@@ -404,8 +404,13 @@ exit
 
 # Untouched nets keep their wires, and the detailed router routes the rest
 # along the new guides.
+# Antennas are repaired on the global routes first, as the flow's own global
+# route stage does: on the first round's 523 new channel nets, diode rounds
+# after detailed routing alone left 16 of 246 nets.
 if {$eco_start eq "route"} {
   global_route -allow_congestion
+  repair_antennas -iterations [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) : 5}]
+  check_placement -verbose
   detailed_route -output_drc $eco_reports/eco_spef_drc.rpt -verbose 1
   write_db $eco_objects/eco_routed.odb
 }

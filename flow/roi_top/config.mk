@@ -37,7 +37,7 @@ export BUFFER_MACRO        = RM_IHPSG13_2P_512x32_c2_bm_bist
 export LANE_LEF           ?= $(LANE_VIEWS)/roi_lane.lef
 export BUFFER_LEF          = $(SRAM_DIR)/lef/$(BUFFER_MACRO).lef
 export ADDITIONAL_LEFS     = $(BUFFER_LEF) $(LANE_LEF)
-export LANE_GDS           ?= build/roi_lane/eco2/results/6_final.gds
+export LANE_GDS           ?= build/roi_lane/eco/results/6_final.gds
 export ADDITIONAL_GDS      = $(SRAM_DIR)/gds/$(BUFFER_MACRO).gds $(LANE_GDS)
 ifeq ($(TOP_EARLY),1)
 export SYNTH_BLACKBOXES    = roi_lane
