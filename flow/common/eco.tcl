@@ -99,6 +99,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# nets that an edit left without wires are routed with the rest
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    dict set ::touched [$net getId] $net
+  }
+}
 set rerouted 0
 dict for {name net} $::touched {
   set wire [$net getWire]

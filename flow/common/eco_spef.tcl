@@ -295,12 +295,15 @@ foreach net $clock_nets {
 
 # A weak driver (a scan flop or a placer's buf_1) on the 1.2 mm route round a
 # pair misses setup by up to 1.9 ns. Each such net gets a buf_8 beside its
-# driver and a buf_4 at the far channel mouth, for every band it reaches.
+# driver and a buf_4 at the far channel mouth, for every band it reaches;
+# in a later round, nets that already start at such a buf_8 are left out.
 set data_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set found [crossing $net]
   if {![llength $found]} continue
+  # a net that an earlier round buffered is left to the repair
+  if {[string match "*channel_driver*" [[[lindex $found 0] getInst] getName]]} continue
   set pin [lindex [sta_pins [list [lindex $found 0]]] 0]
   set wire [get_nets -of_objects $pin]
   if {[get_property $pin slack_max] < 0.3 || [sta::Net_capacitance $wire [sta::cmd_scene] max] > 0.25e-12} {
@@ -407,11 +410,53 @@ exit
 # Antennas are repaired on the global routes first, as the flow's own global
 # route stage does: on the first round's 523 new channel nets, diode rounds
 # after detailed routing alone left 16 of 246 nets.
+# The router can stop with DRT-1231 on a pin of an untouched net that new
+# cells left without an access point (u_banks/rd_data[192]/SCD in the second
+# round of run lane-14). The wires of the nets on such pins, read from this
+# session's log (RUN_LOG_NAME_STEM eco_spef_route), are removed, and the
+# route runs again, at most ECO_ACCESS_RETRIES times.
+proc route_freeing_pins {} {
+  set block [ord::get_db_block]
+  set log [file join $::env(LOG_DIR) eco_spef_route.log]
+  set retries [expr {[info exists ::env(ECO_ACCESS_RETRIES)] ? $::env(ECO_ACCESS_RETRIES) : 4}]
+  set freed [dict create]
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::eco_reports/eco_spef_drc.rpt -verbose 1} message]} {
+      return
+    }
+    if {![string match "*DRT-1231*" $message] || $attempt >= $retries} {
+      error $message
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set count 0
+    foreach {-> name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      if {[dict exists $freed $name]} continue
+      dict set freed $name 1
+      set cut [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for pin $name"
+      }
+      set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "eco: DRT-1231 with no new pin to free in $log"
+    }
+    puts "eco: wires of $count nets removed for pin access, routing again"
+  }
+}
+
 if {$eco_start eq "route"} {
   global_route -allow_congestion
   repair_antennas -iterations [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) : 5}]
   check_placement -verbose
-  detailed_route -output_drc $eco_reports/eco_spef_drc.rpt -verbose 1
+  route_freeing_pins
   write_db $eco_objects/eco_routed.odb
 }
 
@@ -424,7 +469,7 @@ set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_R
 set round 0
 while {$round < $rounds && [check_antennas]} {
   repair_antennas
-  detailed_route -output_drc $eco_reports/eco_spef_drc.rpt -verbose 1
+  route_freeing_pins
   incr round
   write_db $eco_objects/eco_antenna_$round.odb
 }

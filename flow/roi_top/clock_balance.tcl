@@ -60,8 +60,42 @@ proc arrivals {} {
   return $result
 }
 
-# a delay cell ahead of a buffer's input, placed at the buffer; every load of
-# that input moves behind it, clones of the buffer included
+# the tree builder's clones of a tap buffer hang on the tap's input beside
+# it, often at the end of a long wire. A buffer of the tap's cell at the tap
+# drives them, so that they follow the tap behind its delay cells and no
+# delay cell drives their wire. The trunk's, the H-tree's and the other taps'
+# own stages (clk_*) stay: a tap of one stage shares its input with them.
+proc clone_driver { buffer } {
+  set block [ord::get_db_block]
+  set input [[$buffer findITerm A] getNet]
+  set clones {}
+  foreach iterm [$input getITerms] {
+    set load [$iterm getInst]
+    if { [$iterm isInputSignal] && $load ne $buffer && ![string match {clk_*} [$load getName]] } {
+      lappend clones $iterm
+    }
+  }
+  if { [llength $clones] == 0 } {
+    return 0
+  }
+  set name [$buffer getName]_clones
+  set driver [odb::dbInst_create $block [$buffer getMaster] $name]
+  $driver setLocation {*}[$buffer getLocation]
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm $clones {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$driver findITerm A] connect $input
+  [$driver findITerm X] connect $net
+  puts "clock_balance: [llength $clones] clones of [$buffer getName] behind $name"
+  return 1
+}
+
+# a delay cell ahead of a tap buffer's input, placed at the buffer; the
+# buffer and its clones' driver move behind it
 proc delay_cell { buffer cell name } {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
@@ -70,7 +104,7 @@ proc delay_cell { buffer cell name } {
   set input [[$buffer findITerm A] getNet]
   set loads {}
   foreach iterm [$input getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [[$iterm getInst] getName] in [list [$buffer getName] [$buffer getName]_clones] } {
       lappend loads $iterm
     }
   }
@@ -112,6 +146,10 @@ dict for {cluster sinks} $clock_clusters {
   set last [$block findInst [dict get $clock_taps $cluster]]
   if { $last eq "NULL" } {
     error "clock_balance: no tap buffer [dict get $clock_taps $cluster] for cluster $cluster"
+  }
+  if { [clone_driver $last] } {
+    estimate_parasitics -placement
+    set now [arrivals]
   }
   set mean_now [mean [dict get $now $cluster]]
   set before $mean_now

@@ -9,24 +9,31 @@ uplink. A 16-bit downlink carries configuration and ROI requests. It is built
 in IHP SG13G2 at 115 MHz as four identical lane partitions (`roi_lane`) under a
 shared top (`roi_top`), with 18 SRAMs, full scan, memory BIST and a JTAG TAP.
 
-The design is **not signed off**. Both levels are routed to GDS and have been
-through `signoff run` in every mode at both corners: the lane after its
-second ECO stage (run lane-13, every check) and the top with its new supply
-grid and clock tree (run top-05, every check but DRC, whose run on the top's
-GDS had not finished when this was written). The top's layout comes from
-the flow of commit ac43f73 with the naming stage of f2723c2, the lane's from
-the flow of 19970b7 with the ECO stage of 19970b7 and the second ECO stage
-of af54b77 (not run end to end in its committed form; see run lane-13), the
-RTL from fd8ca6b. The figures below are of commit 9202a30's records. Each
-miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The lane partition was rebuilt this
+session with a clock trunk and one tree per band and went through
+`signoff run` with every check in every mode at all three corners (run
+lane-14, after one ECO round): all passes but setup at the slow corner
+(-0.327 ns on 20 endpoints), slew and capacitance at two banks' data pins,
+and 16 antenna nets. The top was rebuilt on that lane (run top-06) and is
+routed, but sign-off's extraction stops with a crash of OpenRCX on it, so
+its last full sign-off is still run top-05, made on the earlier lane
+(lane-13). The lane's layout comes from the flow of commit d4b60d2 (trunk
+and band trees of 0adeafe; the ECO round ran before d4b60d2's
+global-route antenna step), the top's from the flow of d4b60d2 with the
+top hooks as listed in run top-06, the RTL from fd8ca6b. The lane's
+figures below are of run lane-14 (commit of this README), the top's of
+top-05 unless stated. Each miss stands in `signoff/pending` with its
+figure.
 
-![Routed lane partition, run lane-11](runs/lane-11-routed.png)
+![Routed lane partition, run lane-14](runs/lane-14-routed.png)
 
-The picture is one lane partition after detailed routing (run lane-11): the
-ingest band at the top, the two bank pairs blocked over the full width with
-the routing channels west and east of them, the readout band between the
-pairs and the narrow output band at the bottom, with the clock pin at the
-middle of the south edge.
+The picture is one lane partition after detailed routing and its ECO round
+(run lane-14): the ingest band at the top, the two bank pairs blocked over
+the full width with the routing channels west and east of them, the
+readout band between the pairs and the narrow output band at the bottom,
+with the clock pin at the middle of the south edge.
+`runs/lane-14-clock.png` shows its clock tree: the trunk from the pin buffer
+up the west channel and one tree in each band.
 
 ## RTL freeze
 
@@ -45,29 +52,30 @@ in the table below.
 
 The targets are the specification's. Figures name the run that made them.
 Sign-off figures are extracted, in functional mode at the slow corner unless
-stated. The top of top-05 holds the lane of lane-13.
+stated. The top of top-05 holds the lane of lane-13; the top of top-06
+holds lane-14 and has no sign-off figures yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, hits accepted per lane | 1,000 per kcycle | 1,000 per kcycle, 0 lost | bench `workload`, lane-13 |
-| Bench runs on the RTL, gate-level runs | all pass | 12 of 12; 24 of 24 gate-level at each level | lane-13, top-05 |
-| Line and branch coverage | 90%, 90% | top 99.5%, 98.3%; lane 99.2%, 97.9% | top-05, lane-13 |
-| Mutants caught, all and control | 85%, 70% | top 100% and 85%; lane alone 90% and 100% | top-05, lane-13 |
-| Lane synthesized cells (bar 1.5 x 36,000) | 54,000 | 47,280 (39,942 logic) | lane-13 |
-| Lane routing, DRC, LVS | clean | 0 violations, DRC pass, LVS pass | lane-13 |
-| Lane antennas | none | 11 nets on Metal2 (worst ratio 440) | lane-13 |
-| Lane setup and hold WNS | 0 | +0.047 ns; -0.080 ns (4 endpoints, bank 0's write data) | lane-13 |
-| Lane slew and capacitance misses | 0 | 4 (bank 1's data pins) and 0 | lane-13 |
-| Lane static IR drop | 0.6% | 0.24% | lane-13 |
-| Lane power, full-rate workload | no limit (figure only) | 98.7 mW | lane-13 |
-| Lane clock latency and skew, own registers | 0.6 ns skew over both levels | 2.596 ns, 0.677 ns | lane-13 |
+| Throughput, hits accepted per lane | 1,000 per kcycle | 1,000 per kcycle, 0 lost | bench `workload`, lane-14 |
+| Bench runs on the RTL, gate-level runs | all pass | 12 of 12; 24 of 24 gate-level at each level | lane-14, top-05 |
+| Line and branch coverage | 90%, 90% | top 99.5%, 98.3%; lane 99.2%, 97.9% | top-05, lane-14 |
+| Mutants caught, all and control | 85%, 70% | top 100% and 85%; lane alone 90% and 100% (survivors 7, 20 and 31) | top-05, lane-14 |
+| Lane synthesized cells (bar 1.5 x 36,000) | 54,000 | 47,524 (40,294 logic) | lane-14 |
+| Lane routing, DRC, LVS | clean | 0 violations, DRC pass, LVS pass | lane-14 |
+| Lane antennas | none | 16 nets, 15 of them on Metal2 (worst ratio 309) | lane-14 |
+| Lane setup and hold WNS | 0 | -0.327 ns (20 endpoints, bank 3's read data to the readout decoders); +0.017 ns (fast corner) | lane-14 |
+| Lane slew and capacitance misses | 0 | 21 (banks 3 and 1's data pins) and 1 | lane-14 |
+| Lane static IR drop | 0.6% | 0.10% | lane-14 |
+| Lane power, full-rate workload | no limit (figure only) | 87.4 mW | lane-14 |
+| Lane clock latency and skew, own registers | 0.6 ns skew over both levels | 1.725 ns, 0.188 ns; clock-pin slew 47.6 ps at typical | lane-14 |
 | Top setup and hold WNS | 0 | -0.029 ns (7 endpoints); -0.006 ns, and -0.022 ns at the fast corner | top-05 |
 | Top static IR drop | 1.0% | 0.64% (VDD), 0.61% (VSS), at 437 mW with the lanes' own runs' power; 14.7% in top-04 | top-05 |
 | Top routing, LVS of the top's own wiring | clean | pass, pass | top-05 |
 | Top slew, capacitance and fanout misses | 0 | 34, 30, and two clock roots at 16 (limit 8) | top-05 |
 | Top port registers off the mean clock arrival | 0.5 ns | 2.659 ns at one (the last chain's lockup latch), 91 of 92 within | top-05 |
 | Top clock: lane pins, top registers (slow) | within 0.6 ns | lane pins within 15 ps at the tree (estimate); top registers' mean 5.128 ns | top-05 |
-| Insertion delay and skew over both levels (flat, estimate) | 5.1 ns, 0.6 ns | 5.66 ns, 2.90 ns (one lockup latch at 2.49 ns; 96% of sinks within 0.48 ns); the flat run fails for 2,654 drivers without parasitics | top-05 with lane-13 |
+| Insertion delay and skew over both levels (flat, extracted) | 5.1 ns, 0.6 ns | 5.664 ns, 2.901 ns (one lockup latch at 2.49 ns; 0.783 ns without it) | top-05 with lane-13 |
 | Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 897 flops, 10 lockup latches; 4 of 759, 5 latches | lane-13, top-05 |
 | Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass | top-05 with lane-13 |
 | Hold-buffer area | under 10% of cell area | lane 0.93%, top 0.52% | lane-13, top-05 |
@@ -86,36 +94,44 @@ Closed:
 - The project's own scripts in `tests/cases`: scan shift simulation through
   every chain, four-state reset simulation, BIST through the TAP, flat timing
   across both levels, insertion delay and skew, and chain, hold-buffer and
-  utilization figures. Each was seen to fail on a bad input. The netlist
-  simulations and the level figures passed on the final netlists; flat timing
-  and insertion ran there and failed, as listed under open.
+  utilization figures. Each was seen to fail on a bad input. On top-05 with
+  lane-13 the netlist simulations and the level figures passed, and flat
+  timing gave extracted figures with every loaded net annotated (its
+  earlier failure counted outputs that drive nothing); they have not yet
+  run on lane-14 or top-06.
+- The lane's RTL proof: with register arrays keeping their names through
+  synthesis, the final netlist of lane-14 matches the RTL (121 of 22,744
+  compare points rest on 20,000 random cycles, as sign-off notes).
+- The lane's clock: a trunk from the pin buffer through the west channel and
+  one tree per band, so that no clock net crosses a bank pair. Lane-14
+  signs off with 0.188 ns of register skew and 1.725 ns of latency at the
+  slow corner (0.677 ns and 2.596 ns in lane-13), and the clocks check
+  passes.
 
 Open, each with its figure in `signoff/pending`:
 
-- The lane: hold at bank 0's write data (-0.080 ns), slew at four of bank
-  1's data pins, 11 antenna nets, the RTL proof, which pairs registers by a
-  name that synthesis changes, and 0.677 ns of register skew (run lane-13).
-  The lane's flow now builds its tree as a trunk through the west channel
-  with one tap and tree per band, so that no clock net crosses a bank
-  pair, and keeps register arrays' names through synthesis. A build of it
-  (run lane-14, in progress) read at global route a register clock spread
-  of 0.182 ns and a mean of 1.62 ns at the slow corner (nominal, no
-  derate), against 0.818 ns and 2.64 ns for the lane-13 tree there; it is
-  not yet routed, repaired or signed off.
-- The top: setup -0.029 ns and hold -0.022 ns, 34 slew and 30 capacitance
-  misses, two clock roots at fanout 16, and one lockup latch whose clock
-  came ahead of its cluster's delay (run top-05). The flow now splits the
-  roots and moves clones behind the delay; both act from the top's next
-  tree. An ECO that repaired and routed the top again in full took its
-  clock off Metal4 and above and lost 1.9 ns of setup, so it was not kept.
-- The top's DRC: on top-05's GDS (the lanes as black boxes, passed in
-  their own run; the kit's extra rules left out, as at a release of a
-  design of this size) the deck found cells and fill within 0.5 um of the
-  frame buffer macros' west and east edges (NBL.b, NBL.c, NBL.d, NW.b1; 63
-  markers). From the top's next floorplan no row comes within 4.8 um of
-  those macros.
-- Flat timing over both levels: sign-off's extraction leaves 2,654 drivers
-  without parasitics in the flat session, so only estimates stand.
+- The lane (run lane-14, one ECO round): setup -0.327 ns on 20 paths from
+  bank 3's read registers to the readout decoders, 21 slew misses and one
+  capacitance miss at banks 3 and 1's data pins, and 16 antenna nets on
+  the ECO's new channel nets. The round's estimate of its new nets was
+  short of the extraction. A second round (`make lane-eco2`, with the
+  global-route antenna step and a retry when the router finds a pin
+  without access) was routing when this was written; it is not signed off.
+- The top (run top-06, on lane-14): rebuilt from synthesis with rows cut
+  back from the frame buffers and electrical repair with margin on the
+  global routes, and routed; sign-off's extraction (OpenRCX) stops with
+  signal 11 on it, and no longer once the wire of either of two nets is
+  removed, so the top's ECO stage routes one of them again
+  (`TOP_ECO_REROUTE`). Its sign-off has not run. Run top-05's misses on
+  lane-13 (setup -0.029 ns, hold -0.022 ns, 34 slew and 30 capacitance
+  misses, two clock roots at fanout 16, one lockup latch off the mean
+  arrival by 2.659 ns, DRC markers beside the frame buffers) are the last
+  sign-off figures of the top; the flow changes for each act from top-06 on.
+- Insertion delay and skew over both levels: 5.664 ns and 2.901 ns in the
+  flat run of top-05 with lane-13, against 5.1 and 0.6. The lane's new tree
+  takes about 0.9 ns off the lanes' part of it; top-06 balances its
+  clusters to a lane register arrival of 3.734 ns at the slow corner in the
+  flow's own estimate.
 - `make signoff` has not been run from a clean checkout in one go; its steps
   were run one by one, as the run records say.
 
@@ -128,10 +144,10 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the RTL bench, coverage and mutants, the lane through global placement with its checks, and the early sign-off of both levels. `.ci/run` passed on a fresh clone of commit b0f1637 with an empty home in 26 minutes at 12 threads (8 of them in the mutant check), over the 20-minute aim |
+| `make ci` | The test command: sign-off of the RTL bench, coverage and mutants, the lane through global placement with its checks, and the early sign-off of both levels. `.ci/run` passed on a fresh clone of commit b0f1637 with an empty home in 26 minutes at 12 threads (8 of them in the mutant check), and CI passed in 24.7 minutes on the last landing, over the 20-minute aim |
 | `make lane`, `make top` | A level from RTL to GDS |
-| `make lane-eco`, `make lane-eco2` | First and second repair of the routed lane, finished to GDS in `build/roi_lane/eco` and `build/roi_lane/eco2` |
-| `make top-eco` | The top's own edits of its routed database (net names, tap clearance), finished to GDS in `build/roi_top/eco` |
+| `make lane-eco`, `make lane-eco2` | First and second repair of the routed lane on sign-off's extraction (`eco_spef.tcl`), finished to GDS in `build/roi_lane/eco` and `build/roi_lane/eco2`; `LANE_FINAL` in the Makefile names the one that the top, the views and sign-off take (now the first) |
+| `make top-eco` | The top's own edits of its routed database (net names, tap clearance, nets routed again by `TOP_ECO_REROUTE`), finished to GDS in `build/roi_top/eco` |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff` on both levels and the project's own checks, with a pass or FAIL line per step |
 | `make flat-timing`, `make level-checks`, `make netlist-sims` | The project's own checks on the final databases and sign-off outputs |
 | `python3 model/gen_vectors.py` | Regenerates the bench vectors in `tb/vectors` from the reference model |
