@@ -274,13 +274,15 @@ TOP_ECO_ORFS  = $(ORFS) DESIGN_CONFIG=flow/roi_top/config.mk TOP_BUILD=$(TOP_BUI
 # nets whose wires the top's ECO stage routes again (eco_edit.tcl): on run
 # top-06 OpenRCX stopped on lane 2's scan_in[0] beside tbl_data[33]
 TOP_ECO_REROUTE ?= net13420
-TOP_ECO_INPUTS = flow/common/eco.tcl flow/roi_top/eco_edit.tcl flow/common/net_names.tcl \
+# pins that get a delay cell ahead of them (eco_edit.tcl)
+TOP_ECO_HOLD    ?= flow/roi_top/eco_hold.txt
+TOP_ECO_INPUTS = flow/common/eco.tcl flow/roi_top/eco_edit.tcl flow/roi_top/eco_hold.txt flow/common/net_names.tcl \
                  flow/roi_top/tap_clearance.tcl flow/common/clock_fanout.tcl
 
 $(TOP_ECO)/results/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_INPUTS)
 	mkdir -p $(TOP_ECO)/results $(TOP_ECO)/reports $(TOP_ECO)/logs
 	$(TOP_ORFS) ECO_RESULTS=$(TOP_ECO)/results ECO_EDIT_TCL=flow/roi_top/eco_edit.tcl ECO_REPAIR=0 \
-	  TOP_ECO_REROUTE="$(TOP_ECO_REROUTE)" \
+	  TOP_ECO_REROUTE="$(TOP_ECO_REROUTE)" TOP_ECO_HOLD=$(TOP_ECO_HOLD) ECO_CLOCK_LAYERS=Metal4-TopMetal1 \
 	  RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=flow/common/eco.tcl
 
 $(TOP_ECO)/results/6_final.gds: $(TOP_ECO)/results/6_1_fill.odb

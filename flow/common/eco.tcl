@@ -37,6 +37,13 @@ foreach inst [$block getInsts] {
 # ECO_REPAIR = 0 leaves out the repair: only the level's own edits are made
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 
+# The layer range of clock nets is not kept in the database: without it a
+# full global route here took the top's clock off Metal4 and above (run
+# top-05). ECO_CLOCK_LAYERS gives the range that the level's routing hook set.
+if {[info exists ::env(ECO_CLOCK_LAYERS)] && $::env(ECO_CLOCK_LAYERS) ne ""} {
+  set_routing_layers -clock $::env(ECO_CLOCK_LAYERS)
+}
+
 if {$repair} {
   global_route -allow_congestion
   estimate_parasitics -global_routing
@@ -88,6 +95,17 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [cell_state $inst]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  # a cell of the same master in the same place touches only the nets of
+  # the pins that changed, so that a macro keeps its other wires
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange $now 0 2]} {
+    foreach old [lindex [dict get $before $name] 3] new [lindex $now 3] {
+      if {$old ne $new} {
+        touch $old
+        touch $new
+      }
+    }
     continue
   }
   foreach net [lindex $now 3] {

@@ -28,3 +28,39 @@ foreach name [expr {[info exists ::env(TOP_ECO_REROUTE)] ? $::env(TOP_ECO_REROUT
   puts "eco_edit: $name routed again"
 }
 
+# Hold misses that sign-off read on the routed top (run top-06: scan paths
+# from the west cluster into the frame builder's store, and lane 0's
+# out_ready, up to -0.090 ns at the fast corner) get a delay cell ahead of
+# the pin. TOP_ECO_HOLD names a file of lines with a pin and a cell.
+set hold_cells {}
+if {[info exists ::env(TOP_ECO_HOLD)] && $::env(TOP_ECO_HOLD) ne ""} {
+  set file [open $::env(TOP_ECO_HOLD)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[llength $line] != 2} {
+      error "eco_edit: unread line in $::env(TOP_ECO_HOLD): $line"
+    }
+    lappend hold_cells {*}$line
+  }
+  close $file
+}
+set index 0
+foreach {name cell} $hold_cells {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    puts "eco_edit: no pin $name to delay"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set dbu [$block getDefUnits]
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_hold_$index -net_name eco_hold_${index}_net
+  puts "eco_edit: $cell ahead of $name"
+  incr index
+}
+

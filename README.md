@@ -119,14 +119,21 @@ Open, each with its figure in `signoff/pending`:
   without access) was routing when this was written; it is not signed off.
 - The top (run top-06, on lane-14): rebuilt from synthesis with rows cut
   back from the frame buffers and electrical repair with margin on the
-  global routes, and routed; sign-off's extraction (OpenRCX) stops with
-  signal 11 on it, and no longer once the wire of either of two nets is
-  removed, so the top's ECO stage routes one of them again
-  (`TOP_ECO_REROUTE`). Its sign-off has not run. Run top-05's misses on
-  lane-13 (setup -0.029 ns, hold -0.022 ns, 34 slew and 30 capacitance
-  misses, two clock roots at fanout 16, one lockup latch off the mean
-  arrival by 2.659 ns, DRC markers beside the frame buffers) are the last
-  sign-off figures of the top; the flow changes for each act from top-06 on.
+  global routes, and routed. OpenRCX (the flow's and sign-off's
+  extraction) stopped with signal 11 on the routed top, and no longer once
+  the wire of either of two nets was removed; the top's ECO stage routes
+  one of them again (`TOP_ECO_REROUTE`), after which extraction runs.
+  Sign-off of that database (every check, in progress when this was
+  written) passes electrical (no slew, capacitance or fanout miss), clocks
+  (every port register within its limit), setup at every corner, routing,
+  power, IR, gate-level simulation and the rest so far, and misses hold by
+  0.090 ns at the fast corner on 3 endpoints: two scan paths from the west
+  cluster into the frame builder's store and lane 0's out_ready. A second
+  pass of the ECO stage puts delay cells ahead of those pins
+  (`flow/roi_top/eco_hold.txt`); its sign-off had not run when this was
+  written. The west cluster is balanced at the slow corner by a chain of
+  six dlygate4sd3 cells, whose delay falls faster toward the fast corner
+  than the other clusters' buffers: the cause of these misses.
 - Insertion delay and skew over both levels: 5.664 ns and 2.901 ns in the
   flat run of top-05 with lane-13, against 5.1 and 0.6. The lane's new tree
   takes about 0.9 ns off the lanes' part of it; top-06 balances its
