@@ -76,9 +76,9 @@ holds lane-14 and has no sign-off figures yet.
 | Top port registers off the mean clock arrival | 0.5 ns | 2.659 ns at one (the last chain's lockup latch), 91 of 92 within | top-05 |
 | Top clock: lane pins, top registers (slow) | within 0.6 ns | lane pins within 15 ps at the tree (estimate); top registers' mean 5.128 ns | top-05 |
 | Insertion delay and skew over both levels (flat, extracted) | 5.1 ns, 0.6 ns | 5.664 ns, 2.901 ns (one lockup latch at 2.49 ns; 0.783 ns without it) | top-05 with lane-13 |
-| Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 897 flops, 10 lockup latches; 4 of 759, 5 latches | lane-13, top-05 |
-| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass | top-05 with lane-13 |
-| Hold-buffer area | under 10% of cell area | lane 0.93%, top 0.52% | lane-13, top-05 |
+| Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 896 to 897 flops (0.11%), 10 lockup latches; 4 of 759, 5 latches | lane-14, top-06 |
+| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass | top-06 (ECO database before its delay cells) with lane-14 |
+| Hold-buffer area | under 10% of cell area | lane 0.37%, top 2.90% | lane-14, top-06 |
 
 ## Status
 
@@ -94,11 +94,11 @@ Closed:
 - The project's own scripts in `tests/cases`: scan shift simulation through
   every chain, four-state reset simulation, BIST through the TAP, flat timing
   across both levels, insertion delay and skew, and chain, hold-buffer and
-  utilization figures. Each was seen to fail on a bad input. On top-05 with
-  lane-13 the netlist simulations and the level figures passed, and flat
-  timing gave extracted figures with every loaded net annotated (its
-  earlier failure counted outputs that drive nothing); they have not yet
-  run on lane-14 or top-06.
+  utilization figures. Each was seen to fail on a bad input. The netlist
+  simulations and the level figures passed on lane-14 with top-06 (its ECO
+  database before the delay cells). Flat timing gave extracted figures on
+  top-05 with lane-13, with every loaded net annotated (its earlier failure
+  counted outputs that drive nothing); it has not yet run on top-06.
 - The lane's RTL proof: with register arrays keeping their names through
   synthesis, the final netlist of lane-14 matches the RTL (121 of 22,744
   compare points rest on 20,000 random cycles, as sign-off notes).
