@@ -110,8 +110,12 @@ define lane_eco_round
 	$(SIGNOFF) run signoff/roi_lane.toml -j $(THREADS) --only parasitics -D lane_results=$(3) --out $(1)/extraction
 	$(call lane_eco_orfs,$(1)) ECO_SOURCE=$(2) ECO_RESULTS=$(1)/results ECO_SPEF_DIR=$(1)/extraction/parasitics \
 	  ECO_START=edit RUN_LOG_NAME_STEM=eco_spef_edit run RUN_SCRIPT=flow/common/eco_spef.tcl
-	$(call lane_eco_orfs,$(1)) ECO_SOURCE=$(2) ECO_RESULTS=$(1)/results ECO_SPEF_DIR=$(1)/extraction/parasitics \
-	  ECO_START=route RUN_LOG_NAME_STEM=eco_spef_route run RUN_SCRIPT=flow/common/eco_spef.tcl
+	rm -f $(1)/objects/eco_free_pins.txt
+	for attempt in 1 2 3; do \
+	  $(call lane_eco_orfs,$(1)) ECO_SOURCE=$(2) ECO_RESULTS=$(1)/results ECO_SPEF_DIR=$(1)/extraction/parasitics \
+	    ECO_START=route RUN_LOG_NAME_STEM=eco_spef_route run RUN_SCRIPT=flow/common/eco_spef.tcl && break; \
+	  test -f $(1)/objects/eco_free_pins.txt && test $$attempt -lt 3 || exit 1; \
+	done
 endef
 define lane_eco_finish
 	cp $(LANE_RESULTS)/lane_outline.mk $(LANE_RESULTS)/lane_plan.tcl $(1)/results/

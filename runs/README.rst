@@ -36,12 +36,12 @@ top-02    top     global route estimate          -0.244 ns    -1.2 ns   -0.74 ns
 top-03    top     clock tree (trials)            --           --        --             --         --    --
 top-04    top     GDS, sign-off (d)              -0.546 ns    -6.9 ns   -0.465 ns      0          0 (e) 0.414 mm2
 top-05    top     GDS, sign-off (d)              -0.029 ns    -0.13 ns  -0.022 ns (f)  0          0 (e) 0.400 mm2
-top-06    top     routed, extraction stopped     --           --        --             0          --    see record
+top-06    top     ECO to GDS, sign-off (d)       +0.171 ns    0         +0.018 ns (h)  0          pass  0.412 mm2
 ========= ======= ============================== ============ ========= ============== ========== ===== ==========
 
 (a) before the tree. (b) before hold repair. (c) at an extra iteration, when
 the run was stopped. (d) sign-off with extracted parasitics, func mode, slow
 corner. (e) the router's own check; the kit's deck is in the sign-off run.
 (f) at the fast corner; -0.006 ns at the slow corner. (g) at the fast corner;
-+0.158 ns at the slow corner.
++0.158 ns at the slow corner. (h) at the fast corner; +0.072 ns at the slow corner.
 Lane-01 to lane-05 and top-01 to top-03 used earlier RTL, as their records say.

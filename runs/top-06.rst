@@ -46,3 +46,33 @@ corridor, let it finish, and so did removing the wire of either
 Metal5) or ``net13589`` (tbl_data[33]) alone. The top's ECO stage now
 routes nets named in ``TOP_ECO_REROUTE`` again, and routes every net an
 edit leaves without wires; it ran on top-06 with ``net13420``.
+
+The ECO stage (``eco.tcl`` with ``eco_edit.tcl``; ``build/roi_top/eco``)
+routed ``net13420`` again, after which both extractions ran. Sign-off of
+that first pass (kept in ``build/roi_top/eco_first``) passed every check
+but hold: -0.090 ns at the fast corner and -0.027 ns at typical, on two
+scan paths from the west cluster (its registers at 1.50 ns at the fast
+corner) into the frame builder's store (1.98 ns), and on lane 0's
+out_ready. The west cluster's six dlygate4sd3 cells were sized at the slow
+corner. A second pass from the routed top added a delay cell ahead of each
+of the three pins (``eco_hold.txt``), 7 nets routed again.
+
+Sign-off of the second pass, every check, ``--record``:
+
+=================================== ==========================================
+Figure                              top-06 (top-05 on lane-13)
+=================================== ==========================================
+Verdict                             OPEN: 29 checks pass, levels waits on the lane
+Setup WNS slow / fast               +0.171 / +2.909 ns (-0.029 ns slow)
+Hold WNS slow / fast                +0.072 / +0.018 ns (-0.006 / -0.022 ns)
+Slew, capacitance, fanout misses    0, 0, 0 (34, 30, 2)
+Port registers off the mean         0.393 ns at most (2.659 ns)
+Mean register clock arrival, slow   4.269 ns (5.128 ns)
+Register skew, slow                 0.770 ns
+Clock-pin slew at typical           102.7 ps
+Power, IR drop                      392.6 mW with the lanes' runs, 0.57%
+DRC, LVS, routing                   pass, pass, 0 violations
+=================================== ==========================================
+
+The DRC ran with the lanes as black boxes, passed in their own run, and
+without the kit's extra rules, as at a release of a design this size.

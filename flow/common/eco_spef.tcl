@@ -412,51 +412,62 @@ exit
 # after detailed routing alone left 16 of 246 nets.
 # The router can stop with DRT-1231 on a pin of an untouched net that new
 # cells left without an access point (u_banks/rd_data[192]/SCD in the second
-# round of run lane-14). The wires of the nets on such pins, read from this
-# session's log (RUN_LOG_NAME_STEM eco_spef_route), are removed, and the
-# route runs again, at most ECO_ACCESS_RETRIES times.
-proc route_freeing_pins {} {
-  set block [ord::get_db_block]
-  set log [file join $::env(LOG_DIR) eco_spef_route.log]
-  set retries [expr {[info exists ::env(ECO_ACCESS_RETRIES)] ? $::env(ECO_ACCESS_RETRIES) : 4}]
-  set freed [dict create]
-  for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::eco_reports/eco_spef_drc.rpt -verbose 1} message]} {
-      return
-    }
-    if {![string match "*DRT-1231*" $message] || $attempt >= $retries} {
-      error $message
-    }
-    set file [open $log]
-    set text [read $file]
-    close $file
-    set count 0
-    foreach {-> name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-      if {[dict exists $freed $name]} continue
-      dict set freed $name 1
-      set cut [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: no instance for pin $name"
-      }
-      set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-    if {$count == 0} {
-      error "eco: DRT-1231 with no new pin to free in $log"
-    }
-    puts "eco: wires of $count nets removed for pin access, routing again"
+# round of run lane-14). A second detailed_route in the same session did not
+# converge there (25,000 violations), so the pins named in this session's log
+# (RUN_LOG_NAME_STEM eco_spef_route) are added to objects/eco_free_pins.txt
+# and the session stops; the next route session removes the wires of their
+# nets before it routes (the Makefile runs it up to three times).
+set free_pins [file join $eco_objects eco_free_pins.txt]
+proc route_or_free_pins {} {
+  if {![catch {detailed_route -output_drc $::eco_reports/eco_spef_drc.rpt -verbose 1} message]} {
+    return
   }
+  if {![string match "*DRT-1231*" $message]} {
+    error $message
+  }
+  set file [open [file join $::env(LOG_DIR) eco_spef_route.log]]
+  set text [read $file]
+  close $file
+  set pins [lsort -unique [lmap {-> name} [regexp -all -inline {Pin (\S+) does not have access point} $text] { set name }]]
+  if {![llength $pins]} {
+    error "eco: DRT-1231 without a pin in the log"
+  }
+  set file [open $::free_pins a]
+  puts $file [join $pins \n]
+  close $file
+  error "eco: [llength $pins] pins without access point added to $::free_pins: run the route stage again"
+}
+
+# wires of the nets on pins that an earlier session found without access
+proc free_listed_pins {} {
+  if {![file exists $::free_pins]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set file [open $::free_pins]
+  set count 0
+  foreach name [split [string trim [read $file]] \n] {
+    set cut [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $name in $::free_pins"
+    }
+    set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  close $file
+  puts "eco: wires of $count nets removed for pin access"
 }
 
 if {$eco_start eq "route"} {
+  free_listed_pins
   global_route -allow_congestion
   repair_antennas -iterations [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) : 5}]
   check_placement -verbose
-  route_freeing_pins
+  route_or_free_pins
   write_db $eco_objects/eco_routed.odb
 }
 
@@ -469,7 +480,7 @@ set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_R
 set round 0
 while {$round < $rounds && [check_antennas]} {
   repair_antennas
-  route_freeing_pins
+  route_or_free_pins
   incr round
   write_db $eco_objects/eco_antenna_$round.odb
 }

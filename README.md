@@ -14,16 +14,14 @@ session with a clock trunk and one tree per band and went through
 `signoff run` with every check in every mode at all three corners (run
 lane-14, after one ECO round): all passes but setup at the slow corner
 (-0.327 ns on 20 endpoints), slew and capacitance at two banks' data pins,
-and 16 antenna nets. The top was rebuilt on that lane (run top-06) and is
-routed, but sign-off's extraction stops with a crash of OpenRCX on it, so
-its last full sign-off is still run top-05, made on the earlier lane
-(lane-13). The lane's layout comes from the flow of commit d4b60d2 (trunk
-and band trees of 0adeafe; the ECO round ran before d4b60d2's
-global-route antenna step), the top's from the flow of d4b60d2 with the
-top hooks as listed in run top-06, the RTL from fd8ca6b. The lane's
-figures below are of run lane-14 (commit of this README), the top's of
-top-05 unless stated. Each miss stands in `signoff/pending` with its
-figure.
+and 16 antenna nets. The top was rebuilt on that lane (run top-06), and
+its full sign-off passes every check but `levels`, which waits on the
+lane's own pass. The lane's layout comes from the flow of commit d4b60d2
+(trunk and band trees of 0adeafe; the ECO round ran before d4b60d2's
+global-route antenna step), the top's from the flow of e4abfaa with the
+global-route hooks as run top-06 lists, the RTL from fd8ca6b. The figures
+below are of runs lane-14 and top-06 unless stated. Each miss stands in
+`signoff/pending` with its figure.
 
 ![Routed lane partition, run lane-14](runs/lane-14-routed.png)
 
@@ -69,12 +67,12 @@ holds lane-14 and has no sign-off figures yet.
 | Lane static IR drop | 0.6% | 0.10% | lane-14 |
 | Lane power, full-rate workload | no limit (figure only) | 87.4 mW | lane-14 |
 | Lane clock latency and skew, own registers | 0.6 ns skew over both levels | 1.725 ns, 0.188 ns; clock-pin slew 47.6 ps at typical | lane-14 |
-| Top setup and hold WNS | 0 | -0.029 ns (7 endpoints); -0.006 ns, and -0.022 ns at the fast corner | top-05 |
-| Top static IR drop | 1.0% | 0.64% (VDD), 0.61% (VSS), at 437 mW with the lanes' own runs' power; 14.7% in top-04 | top-05 |
-| Top routing, LVS of the top's own wiring | clean | pass, pass | top-05 |
-| Top slew, capacitance and fanout misses | 0 | 34, 30, and two clock roots at 16 (limit 8) | top-05 |
-| Top port registers off the mean clock arrival | 0.5 ns | 2.659 ns at one (the last chain's lockup latch), 91 of 92 within | top-05 |
-| Top clock: lane pins, top registers (slow) | within 0.6 ns | lane pins within 15 ps at the tree (estimate); top registers' mean 5.128 ns | top-05 |
+| Top setup and hold WNS | 0 | +0.171 ns; +0.018 ns at the fast corner, +0.072 ns at the slow | top-06 |
+| Top static IR drop | 1.0% | 0.57% at 392.6 mW with the lanes' own runs' power (0.64% in top-05) | top-06 |
+| Top routing, DRC, LVS of the top's own wiring | clean | 0 violations, pass (lanes as black boxes, passed in their own run; extra rules left out as at a release), pass | top-06 |
+| Top slew, capacitance and fanout misses | 0 | 0, 0, 0 (34, 30 and two roots at 16 in top-05) | top-06 |
+| Top port registers off the mean clock arrival | 0.5 ns | 0.393 ns at most, all within (2.659 ns in top-05) | top-06 |
+| Top clock: mean arrival, skew, clock-pin slew (slow; slew at typical) | 5.1 ns insertion, 0.6 ns skew | 4.269 ns, 0.770 ns over the top's registers, 102.7 ps | top-06 |
 | Insertion delay and skew over both levels (flat, extracted) | 5.1 ns, 0.6 ns | 5.664 ns, 2.901 ns (one lockup latch at 2.49 ns; 0.783 ns without it) | top-05 with lane-13 |
 | Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 896 to 897 flops (0.11%), 10 lockup latches; 4 of 759, 5 latches | lane-14, top-06 |
 | Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass | top-06 (ECO database before its delay cells) with lane-14 |
@@ -117,23 +115,22 @@ Open, each with its figure in `signoff/pending`:
   short of the extraction. A second round (`make lane-eco2`, with the
   global-route antenna step and a retry when the router finds a pin
   without access) was routing when this was written; it is not signed off.
-- The top (run top-06, on lane-14): rebuilt from synthesis with rows cut
-  back from the frame buffers and electrical repair with margin on the
-  global routes, and routed. OpenRCX (the flow's and sign-off's
-  extraction) stopped with signal 11 on the routed top, and no longer once
-  the wire of either of two nets was removed; the top's ECO stage routes
-  one of them again (`TOP_ECO_REROUTE`), after which extraction runs.
-  Sign-off of that database (every check, in progress when this was
-  written) passes electrical (no slew, capacitance or fanout miss), clocks
-  (every port register within its limit), setup at every corner, routing,
-  power, IR, gate-level simulation and the rest so far, and misses hold by
-  0.090 ns at the fast corner on 3 endpoints: two scan paths from the west
-  cluster into the frame builder's store and lane 0's out_ready. A second
-  pass of the ECO stage puts delay cells ahead of those pins
-  (`flow/roi_top/eco_hold.txt`); its sign-off had not run when this was
-  written. The west cluster is balanced at the slow corner by a chain of
-  six dlygate4sd3 cells, whose delay falls faster toward the fast corner
-  than the other clusters' buffers: the cause of these misses.
+- The top (run top-06, on lane-14): every check of its sign-off passes
+  but `levels`, which waits on the lane. It was rebuilt from synthesis with
+  rows cut back from the frame buffers and electrical repair with margin
+  on the global routes. OpenRCX (the flow's and sign-off's extraction)
+  stopped with signal 11 on the routed top, and no longer once the wire of
+  either of two nets was removed, so the top's ECO stage routes one of them
+  again (`TOP_ECO_REROUTE`); the cause inside OpenRCX was not found. The
+  first pass of that stage missed hold by 0.090 ns at the fast corner on
+  three endpoints, two scan paths from the west cluster into the frame
+  builder's store and lane 0's out_ready: the west cluster is delayed by a
+  chain of six dlygate4sd3 cells balanced at the slow corner, whose delay
+  falls faster toward the fast corner than the other clusters' buffers.
+  The ECO stage now puts a delay cell ahead of each
+  (`flow/roi_top/eco_hold.txt`), and hold passes. The top's registers
+  spread by 0.770 ns at the slow corner, over the 0.6 ns that both levels
+  share; the flat run over both levels gives the figure that counts.
 - Insertion delay and skew over both levels: 5.664 ns and 2.901 ns in the
   flat run of top-05 with lane-13, against 5.1 and 0.6. The lane's new tree
   takes about 0.9 ns off the lanes' part of it; top-06 balances its
