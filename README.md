@@ -73,7 +73,7 @@ holds lane-14 and has no sign-off figures yet.
 | Top slew, capacitance and fanout misses | 0 | 0, 0, 0 (34, 30 and two roots at 16 in top-05) | top-06 |
 | Top port registers off the mean clock arrival | 0.5 ns | 0.393 ns at most, all within (2.659 ns in top-05) | top-06 |
 | Top clock: mean arrival, skew, clock-pin slew (slow; slew at typical) | 5.1 ns insertion, 0.6 ns skew | 4.269 ns, 0.770 ns over the top's registers, 102.7 ps | top-06 |
-| Insertion delay and skew over both levels (flat, extracted) | 5.1 ns, 0.6 ns | 5.664 ns, 2.901 ns (one lockup latch at 2.49 ns; 0.783 ns without it) | top-05 with lane-13 |
+| Insertion delay and skew over both levels (flat, extracted) | 5.1 ns, 0.6 ns | 4.698 ns, 0.776 ns at the slow corner (the top's own registers; lanes 0.233 ns); 2.150 ns, 0.468 ns at the fast (5.664 ns, 2.901 ns in top-05 with lane-13) | top-06 with lane-14 |
 | Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 896 to 897 flops (0.11%), 10 lockup latches; 4 of 759, 5 latches | lane-14, top-06 |
 | Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass | top-06 (ECO database before its delay cells) with lane-14 |
 | Hold-buffer area | under 10% of cell area | lane 0.37%, top 2.90% | lane-14, top-06 |
@@ -94,9 +94,9 @@ Closed:
   across both levels, insertion delay and skew, and chain, hold-buffer and
   utilization figures. Each was seen to fail on a bad input. The netlist
   simulations and the level figures passed on lane-14 with top-06 (its ECO
-  database before the delay cells). Flat timing gave extracted figures on
-  top-05 with lane-13, with every loaded net annotated (its earlier failure
-  counted outputs that drive nothing); it has not yet run on top-06.
+  database before the delay cells), and flat timing and insertion ran on
+  the final sign-off outputs of both with every loaded net annotated; their
+  misses are listed under open.
 - The lane's RTL proof: with register arrays keeping their names through
   synthesis, the final netlist of lane-14 matches the RTL (121 of 22,744
   compare points rest on 20,000 random cycles, as sign-off notes).
@@ -112,9 +112,14 @@ Open, each with its figure in `signoff/pending`:
   bank 3's read registers to the readout decoders, 21 slew misses and one
   capacitance miss at banks 3 and 1's data pins, and 16 antenna nets on
   the ECO's new channel nets. The round's estimate of its new nets was
-  short of the extraction. A second round (`make lane-eco2`, with the
-  global-route antenna step and a retry when the router finds a pin
-  without access) was routing when this was written; it is not signed off.
+  short of the extraction. A second round (`make lane-eco2`) repaired
+  the lane to +0.079 ns setup in its own estimate and left no antenna
+  violation on its global routes, but its detailed route stops with
+  DRT-1231: u_banks/rd_data[192]'s SCD pin has no access point once a new
+  channel buf_8 (u_readout/channel_driver_1430251) stands in the row
+  above it. The pin's own net has no wires to remove, so the stage's
+  listing of such pins for the next route session does not help there;
+  the new cells need room (padding or another site) beside their drivers.
 - The top (run top-06, on lane-14): every check of its sign-off passes
   but `levels`, which waits on the lane. It was rebuilt from synthesis with
   rows cut back from the frame buffers and electrical repair with margin
@@ -131,11 +136,17 @@ Open, each with its figure in `signoff/pending`:
   (`flow/roi_top/eco_hold.txt`), and hold passes. The top's registers
   spread by 0.770 ns at the slow corner, over the 0.6 ns that both levels
   share; the flat run over both levels gives the figure that counts.
-- Insertion delay and skew over both levels: 5.664 ns and 2.901 ns in the
-  flat run of top-05 with lane-13, against 5.1 and 0.6. The lane's new tree
-  takes about 0.9 ns off the lanes' part of it; top-06 balances its
-  clusters to a lane register arrival of 3.734 ns at the slow corner in the
-  flow's own estimate.
+- Skew over both levels: 0.776 ns at the slow corner in the flat run of
+  top-06 with lane-14 (limit 0.6; insertion 4.698 ns passes the 5.1 ns
+  limit, and the fast corner's 0.468 ns passes), all of it among the top's
+  own registers: the lanes' registers spread by 0.233 ns and the lanes'
+  clock pins by 0.044 ns. The top's clusters, each delayed to the lanes'
+  mean at the slow corner with placement parasitics, need balancing on
+  routed parasitics and with cells that track the buffers across corners.
+- Flat timing over both levels (top-06 with lane-14): setup -0.326 ns is
+  the lane's own miss; hold -0.029 ns at the fast corner is a scan output
+  port, whose budget the flat session counts from the mean arrival over
+  both levels; register to register, hold passes (+0.017 ns).
 - `make signoff` has not been run from a clean checkout in one go; its steps
   were run one by one, as the run records say.
 
