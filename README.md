@@ -140,9 +140,14 @@ Open, each with its figure in `signoff/pending`:
   top-06 with lane-14 (limit 0.6; insertion 4.698 ns passes the 5.1 ns
   limit, and the fast corner's 0.468 ns passes), all of it among the top's
   own registers: the lanes' registers spread by 0.233 ns and the lanes'
-  clock pins by 0.044 ns. The top's clusters, each delayed to the lanes'
-  mean at the slow corner with placement parasitics, need balancing on
-  routed parasitics and with cells that track the buffers across corners.
+  clock pins by 0.044 ns. In top-06's sign-off at the slow corner 98% of
+  the top's 3,041 register clock pins lie within 4.234 to 4.389 ns; the
+  west cluster (u_reset's synchronizer, the frame builder's lane 0 ready
+  flop, at 3.70 ns) and three lockup latches (3.88 ns) are early, and the
+  frame buffer's read registers (4.47 ns) late. The clusters, each delayed
+  to the lanes' mean at the slow corner with placement parasitics, need
+  balancing on routed parasitics and with cells that track the buffers
+  across corners.
 - Flat timing over both levels (top-06 with lane-14): setup -0.326 ns is
   the lane's own miss; hold -0.029 ns at the fast corner is a scan output
   port, whose budget the flat session counts from the mean arrival over
