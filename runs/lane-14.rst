@@ -53,3 +53,14 @@ extraction), 21 pins miss the slew limit and one the capacitance limit at
 bank 3's and bank 1's data inputs, and 16 antenna nets remain. Hold passes
 at every corner, the RTL proof now passes (the arrays keep their names),
 and the clocks check passes.
+
+Second ECO round (``make lane-eco2`` steps, ``build/roi_lane/eco2``), not
+finished: on the extraction of the first round it read setup -0.327 ns
+and hold +0.152 ns, buffered 30 more crossing nets and repaired to
++0.079 ns in its own estimate. Its global route left no antenna violation
+after the new repair step (21, then 7, then 0). Detailed routing then
+stopped with DRT-1231: u_banks/rd_data[192]'s SCD pin had no access point
+once the round's u_readout/channel_driver_1430251 (sg13g2_buf_8) stood in
+the row above it at the same x. A second detailed_route in the same
+session climbed to about 25,000 violations and was stopped; a fresh
+session could not help, since the pin's own net had no wires to remove.

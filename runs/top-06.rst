@@ -17,6 +17,12 @@ the round. Changes in the flow since top-05:
 - Clock: the tree builder's clones of a tap buffer get a driver of their
   own behind the tap's delay cells (``clock_balance.tcl``), and roots over
   the fanout limit are split (``clock_fanout.tcl``, two roots of 16).
+- Trial builds from top-05's placement (``build/top_05/flowtrial``) found
+  the cause of top-05's electrical misses: the platform gives Metal5
+  0.086 fF/um against about 0.21 in sign-off's extraction at the slow
+  corner, and nets of 2 to 4 mm carried 2.1 times the load that global
+  routing estimated; and the first clone handling had put the whole trunk
+  behind the west cluster's delay cells.
 - Global route: the band's Metal2 to Metal5 are timed with capacitance
   fitted to sign-off's extraction (``pre_route.tcl``), and a hook repairs
   slew and capacitance with 30% margin and hold on the global routes

@@ -9,7 +9,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # The database is read without the stage's constraints: their input drivers
 # (sg13g2_buf_4, clk included) stay set through a later read_sdc, and
 # write_timing_model counts them into every arc (0.35 ns on the clock arcs
-# at the slow corner).
+# of lane-13's slow view, whose clock pin drove the tree's root directly).
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl

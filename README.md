@@ -77,6 +77,7 @@ holds lane-14 and has no sign-off figures yet.
 | Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 896 to 897 flops (0.11%), 10 lockup latches; 4 of 759, 5 latches | lane-14, top-06 |
 | Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass | top-06 (ECO database before its delay cells) with lane-14 |
 | Hold-buffer area | under 10% of cell area | lane 0.37%, top 2.90% | lane-14, top-06 |
+| Utilization after the tree and repairs | 52% at floorplan (the starting figure) | lane 65.1% (output band 68.4%, readout 64.6%, ingest 65.7%); top regions downlink 66.6%, uplink 61.0%, 17.4% of all placeable area | lane-14, top-06 |
 
 ## Status
 
