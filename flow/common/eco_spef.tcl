@@ -459,6 +459,10 @@ proc free_listed_pins {} {
     }
   }
   close $file
+  # with nothing to remove the route would stop on the same pins again
+  if {$count == 0} {
+    error "eco: the nets on the pins in $::free_pins have no wires to remove; the pins need room"
+  }
   puts "eco: wires of $count nets removed for pin access"
 }
 
