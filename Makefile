@@ -53,9 +53,9 @@ LANE_STAGE_INPUTS_floorplan = flow/roi_lane/floorplan.tcl flow/roi_lane/keepout.
                               flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
 LANE_STAGE_INPUTS_gp        = flow/common/post_global_place.tcl flow/common/scan_stitch.tcl
 LANE_STAGE_INPUTS_cts       = flow/common/post_cts.tcl flow/roi_lane/pre_cts.tcl flow/roi_lane/post_cts.tcl \
-                              flow/roi_lane/clock_balance.tcl flow/roi_lane/clock_tree.tcl
+                              flow/roi_lane/clock_balance.tcl flow/roi_lane/clock_tree.tcl flow/common/clock_stage.tcl
 LANE_STAGE_INPUTS_route     = flow/common/edge_diodes.tcl flow/roi_lane/pre_route.tcl flow/roi_lane/post_grt.tcl \
-                              flow/roi_lane/clock_balance.tcl
+                              flow/roi_lane/clock_balance.tcl flow/common/clock_stage.tcl
 
 $(LANE_RESULTS)/1_synth.odb: $(LANE_STAMPS)/synth.sha256
 	$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -230,7 +230,7 @@ TOP_STAGE_INPUTS_floorplan = flow/roi_top/floorplan.py flow/roi_top/floorplan.tc
 TOP_STAGE_INPUTS_gp        = flow/roi_top/interfaces.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
 TOP_STAGE_INPUTS_cts       = flow/common/post_cts.tcl flow/roi_top/pre_cts.tcl flow/roi_top/open_band.tcl \
                              flow/roi_top/clock_tree.tcl flow/roi_top/clock_balance.tcl flow/roi_top/post_cts.tcl \
-                             flow/common/clock_fanout.tcl
+                             flow/common/clock_fanout.tcl flow/common/clock_stage.tcl
 TOP_STAGE_INPUTS_route     = flow/common/edge_diodes.tcl flow/roi_top/pre_route.tcl flow/roi_top/post_grt.tcl
 TOP_STAGE_INPUTS_early     = $(TOP_RTL) rtl/roi_lane.sv design.json $(TOP_SDC) $(TOP_SETTINGS) \
                              flow/common/design_files.py flow/roi_top/lane_ports.py

@@ -2,6 +2,8 @@
 # clock_balance.tcl    Clock tree helpers and delay ahead of early leaves
 # ==============================================================================
 
+source $::env(FLOW_COMMON)/clock_stage.tcl
+
 proc centre { inst } {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -36,18 +38,7 @@ proc clock_input { inst } {
 
 # a cell ahead of an input pin, placed at the pin's instance
 proc insert_ahead { iterm master name } {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation {*}[[$iterm getInst] getLocation]
-  $inst setPlacementStatus PLACED
-  set source [$iterm getNet]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  $iterm disconnect
-  $iterm connect $net
-  [$inst findITerm A] connect $source
-  [$inst findITerm X] connect $net
-  return $inst
+  clock_stage $master $name [[$iterm getInst] getLocation] [$iterm getNet] [list $iterm]
 }
 
 # ------------------------------------------------------------------------------
@@ -119,17 +110,8 @@ proc balance_leaves { quantile prefix refresh } {
       }
       if {$branches > 0} {
         # registers on a branch net: a buffer of their own, then the cells
-        set buffer [odb::dbInst_create $block $clock_cell ${prefix}_[incr count]]
-        $buffer setLocation {*}[[[lindex $sinks 0] getInst] getLocation]
-        $buffer setPlacementStatus PLACED
-        set own [odb::dbNet_create $block ${prefix}_${count}_net]
-        $own setSigType CLOCK
-        foreach iterm $sinks {
-          $iterm disconnect
-          $iterm connect $own
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $own
+        set buffer [clock_stage $clock_cell ${prefix}_[incr count] \
+          [[[lindex $sinks 0] getInst] getLocation] $net $sinks]
         # the new stage may be all the delay needed: the next round decides
         set pin [$buffer findITerm A]
         set cells 0

@@ -15,6 +15,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 source $::env(LANE_PLAN)
+source $::env(FLOW_COMMON)/clock_stage.tcl
 set trunk_master [[ord::get_db] findMaster $::env(LANE_CLOCK_CELL)]
 set tap_master [[ord::get_db] findMaster $::env(LANE_CLOCK_TAP_CELL)]
 if {$trunk_master eq "NULL" || $tap_master eq "NULL"} {
@@ -23,16 +24,9 @@ if {$trunk_master eq "NULL" || $tap_master eq "NULL"} {
 
 # a buffer at (x, y) um on net input; returns its output net
 proc clock_buffer { name master input x y } {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm X] connect $net
-  return $net
+  set dbu [[ord::get_db_block] getDefUnits]
+  set inst [clock_stage $master $name [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]] $input {}]
+  [$inst findITerm X] getNet
 }
 
 # ------------------------------------------------------------------------------

@@ -13,6 +13,7 @@
 set block [ord::get_db_block]
 source $::env(OBJECTS_DIR)/floorplan_numbers.tcl
 source $::env(OBJECTS_DIR)/clock_clusters.tcl
+source $::env(FLOW_COMMON)/clock_stage.tcl
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
@@ -66,7 +67,6 @@ proc arrivals {} {
 # delay cell drives their wire. The trunk's, the H-tree's and the other taps'
 # own stages (clk_*) stay: a tap of one stage shares its input with them.
 proc clone_driver { buffer } {
-  set block [ord::get_db_block]
   set input [[$buffer findITerm A] getNet]
   set clones {}
   foreach iterm [$input getITerms] {
@@ -79,17 +79,7 @@ proc clone_driver { buffer } {
     return 0
   }
   set name [$buffer getName]_clones
-  set driver [odb::dbInst_create $block [$buffer getMaster] $name]
-  $driver setLocation {*}[$buffer getLocation]
-  $driver setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  foreach iterm $clones {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$driver findITerm A] connect $input
-  [$driver findITerm X] connect $net
+  clock_stage [$buffer getMaster] $name [$buffer getLocation] $input $clones
   puts "clock_balance: [llength $clones] clones of [$buffer getName] behind $name"
   return 1
 }
@@ -97,10 +87,6 @@ proc clone_driver { buffer } {
 # a delay cell ahead of a tap buffer's input, placed at the buffer; the
 # buffer and its clones' driver move behind it
 proc delay_cell { buffer cell name } {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  $inst setLocation {*}[$buffer getLocation]
-  $inst setPlacementStatus PLACED
   set input [[$buffer findITerm A] getNet]
   set loads {}
   foreach iterm [$input getITerms] {
@@ -108,15 +94,7 @@ proc delay_cell { buffer cell name } {
       lappend loads $iterm
     }
   }
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $net
-  return $inst
+  clock_stage [[ord::get_db] findMaster $cell] $name [$buffer getLocation] $input $loads
 }
 
 proc mean { values } {
