@@ -104,7 +104,8 @@ lane_eco_orfs  = $(ORFS) DESIGN_CONFIG=flow/roi_lane/config.mk LANE_BUILD=$(LANE
                  WORK_HOME=$(1) LOG_DIR=$(1)/logs OBJECTS_DIR=$(1)/objects \
                  REPORTS_DIR=$(1)/reports RESULTS_DIR=$(1)/results NUM_CORES=$(THREADS) \
                  VERILOG_FILES="$(LANE_RTL)"
-# $(1): the round's folder, $(2): the source's results, $(3): the same below build/roi_lane
+# $(1): the round's folder, $(2): the source's results, $(3): the same below
+# build/roi_lane, $(4): settings of the route session
 define lane_eco_round
 	mkdir -p $(1)/results $(1)/reports $(1)/logs $(1)/objects
 	$(SIGNOFF) run signoff/roi_lane.toml -j $(THREADS) --only parasitics -D lane_results=$(3) --out $(1)/extraction
@@ -113,7 +114,7 @@ define lane_eco_round
 	rm -f $(1)/objects/eco_free_pins.txt
 	for attempt in 1 2 3; do \
 	  $(call lane_eco_orfs,$(1)) ECO_SOURCE=$(2) ECO_RESULTS=$(1)/results ECO_SPEF_DIR=$(1)/extraction/parasitics \
-	    ECO_START=route RUN_LOG_NAME_STEM=eco_spef_route run RUN_SCRIPT=flow/common/eco_spef.tcl && break; \
+	    ECO_START=route $(4) RUN_LOG_NAME_STEM=eco_spef_route run RUN_SCRIPT=flow/common/eco_spef.tcl && break; \
 	  test -f $(1)/objects/eco_free_pins.txt && test $$attempt -lt 3 || exit 1; \
 	done
 endef
@@ -122,8 +123,12 @@ define lane_eco_finish
 	cp $(1)/results/6_1_fill.sdc $(1)/results/6_final.sdc
 	$(call lane_eco_orfs,$(1)) do-6_report do-gds
 endef
+# The second round routes the whole lane afresh (ECO_ROUTE_FRESH): on lane-14
+# its incremental route stopped with DRT-1231 in every session tried, on
+# three different pins, with or without the wires around them removed; the
+# fresh route reached 0 violations in 27 minutes at 8 threads.
 # the repaired lane that the top and sign-off take
-LANE_FINAL     = $(LANE_ECO)
+LANE_FINAL     = $(LANE_ECO2)
 LANE_STAGE_INPUTS_eco       = flow/common/eco_spef.tcl
 LANE_STAGE_INPUTS_eco2      = flow/common/eco_spef.tcl
 
@@ -134,7 +139,7 @@ $(LANE_ECO)/results/6_final.gds: $(LANE_ECO)/results/6_1_fill.odb
 	$(call lane_eco_finish,$(LANE_ECO))
 
 $(LANE_ECO2)/results/6_1_fill.odb: $(LANE_ECO)/results/6_final.gds $(LANE_STAMPS)/eco2.sha256
-	$(call lane_eco_round,$(LANE_ECO2),$(LANE_ECO)/results,$(LANE_REL)/eco/results)
+	$(call lane_eco_round,$(LANE_ECO2),$(LANE_ECO)/results,$(LANE_REL)/eco/results,ECO_ROUTE_FRESH=1)
 
 $(LANE_ECO2)/results/6_final.gds: $(LANE_ECO2)/results/6_1_fill.odb
 	$(call lane_eco_finish,$(LANE_ECO2))
@@ -280,13 +285,15 @@ TOP_ECO_ORFS  = $(ORFS) DESIGN_CONFIG=flow/roi_top/config.mk TOP_BUILD=$(TOP_BUI
 TOP_ECO_REROUTE ?= net13420
 # pins that get a delay cell ahead of them (eco_edit.tcl)
 TOP_ECO_HOLD    ?= flow/roi_top/eco_hold.txt
-TOP_ECO_INPUTS = flow/common/eco.tcl flow/roi_top/eco_edit.tcl flow/roi_top/eco_hold.txt flow/common/net_names.tcl \
+# clock pins that get a delay cell ahead of them (eco_edit.tcl)
+TOP_ECO_CLOCK   ?= flow/roi_top/eco_clock.txt
+TOP_ECO_INPUTS = flow/common/eco.tcl flow/roi_top/eco_edit.tcl $(TOP_ECO_HOLD) $(TOP_ECO_CLOCK) flow/common/net_names.tcl \
                  flow/roi_top/tap_clearance.tcl flow/common/clock_fanout.tcl
 
 $(TOP_ECO)/results/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_INPUTS)
 	mkdir -p $(TOP_ECO)/results $(TOP_ECO)/reports $(TOP_ECO)/logs
 	$(TOP_ORFS) ECO_RESULTS=$(TOP_ECO)/results ECO_EDIT_TCL=flow/roi_top/eco_edit.tcl ECO_REPAIR=0 \
-	  TOP_ECO_REROUTE="$(TOP_ECO_REROUTE)" TOP_ECO_HOLD=$(TOP_ECO_HOLD) ECO_CLOCK_LAYERS=Metal4-TopMetal1 \
+	  TOP_ECO_REROUTE="$(TOP_ECO_REROUTE)" TOP_ECO_HOLD=$(TOP_ECO_HOLD) TOP_ECO_CLOCK=$(TOP_ECO_CLOCK) ECO_CLOCK_LAYERS=Metal4-TopMetal1 \
 	  RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=flow/common/eco.tcl
 
 $(TOP_ECO)/results/6_final.gds: $(TOP_ECO)/results/6_1_fill.odb

@@ -415,8 +415,10 @@ exit
 # round of run lane-14). A second detailed_route in the same session did not
 # converge there (25,000 violations), so the pins named in this session's log
 # (RUN_LOG_NAME_STEM eco_spef_route) are added to objects/eco_free_pins.txt
-# and the session stops; the next route session removes the wires of their
-# nets before it routes (the Makefile runs it up to three times).
+# and the session stops; the next route session removes the wires around
+# them before it routes (the Makefile runs it up to three times). In that
+# round of lane-14 each new session stopped on another pin (u_out/_189_/A1),
+# and only a fresh route of the whole lane (ECO_ROUTE_FRESH=1) went through.
 set free_pins [file join $eco_objects eco_free_pins.txt]
 proc route_or_free_pins {} {
   if {![catch {detailed_route -output_drc $::eco_reports/eco_spef_drc.rpt -verbose 1} message]} {
@@ -438,36 +440,74 @@ proc route_or_free_pins {} {
   error "eco: [llength $pins] pins without access point added to $::free_pins: run the route stage again"
 }
 
-# wires of the nets on pins that an earlier session found without access
+# Wires of the nets around pins that an earlier session found without access.
+# The pin's own net is often a new net with no wire yet (rd_data[192]/SCD in
+# the second round of lane-14), so every net with a pin on a cell within
+# ECO_FREE_WINDOW um of the pin's cell loses its wire and is routed afresh.
 proc free_listed_pins {} {
   if {![file exists $::free_pins]} {
     return
   }
   set block [ord::get_db_block]
+  set window [expr {round(([info exists ::env(ECO_FREE_WINDOW)] ? $::env(ECO_FREE_WINDOW) : 10) * [$block getDbUnitsPerMicron])}]
   set file [open $::free_pins]
-  set count 0
-  foreach name [split [string trim [read $file]] \n] {
+  set names [lsort -unique [split [string trim [read $file]] \n]]
+  close $file
+  set boxes {}
+  foreach name $names {
     set cut [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
     if {$inst eq "NULL"} {
       error "eco: no instance for pin $name in $::free_pins"
     }
-    set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+      [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach b $boxes {
+      lassign $b x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} { set near 1; break }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  # with nothing to remove the route would stop on the same pins again
+  if {$count == 0} {
+    error "eco: no net near the pins in $::free_pins has a wire to remove; the pins need room"
+  }
+  puts "eco: wires of $count nets near [llength $names] pins removed for pin access"
+}
+
+# ECO_ROUTE_FRESH=1 removes every signal and clock wire, so the detailed
+# router routes the whole block from the new global routes, as the flow's
+# own route stage does.
+proc remove_all_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr count
     }
   }
-  close $file
-  # with nothing to remove the route would stop on the same pins again
-  if {$count == 0} {
-    error "eco: the nets on the pins in $::free_pins have no wires to remove; the pins need room"
-  }
-  puts "eco: wires of $count nets removed for pin access"
+  puts "eco: wires of $count nets removed for a fresh route"
 }
 
 if {$eco_start eq "route"} {
-  free_listed_pins
+  if {[info exists ::env(ECO_ROUTE_FRESH)] && $::env(ECO_ROUTE_FRESH)} {
+    remove_all_wires
+  } else {
+    free_listed_pins
+  }
   global_route -allow_congestion
   repair_antennas -iterations [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) : 5}]
   check_placement -verbose

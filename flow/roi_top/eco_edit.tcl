@@ -28,39 +28,66 @@ foreach name [expr {[info exists ::env(TOP_ECO_REROUTE)] ? $::env(TOP_ECO_REROUT
   puts "eco_edit: $name routed again"
 }
 
-# Hold misses that sign-off read on the routed top (run top-06: scan paths
-# from the west cluster into the frame builder's store, and lane 0's
-# out_ready, up to -0.090 ns at the fast corner) get a delay cell ahead of
-# the pin. TOP_ECO_HOLD names a file of lines with a pin and a cell.
-set hold_cells {}
-if {[info exists ::env(TOP_ECO_HOLD)] && $::env(TOP_ECO_HOLD) ne ""} {
-  set file [open $::env(TOP_ECO_HOLD)]
+# Delay cells ahead of pins. Each file holds lines of a pin and a cell.
+# TOP_ECO_HOLD: hold misses that sign-off read on the routed top (run top-06:
+# scan paths from the west cluster into the frame builder's store, and lane
+# 0's out_ready, up to -0.090 ns at the fast corner).
+# TOP_ECO_CLOCK: clock delay cells; their output nets are clock nets, routed
+# on the clock layers (ECO_CLOCK_LAYERS). In the flat run of top-06 with
+# lane-14 the west cluster (u_reset's synchronizer, the frame builder's lane 0
+# ready flop and scan lockup latches 1 to 3) reached its clock pins 0.48 ns
+# before the next top register at the slow corner, and set the 0.776 ns skew
+# over both levels; its six dlygate4sd3 cells had been sized on placement
+# parasitics. One more delay cell of the same kind (0.60 ns at slow, 0.26 ns
+# at fast in top-06's extraction, the ratio of the top's clock buffers)
+# ahead of the cluster's tap buffer moves it into the rest of the top's
+# arrivals at both corners.
+proc read_pin_cells {variable} {
+  set pairs {}
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    return $pairs
+  }
+  set file [open $::env($variable)]
   foreach line [split [read $file] \n] {
     if {[regexp {^\s*(#|$)} $line]} continue
     if {[llength $line] != 2} {
-      error "eco_edit: unread line in $::env(TOP_ECO_HOLD): $line"
+      error "eco_edit: unread line in $::env($variable): $line"
     }
-    lappend hold_cells {*}$line
+    lappend pairs {*}$line
   }
   close $file
+  return $pairs
 }
-set index 0
-foreach {name cell} $hold_cells {
+
+proc delay_ahead {name cell prefix index type} {
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
-    puts "eco_edit: no pin $name to delay"
-    continue
+    error "eco_edit: no pin $name to delay"
   }
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     lassign [[$iterm getInst] getLocation] x y
   }
-  set dbu [$block getDefUnits]
-  insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+  set dbu [$::block getDefUnits]
+  # the resizer appends a number to the names it is given
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $pin \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_hold_$index -net_name eco_hold_${index}_net
-  puts "eco_edit: $cell ahead of $name"
-  incr index
+    -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net]]
+  if {[[$inst getMaster] getName] ne $cell || [[$iterm getNet] getName] ne [[[$inst findITerm X] getNet] getName]} {
+    error "eco_edit: no $cell inserted ahead of $name"
+  }
+  [$iterm getNet] setSigType $type
+  puts "eco_edit: $cell [$inst getName] ahead of $name"
 }
 
+set index 0
+foreach {name cell} [read_pin_cells TOP_ECO_HOLD] {
+  delay_ahead $name $cell eco_hold $index SIGNAL
+  incr index
+}
+set index 0
+foreach {name cell} [read_pin_cells TOP_ECO_CLOCK] {
+  delay_ahead $name $cell eco_clock_delay $index CLOCK
+  incr index
+}
