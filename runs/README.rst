@@ -31,12 +31,14 @@ lane-11   lane    GDS, sign-off (d)              -2.716 ns    -254.9 ns -0.507 n
 lane-12   lane    ECO to GDS, sign-off (d)       -1.915 ns    -104 ns   -0.237 ns      --         0 (e) see record
 lane-13   lane    second ECO, sign-off (d)       +0.047 ns    0         -0.080 ns      --         pass  1.066 mm2
 lane-14   lane    ECO to GDS, sign-off (d)       -0.327 ns    -2.58 ns  +0.017 ns (g)  0          pass  1.045 mm2
+lane-15   lane    second ECO, sign-off (d)       -0.152 ns    -0.94 ns  +0.012 ns (i)  --         pass  1.048 mm2
 top-01    top     detailed placement             -0.42 ns     -1.37 ns  -0.75 ns (b)   ~20,000    --    see record
 top-02    top     global route estimate          -0.244 ns    -1.2 ns   -0.74 ns (b)   0          --    0.309 mm2
 top-03    top     clock tree (trials)            --           --        --             --         --    --
 top-04    top     GDS, sign-off (d)              -0.546 ns    -6.9 ns   -0.465 ns      0          0 (e) 0.414 mm2
 top-05    top     GDS, sign-off (d)              -0.029 ns    -0.13 ns  -0.022 ns (f)  0          0 (e) 0.400 mm2
 top-06    top     ECO to GDS, sign-off (d)       +0.171 ns    0         +0.018 ns (h)  0          pass  0.412 mm2
+top-07    top     ECO to GDS, sign-off (d)       +0.172 ns    0         +0.012 ns (j)  --         pass  0.412 mm2
 ========= ======= ============================== ============ ========= ============== ========== ===== ==========
 
 (a) before the tree. (b) before hold repair. (c) at an extra iteration, when
@@ -44,4 +46,7 @@ the run was stopped. (d) sign-off with extracted parasitics, func mode, slow
 corner. (e) the router's own check; the kit's deck is in the sign-off run.
 (f) at the fast corner; -0.006 ns at the slow corner. (g) at the fast corner;
 +0.158 ns at the slow corner. (h) at the fast corner; +0.072 ns at the slow corner.
+(i) at the fast corner; +0.121 ns at the slow corner. (j) at the fast
+corner; +0.072 ns at the slow corner; top-06's routes with one more clock
+delay cell, on lane-15.
 Lane-01 to lane-05 and top-01 to top-03 used earlier RTL, as their records say.

@@ -361,9 +361,19 @@ report_state edited
 # Repair
 # ------------------------------------------------------------------------------
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 0.05
+# Margins (ECO_SLEW_MARGIN and ECO_CAP_MARGIN in percent, ECO_SETUP_MARGIN and
+# ECO_HOLD_MARGIN in ns) cover the difference between the estimate of a
+# touched net and its extraction. A round that routes the lane afresh
+# (ECO_ROUTE_FRESH) moves every net: in the second round of lane-14 the
+# estimate read +0.079 ns of setup and extraction -0.152 ns on another path,
+# and a trial third round with 0.25 ns and 25% read +0.192 ns and then
+# -0.695 ns: margins do not cover nets that a fresh route moves.
+proc margin {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+repair_design -slew_margin [margin ECO_SLEW_MARGIN 10] -cap_margin [margin ECO_CAP_MARGIN 10]
+repair_timing -setup -setup_margin [margin ECO_SETUP_MARGIN 0.05] -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin [margin ECO_HOLD_MARGIN 0.05]
 report_state repaired
 
 # ------------------------------------------------------------------------------
