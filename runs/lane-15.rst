@@ -53,6 +53,7 @@ Antenna nets                        1: table_window[2] on Metal2, ratio 243.5 (1
 Clock latency, register skew, slow  1.768 ns, 0.223 ns (1.725, 0.188 ns)
 Clock-pin slew at typical           49.9 ps (47.6 ps)
 Power (full-rate workload), IR drop 87.6 mW, 0.10% (87.4 mW, 0.10%)
+Power, all-bank BIST run            75.3 mW (``--only power -D power_run=bist_traffic``)
 DRC, LVS, routing                   pass, pass, 0 violations (the same)
 =================================== ==========================================
 

@@ -134,6 +134,11 @@ proc mouth_x {net} {
   expr {$low == 1e12 || $low / $::dbu < $::lane_plan(macro_x) ? $::west_mouth_x : $::east_mouth_x}
 }
 
+# A setting from the environment, or its default
+proc margin {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+
 # Driver, its band, and the loads in another band, of a net that crosses a pair.
 proc crossing {net} {
   set driver ""
@@ -297,6 +302,11 @@ foreach net $clock_nets {
 # pair misses setup by up to 1.9 ns. Each such net gets a buf_8 beside its
 # driver and a buf_4 at the far channel mouth, for every band it reaches;
 # in a later round, nets that already start at such a buf_8 are left out.
+# ECO_CROSSING_SLACK (ns) and ECO_CROSSING_CAP (pF) choose the nets; a round
+# that routes afresh moves every crossing net, and in the trial third round
+# of lane-15 one with more slack than 0.3 ns lost about 1 ns.
+set crossing_slack [margin ECO_CROSSING_SLACK 0.3]
+set crossing_cap   [expr {[margin ECO_CROSSING_CAP 0.25] * 1e-12}]
 set data_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
@@ -306,7 +316,7 @@ foreach net [$block getNets] {
   if {[string match "*channel_driver*" [[[lindex $found 0] getInst] getName]]} continue
   set pin [lindex [sta_pins [list [lindex $found 0]]] 0]
   set wire [get_nets -of_objects $pin]
-  if {[get_property $pin slack_max] < 0.3 || [sta::Net_capacitance $wire [sta::cmd_scene] max] > 0.25e-12} {
+  if {[get_property $pin slack_max] < $crossing_slack || [sta::Net_capacitance $wire [sta::cmd_scene] max] > $crossing_cap} {
     lappend data_nets $net
   }
 }
@@ -368,9 +378,6 @@ report_state edited
 # estimate read +0.079 ns of setup and extraction -0.152 ns on another path,
 # and a trial third round with 0.25 ns and 25% read +0.192 ns and then
 # -0.695 ns: margins do not cover nets that a fresh route moves.
-proc margin {name default} {
-  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
-}
 repair_design -slew_margin [margin ECO_SLEW_MARGIN 10] -cap_margin [margin ECO_CAP_MARGIN 10]
 repair_timing -setup -setup_margin [margin ECO_SETUP_MARGIN 0.05] -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin [margin ECO_HOLD_MARGIN 0.05]

@@ -65,7 +65,7 @@ top-05 lane-13).
 | Lane setup and hold WNS | 0 | -0.152 ns (16 endpoints: a bank-select net through placer buf_1 cells to the SECDED decoders, and the sorter's insert flag); +0.012 ns (fast corner) | lane-15 |
 | Lane slew and capacitance misses | 0 | 14 (banks 1 and 3's data pins, worst 0.868 ns against 0.595) and 0 | lane-15 |
 | Lane static IR drop | 0.6% | 0.10% | lane-15 |
-| Lane power, full-rate workload | no limit (figure only) | 87.6 mW | lane-15 |
+| Lane power, heavier of full-rate workload and all-bank BIST run | no limit (figure only) | 87.6 mW (all-bank BIST run 75.3 mW) | lane-15 |
 | Lane clock latency and skew, own registers | 0.6 ns skew over both levels | 1.768 ns, 0.223 ns; clock-pin slew 49.9 ps at typical | lane-15 |
 | Top setup and hold WNS | 0 | +0.172 ns; +0.012 ns at the fast corner, +0.072 ns at the slow | top-07 |
 | Top static IR drop | 1.0% | 0.57% at 393.1 mW with the lanes' own runs' power | top-07 |
