@@ -444,8 +444,19 @@ ci-function:
 	  --out $(CI_OUT)/roi_top_function
 	$(SIGNOFF) run signoff/roi_lane.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/roi_lane_function
 
-ci: ci-function lane-ci top-early
-	@echo "ci: 4 passed, 0 failed"
+# The three parts are independent and run side by side, each a make of its
+# own without parallel jobs (the flow's stages of one level must run in
+# order); the mutant check alone took 10 of CI's 24 minutes.
+CI_PARTS = ci-function lane-ci top-early
+ci:
+	@mkdir -p $(CI_OUT)
+	@for part in $(CI_PARTS); do \
+	  ( $(MAKE) --no-print-directory -j1 $$part > $(CI_OUT)/$$part.log 2>&1; echo $$? > $(CI_OUT)/$$part.rc ) & \
+	done; wait
+	@failed=0; for part in $(CI_PARTS); do \
+	  cat $(CI_OUT)/$$part.log; \
+	  if [ "$$(cat $(CI_OUT)/$$part.rc)" = 0 ]; then echo "ci: $$part passed"; else echo "ci: $$part FAILED"; failed=$$((failed + 1)); fi; \
+	done; echo "ci: $$failed of $(words $(CI_PARTS)) parts failed"; [ $$failed = 0 ]
 
 
 lane-clean:
