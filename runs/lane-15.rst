@@ -82,3 +82,20 @@ needs either a route that keeps untouched wires (the incremental route,
 now stopped by DRT-1231) or crossing nets that are strong enough on any
 route (every net that crosses a bank pair driven by a buf_8, not only
 those that were slow on the last extraction). The trial was not adopted.
+
+A second trial (``build/roi_lane/eco3b``, by hand) chose the crossing nets
+by a wider rule, every net that crosses a bank pair with less than 1.5 ns
+of slack or more than 0.15 pF on lane-15's extraction
+(``ECO_CROSSING_SLACK``, ``ECO_CROSSING_CAP``): 334 more nets got a buf_8
+at the driver and a buf_4 at the far channel mouth, with the same wider
+repair margins. Its estimate read +0.218 ns. The fresh route reached 0
+violations (diode rounds 36, 6, 2, 1), and a sign-off run of only the
+slack, electrical and antenna checks (``--only``, so no sign-off) read
+setup -0.032 ns on one endpoint (u_sorter/compare_key[8] to
+g_entry[13].less_next), hold +0.037 ns, one slew miss (bank 1's A_DIN[4],
+0.618 ns against 0.595) and one antenna net (u_binner/net27046 on Metal2,
+ratio 352.9). Strong drivers on every crossing net make the route's
+choices matter far less. A small repair of this database on its own
+extraction, routed incrementally (``build/roi_lane/eco4``: 41 nets
+touched), was started at the end of the session; it is not in the
+Makefile, and neither trial has a full sign-off run.

@@ -124,11 +124,14 @@ Open, each with its figure in `signoff/pending`:
   without an access point) in every session tried, so the round routes the
   whole lane afresh; that moves every net, and its own estimate
   (+0.079 ns) did not hold.
-- A third round on lane-15's extraction, routed afresh with wider margins,
-  read setup -0.695 ns in a partial sign-off run (other crossing nets,
-  moved by the fresh route, now slow) and was not adopted; the lane-15
-  record has its figures. The repair needs a route that keeps untouched
-  wires, or every crossing net strong enough on any route.
+- Third-round trials on lane-15's extraction, routed afresh (not in the
+  Makefile, no full sign-off): with wider repair margins only, setup
+  -0.695 ns (other crossing nets, moved by the route, now slow); with every
+  crossing net under 1.5 ns of slack or over 0.15 pF given a buf_8 driver
+  and a buf_4 repeater (334 nets, `build/roi_lane/eco3b`), setup
+  -0.032 ns on one endpoint, one slew miss (0.618 ns against 0.595) and
+  one antenna net, in a run of those three checks only. The lane-15
+  record has the figures.
 - The top (run top-07): every check of its sign-off passes but `levels`,
   which waits on the lane. OpenRCX (the flow's and sign-off's extraction)
   stops with signal 11 on the routed top unless the wire of one of two
