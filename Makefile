@@ -105,12 +105,12 @@ lane_eco_orfs  = $(ORFS) DESIGN_CONFIG=flow/roi_lane/config.mk LANE_BUILD=$(LANE
                  REPORTS_DIR=$(1)/reports RESULTS_DIR=$(1)/results NUM_CORES=$(THREADS) \
                  VERILOG_FILES="$(LANE_RTL)"
 # $(1): the round's folder, $(2): the source's results, $(3): the same below
-# build/roi_lane, $(4): settings of the route session
+# build/roi_lane, $(4): settings of the edit and route sessions
 define lane_eco_round
 	mkdir -p $(1)/results $(1)/reports $(1)/logs $(1)/objects
 	$(SIGNOFF) run signoff/roi_lane.toml -j $(THREADS) --only parasitics -D lane_results=$(3) --out $(1)/extraction
 	$(call lane_eco_orfs,$(1)) ECO_SOURCE=$(2) ECO_RESULTS=$(1)/results ECO_SPEF_DIR=$(1)/extraction/parasitics \
-	  ECO_START=edit RUN_LOG_NAME_STEM=eco_spef_edit run RUN_SCRIPT=flow/common/eco_spef.tcl
+	  ECO_START=edit $(4) RUN_LOG_NAME_STEM=eco_spef_edit run RUN_SCRIPT=flow/common/eco_spef.tcl
 	rm -f $(1)/objects/eco_free_pins.txt
 	for attempt in 1 2 3; do \
 	  $(call lane_eco_orfs,$(1)) ECO_SOURCE=$(2) ECO_RESULTS=$(1)/results ECO_SPEF_DIR=$(1)/extraction/parasitics \
@@ -127,6 +127,14 @@ endef
 # its incremental route stopped with DRT-1231 in every session tried, on
 # three different pins, with or without the wires around them removed; the
 # fresh route reached 0 violations in 27 minutes at 8 threads.
+# A fresh route moves every net, so the round gives a strong driver to every
+# net that crosses a bank pair with under 1.5 ns of slack or over 0.15 pF
+# (ECO_CROSSING_SLACK, ECO_CROSSING_CAP), not only to those slow on the last
+# route, and repairs with wider margins: on lane-15 such a round (trial
+# eco3b) read -0.032 ns in sign-off's slack check against -0.152 ns, and one
+# slew miss against 14.
+LANE_ECO2_SETTINGS = ECO_ROUTE_FRESH=1 ECO_CROSSING_SLACK=1.5 ECO_CROSSING_CAP=0.15 \
+                     ECO_SETUP_MARGIN=0.25 ECO_SLEW_MARGIN=25 ECO_CAP_MARGIN=25
 # the repaired lane that the top and sign-off take
 LANE_FINAL     = $(LANE_ECO2)
 LANE_STAGE_INPUTS_eco       = flow/common/eco_spef.tcl
@@ -139,7 +147,7 @@ $(LANE_ECO)/results/6_final.gds: $(LANE_ECO)/results/6_1_fill.odb
 	$(call lane_eco_finish,$(LANE_ECO))
 
 $(LANE_ECO2)/results/6_1_fill.odb: $(LANE_ECO)/results/6_final.gds $(LANE_STAMPS)/eco2.sha256
-	$(call lane_eco_round,$(LANE_ECO2),$(LANE_ECO)/results,$(LANE_REL)/eco/results,ECO_ROUTE_FRESH=1)
+	$(call lane_eco_round,$(LANE_ECO2),$(LANE_ECO)/results,$(LANE_REL)/eco/results,$(LANE_ECO2_SETTINGS))
 
 $(LANE_ECO2)/results/6_final.gds: $(LANE_ECO2)/results/6_1_fill.odb
 	$(call lane_eco_finish,$(LANE_ECO2))
@@ -421,15 +429,31 @@ bist-rtl:
 
 # Every level from RTL to GDS, sign-off of each and the project's own checks.
 # A failing step does not stop the others, and the summary lists each result.
-SIGNOFF_STEPS = lane-gds lane-views-final top-gds signoff-lane signoff-top flat-timing level-checks netlist-sims
+# Once the lane's views are written, the top's build and sign-off run beside
+# the lane's sign-off (about 100 minutes of the lane's alone), each with half
+# of the threads.
+SIGNOFF_LANE_STEPS  = lane-gds lane-views-final
+SIGNOFF_TOP_STEPS   = top-gds top-eco signoff-top
+SIGNOFF_SIDE_STEPS  = signoff-lane
+SIGNOFF_CHECK_STEPS = flat-timing level-checks netlist-sims
+SIDE_THREADS       ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
+# $(1): steps, $(2): threads of each
+define signoff_steps
+for step in $(1); do \
+  if $(MAKE) --no-print-directory $$step THREADS=$(2) > $(SIGNOFF_OUT)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+  echo "$$step $$result $$(date -u +%H:%M)" | tee -a $(SIGNOFF_OUT)/steps.txt; \
+done
+endef
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/steps.txt
-	@for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
-	  echo "$$step $$result" | tee -a $(SIGNOFF_OUT)/steps.txt; \
-	done
+	@echo "start $$(date -u +%H:%M)" | tee -a $(SIGNOFF_OUT)/steps.txt
+	@$(call signoff_steps,$(SIGNOFF_LANE_STEPS),$(THREADS))
+	@( $(call signoff_steps,$(SIGNOFF_TOP_STEPS),$(SIDE_THREADS)) ) & \
+	 ( $(call signoff_steps,$(SIGNOFF_SIDE_STEPS),$(SIDE_THREADS)) ) & wait
+	@$(call signoff_steps,$(SIGNOFF_CHECK_STEPS),$(THREADS))
 	@! grep -q FAIL $(SIGNOFF_OUT)/steps.txt
 
 # ==============================================================================
@@ -464,5 +488,10 @@ lane-clean:
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# 'signoff' is also a folder, so that make would take it as built without this
+.PHONY: signoff ci ci-function lane top lane-report lane-views lane-picture lane-gate lane-check lane-early lane-ci \
+        top-report top-picture top-gate top-check top-early lane-views-final signoff-lane signoff-top flat-timing \
+        level-checks netlist-sims bist-rtl lane-clean top-clean
 
 FORCE:
