@@ -423,6 +423,13 @@ netlist-sims: $(LANE_NETLIST) $(TOP_NETLIST)
 	$(PYTHON) tests/cases/reset_x.py --level top --netlist $(TOP_NETLIST) --lane $(LANE_NETLIST)
 	$(PYTHON) tests/cases/bist_tap.py --netlist $(TOP_NETLIST) --lane $(LANE_NETLIST)
 
+# Antenna rules with a diode counted only on the metal levels that join it,
+# on the top's GDS with the lanes: the kit's deck counts a driver that a
+# higher metal joins, and the lane's abstract has no antenna values.
+strict-antenna: $(TOP_ECO)/results/6_final.gds
+	$(PYTHON) tests/cases/strict_antenna.py --gds $< --topcell roi_top --out $(SIGNOFF_OUT)/strict_antenna \
+	  --threads $(THREADS)
+
 # BIST through the TAP on the RTL
 bist-rtl:
 	$(PYTHON) tests/cases/bist_tap.py
@@ -435,7 +442,7 @@ bist-rtl:
 SIGNOFF_LANE_STEPS  = lane-gds lane-views-final
 SIGNOFF_TOP_STEPS   = top-gds top-eco signoff-top
 SIGNOFF_SIDE_STEPS  = signoff-lane
-SIGNOFF_CHECK_STEPS = flat-timing level-checks netlist-sims
+SIGNOFF_CHECK_STEPS = flat-timing level-checks netlist-sims strict-antenna
 SIDE_THREADS       ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 # $(1): steps, $(2): threads of each
@@ -492,6 +499,6 @@ top-clean:
 # 'signoff' is also a folder, so that make would take it as built without this
 .PHONY: signoff ci ci-function lane top lane-report lane-views lane-picture lane-gate lane-check lane-early lane-ci \
         top-report top-picture top-gate top-check top-early lane-views-final signoff-lane signoff-top flat-timing \
-        level-checks netlist-sims bist-rtl lane-clean top-clean
+        level-checks netlist-sims strict-antenna bist-rtl lane-clean top-clean
 
 FORCE:
