@@ -96,7 +96,8 @@ lane-place:     $(LANE_RESULTS)/3_place.odb
 lane-cts:       $(LANE_RESULTS)/4_cts.odb
 # Two repairs of the routed lane, each timed on sign-off's extraction of the
 # database before it (eco_spef.tcl); each is finished in a folder of its own.
-# The edit stage saves its database and ends; routing runs in a new session.
+# The edit stage saves its database (eco_placed.odb) and ends; routing runs
+# in a new session.
 LANE_REL       = ../$(notdir $(LANE_BUILD))
 LANE_ECO       = $(LANE_BUILD)/eco
 LANE_ECO2      = $(LANE_BUILD)/eco2
@@ -106,33 +107,36 @@ lane_eco_orfs  = $(ORFS) DESIGN_CONFIG=flow/roi_lane/config.mk LANE_BUILD=$(LANE
                  VERILOG_FILES="$(LANE_RTL)"
 # $(1): the round's folder, $(2): the source's results, $(3): the same below
 # build/roi_lane, $(4): settings of the edit and route sessions
-define lane_eco_round
+define lane_eco_edit
 	mkdir -p $(1)/results $(1)/reports $(1)/logs $(1)/objects
 	$(SIGNOFF) run signoff/roi_lane.toml -j $(THREADS) --only parasitics -D lane_results=$(3) --out $(1)/extraction
 	$(call lane_eco_orfs,$(1)) ECO_SOURCE=$(2) ECO_RESULTS=$(1)/results ECO_SPEF_DIR=$(1)/extraction/parasitics \
 	  ECO_START=edit $(4) RUN_LOG_NAME_STEM=eco_spef_edit run RUN_SCRIPT=flow/common/eco_spef.tcl
+endef
+define lane_eco_route
 	rm -f $(1)/objects/eco_free_pins.txt
-	for attempt in 1 2 3; do \
-	  $(call lane_eco_orfs,$(1)) ECO_SOURCE=$(2) ECO_RESULTS=$(1)/results ECO_SPEF_DIR=$(1)/extraction/parasitics \
-	    ECO_START=route $(4) RUN_LOG_NAME_STEM=eco_spef_route run RUN_SCRIPT=flow/common/eco_spef.tcl && break; \
-	  test -f $(1)/objects/eco_free_pins.txt && test $$attempt -lt 3 || exit 1; \
-	done
+	$(call lane_eco_orfs,$(1)) ECO_SOURCE=$(2) ECO_RESULTS=$(1)/results ECO_SPEF_DIR=$(1)/extraction/parasitics \
+	  ECO_START=route $(4) RUN_LOG_NAME_STEM=eco_spef_route run RUN_SCRIPT=flow/common/eco_spef.tcl
 endef
 define lane_eco_finish
 	cp $(LANE_RESULTS)/lane_outline.mk $(LANE_RESULTS)/lane_plan.tcl $(1)/results/
 	cp $(1)/results/6_1_fill.sdc $(1)/results/6_final.sdc
 	$(call lane_eco_orfs,$(1)) do-6_report do-gds
 endef
-# The second round routes the whole lane afresh (ECO_ROUTE_FRESH): on lane-14
-# its incremental route stopped with DRT-1231 in every session tried, on
-# three different pins, with or without the wires around them removed; the
-# fresh route reached 0 violations in 27 minutes at 8 threads.
-# A fresh route moves every net, so the round gives a strong driver to every
-# net that crosses a bank pair with under 1.5 ns of slack or over 0.15 pF
-# (ECO_CROSSING_SLACK, ECO_CROSSING_CAP), not only to those slow on the last
-# route, and repairs with wider margins: on lane-15 such a round (trial
-# eco3b) read -0.032 ns in sign-off's slack check against -0.152 ns, and one
-# slew miss against 14.
+
+# Both rounds route the whole lane afresh (ECO_ROUTE_FRESH). An incremental
+# route, which keeps the wires of untouched nets, stopped with DRT-1231 (a
+# pin without an access point) in its first passes in every session tried:
+# the second round of lane-14 on three pins, and the first round of the
+# rebuilt lane on three others, also after the wires around them were
+# removed. The fresh route reached 0 violations in 27 minutes at 8 threads.
+LANE_ECO1_SETTINGS = ECO_ROUTE_FRESH=1
+# A fresh route moves every net, so the second round gives a strong driver to
+# every net that crosses a bank pair with under 1.5 ns of slack or over
+# 0.15 pF (ECO_CROSSING_SLACK, ECO_CROSSING_CAP), not only to those slow on
+# the last route, and repairs with wider margins: on lane-15 such a round
+# (trial eco3b) read -0.032 ns in sign-off's slack check against -0.152 ns,
+# and one slew miss against 14.
 LANE_ECO2_SETTINGS = ECO_ROUTE_FRESH=1 ECO_CROSSING_SLACK=1.5 ECO_CROSSING_CAP=0.15 \
                      ECO_SETUP_MARGIN=0.25 ECO_SLEW_MARGIN=25 ECO_CAP_MARGIN=25
 # the repaired lane that the top and sign-off take
@@ -140,14 +144,20 @@ LANE_FINAL     = $(LANE_ECO2)
 LANE_STAGE_INPUTS_eco       = flow/common/eco_spef.tcl
 LANE_STAGE_INPUTS_eco2      = flow/common/eco_spef.tcl
 
-$(LANE_ECO)/results/6_1_fill.odb: $(LANE_RESULTS)/6_final.gds $(LANE_STAMPS)/eco.sha256
-	$(call lane_eco_round,$(LANE_ECO),$(LANE_RESULTS),$(LANE_REL)/results)
+$(LANE_ECO)/objects/eco_placed.odb: $(LANE_RESULTS)/6_final.gds $(LANE_STAMPS)/eco.sha256
+	$(call lane_eco_edit,$(LANE_ECO),$(LANE_RESULTS),$(LANE_REL)/results,$(LANE_ECO1_SETTINGS))
+
+$(LANE_ECO)/results/6_1_fill.odb: $(LANE_ECO)/objects/eco_placed.odb
+	$(call lane_eco_route,$(LANE_ECO),$(LANE_RESULTS),$(LANE_REL)/results,$(LANE_ECO1_SETTINGS))
 
 $(LANE_ECO)/results/6_final.gds: $(LANE_ECO)/results/6_1_fill.odb
 	$(call lane_eco_finish,$(LANE_ECO))
 
-$(LANE_ECO2)/results/6_1_fill.odb: $(LANE_ECO)/results/6_final.gds $(LANE_STAMPS)/eco2.sha256
-	$(call lane_eco_round,$(LANE_ECO2),$(LANE_ECO)/results,$(LANE_REL)/eco/results,$(LANE_ECO2_SETTINGS))
+$(LANE_ECO2)/objects/eco_placed.odb: $(LANE_ECO)/results/6_final.gds $(LANE_STAMPS)/eco2.sha256
+	$(call lane_eco_edit,$(LANE_ECO2),$(LANE_ECO)/results,$(LANE_REL)/eco/results,$(LANE_ECO2_SETTINGS))
+
+$(LANE_ECO2)/results/6_1_fill.odb: $(LANE_ECO2)/objects/eco_placed.odb
+	$(call lane_eco_route,$(LANE_ECO2),$(LANE_ECO)/results,$(LANE_REL)/eco/results,$(LANE_ECO2_SETTINGS))
 
 $(LANE_ECO2)/results/6_final.gds: $(LANE_ECO2)/results/6_1_fill.odb
 	$(call lane_eco_finish,$(LANE_ECO2))
