@@ -32,6 +32,7 @@ lane-12   lane    ECO to GDS, sign-off (d)       -1.915 ns    -104 ns   -0.237 n
 lane-13   lane    second ECO, sign-off (d)       +0.047 ns    0         -0.080 ns      --         pass  1.066 mm2
 lane-14   lane    ECO to GDS, sign-off (d)       -0.327 ns    -2.58 ns  +0.017 ns (g)  0          pass  1.045 mm2
 lane-15   lane    second ECO, sign-off (d)       -0.152 ns    -0.94 ns  +0.012 ns (i)  --         pass  1.048 mm2
+lane-16   lane    make signoff, sign-off (d)     +0.084 ns    0         +0.029 ns (k)  0          pass  1.061 mm2
 top-01    top     detailed placement             -0.42 ns     -1.37 ns  -0.75 ns (b)   ~20,000    --    see record
 top-02    top     global route estimate          -0.244 ns    -1.2 ns   -0.74 ns (b)   0          --    0.309 mm2
 top-03    top     clock tree (trials)            --           --        --             --         --    --
@@ -46,7 +47,9 @@ the run was stopped. (d) sign-off with extracted parasitics, func mode, slow
 corner. (e) the router's own check; the kit's deck is in the sign-off run.
 (f) at the fast corner; -0.006 ns at the slow corner. (g) at the fast corner;
 +0.158 ns at the slow corner. (h) at the fast corner; +0.072 ns at the slow corner.
-(i) at the fast corner; +0.121 ns at the slow corner. (j) at the fast
+(i) at the fast corner; +0.121 ns at the slow corner. (k) at the fast
+corner; +0.168 ns at the slow corner; the lane rebuilt from an empty build
+folder by make signoff. (j) at the fast
 corner; +0.072 ns at the slow corner; top-06's routes with one more clock
 delay cell, on lane-15.
 Lane-01 to lane-05 and top-01 to top-03 used earlier RTL, as their records say.
