@@ -279,8 +279,10 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha256
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha256
 	$(TOP_ORFS) do-5_1_grt
 
+# No antenna rounds in the route stage: on top-08 the detailed route that
+# followed the first round's 44 diodes stalled (TOP_ECO_ANTENNA_ROUNDS).
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish
@@ -298,13 +300,19 @@ TOP_ECO_ORFS  = $(ORFS) DESIGN_CONFIG=flow/roi_top/config.mk TOP_BUILD=$(TOP_BUI
                 REPORTS_DIR=$(TOP_ECO)/reports RESULTS_DIR=$(TOP_ECO)/results NUM_CORES=$(THREADS) \
                 VERILOG_FILES="$(TOP_RTL)"
 
-# nets whose wires the top's ECO stage routes again (eco_edit.tcl): on run
-# top-06 OpenRCX stopped on lane 2's scan_in[0] beside tbl_data[33]
-TOP_ECO_REROUTE ?= net13420
+# nets whose wires the top's ECO stage routes again (eco_edit.tcl): OpenRCX
+# stopped on lane_data[147] of top-08 (on lane 2's scan_in[0] beside
+# tbl_data[33] in top-06), found by removing wires in halves
+TOP_ECO_REROUTE ?= lane_data[147]
 # pins that get a delay cell ahead of them (eco_edit.tcl)
 TOP_ECO_HOLD    ?= flow/roi_top/eco_hold.txt
 # clock pins that get a delay cell ahead of them (eco_edit.tcl)
 TOP_ECO_CLOCK   ?= flow/roi_top/eco_clock.txt
+# Rounds of antenna diodes in the top's ECO stage. On top-08 every detailed
+# route after a round of diodes (44 in the route stage, 45 in the ECO stage)
+# stalled in its third iteration, one worker on one core for over 40
+# minutes, at 7, 12 and 14 threads, so the antenna nets stay open for now.
+TOP_ECO_ANTENNA_ROUNDS ?= 0
 TOP_ECO_INPUTS = flow/common/eco.tcl flow/roi_top/eco_edit.tcl $(TOP_ECO_HOLD) $(TOP_ECO_CLOCK) flow/common/net_names.tcl \
                  flow/roi_top/tap_clearance.tcl flow/common/clock_fanout.tcl
 
@@ -312,6 +320,7 @@ $(TOP_ECO)/results/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_INPUTS)
 	mkdir -p $(TOP_ECO)/results $(TOP_ECO)/reports $(TOP_ECO)/logs
 	$(TOP_ORFS) ECO_RESULTS=$(TOP_ECO)/results ECO_EDIT_TCL=flow/roi_top/eco_edit.tcl ECO_REPAIR=0 \
 	  TOP_ECO_REROUTE="$(TOP_ECO_REROUTE)" TOP_ECO_HOLD=$(TOP_ECO_HOLD) TOP_ECO_CLOCK=$(TOP_ECO_CLOCK) ECO_CLOCK_LAYERS=Metal4-TopMetal1 \
+	  ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
 	  RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=flow/common/eco.tcl
 
 $(TOP_ECO)/results/6_final.gds: $(TOP_ECO)/results/6_1_fill.odb

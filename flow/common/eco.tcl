@@ -147,8 +147,9 @@ if {[dict size $::touched] > 0 && !$repair} {
 orfs_write_db $::env(ECO_RESULTS)/6_0_eco_edited.odb
 if {[dict size $::touched] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+  set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
   set round 0
-  while {[check_antennas] && $round < 3} {
+  while {$round < $rounds && [check_antennas]} {
     repair_antennas
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
     incr round

@@ -12,14 +12,17 @@ source $::env(OBJECTS_DIR)/floorplan_numbers.tcl
 source $::env(FLOW_COMMON)/net_names.tcl
 source $::env(TOP_FLOW)/tap_clearance.tcl
 
-# OpenRCX stops with signal 11 on the routed top of run top-06, and no more
-# once the wire of either of two nets is gone: lane 2's scan_in[0], a 2.8 mm
-# route along the corridor on Metal5, and tbl_data[33]. The nets listed in
-# TOP_ECO_REROUTE lose their wires here and are routed again; a name that the
-# database does not hold is reported and passed over.
+# OpenRCX stops with signal 11 in Track::buildDgContext at 47% of the wires
+# on some routed tops, and no more once the wire of one net is gone (on
+# top-06 lane 2's scan_in[0] or tbl_data[33], on top-08 lane_data[147]). The
+# nets listed in TOP_ECO_REROUTE lose their wires here and are routed again;
+# a name that the database does not hold is reported and passed over.
 set block [ord::get_db_block]
 foreach name [expr {[info exists ::env(TOP_ECO_REROUTE)] ? $::env(TOP_ECO_REROUTE) : {}}] {
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\[ \\\[ \] \\\]} $name]]
+  }
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     puts "eco_edit: no routed net $name to route again"
     continue
