@@ -42,9 +42,12 @@ lane: lane-eco
 LANE_STAMPS   = $(LANE_BUILD)/stamps
 TOOLS        := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
 STAMP         = $(PYTHON) flow/common/stamp.py
+# command-line settings that change no stage's result
+NOT_STAGE_SETTINGS = THREADS=% SIDE_THREADS=% PYTHON=% SIGNOFF=% LANE_VIEW_SOURCE=% TOP_ROUTE=% TOP_REPORT_MODE=% \
+                     SIGNOFF_OUT=% SIGNOFF_RECORD=% FLAT_OUT=% LEVELS_OUT=% CI_OUT=%
 
 $(LANE_STAMPS)/%.sha256: FORCE
-	$(STAMP) $@ $(LANE_STAGE_INPUTS_$*) -- $* "$(TOOLS)" "$(LANE_RTL)" "$(filter-out THREADS=% LANE_VIEW_SOURCE=% PYTHON=% SIGNOFF=%,$(MAKEOVERRIDES))"
+	$(STAMP) $@ $(LANE_STAGE_INPUTS_$*) -- $* "$(TOOLS)" "$(LANE_RTL)" "$(filter-out $(NOT_STAGE_SETTINGS),$(MAKEOVERRIDES))"
 
 LANE_STAGE_INPUTS_synth     = $(LANE_RTL) designs/roi_lane.json $(LANE_SDC) $(LANE_SETTINGS) \
                               flow/common/design_files.py flow/roi_lane/synth_names.tcl
@@ -243,7 +246,7 @@ top: top-gds
 
 $(TOP_STAMPS)/%.sha256: FORCE
 	$(STAMP) $@ $(TOP_STAGE_INPUTS_$*) -- $* "$(TOOLS)" "$(TOP_RTL)" \
-	  "$(filter-out THREADS=% PYTHON=% SIGNOFF=% TOP_ROUTE=% TOP_REPORT_MODE=% LANE_VIEW_SOURCE=%,$(MAKEOVERRIDES))"
+	  "$(filter-out $(NOT_STAGE_SETTINGS),$(MAKEOVERRIDES))"
 
 TOP_STAGE_INPUTS_synth     = $(TOP_RTL) design.json $(TOP_SDC) $(TOP_SETTINGS) $(TOP_VIEWS) \
                              flow/common/design_files.py
