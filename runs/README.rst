@@ -40,6 +40,7 @@ top-04    top     GDS, sign-off (d)              -0.546 ns    -6.9 ns   -0.465 n
 top-05    top     GDS, sign-off (d)              -0.029 ns    -0.13 ns  -0.022 ns (f)  0          0 (e) 0.400 mm2
 top-06    top     ECO to GDS, sign-off (d)       +0.171 ns    0         +0.018 ns (h)  0          pass  0.412 mm2
 top-07    top     ECO to GDS, sign-off (d)       +0.172 ns    0         +0.012 ns (j)  --         pass  0.412 mm2
+top-08    top     make signoff, sign-off (d)     +0.949 ns    0         +0.003 ns (l)  --         pass  0.406 mm2
 ========= ======= ============================== ============ ========= ============== ========== ===== ==========
 
 (a) before the tree. (b) before hold repair. (c) at an extra iteration, when
@@ -49,7 +50,8 @@ corner. (e) the router's own check; the kit's deck is in the sign-off run.
 +0.158 ns at the slow corner. (h) at the fast corner; +0.072 ns at the slow corner.
 (i) at the fast corner; +0.121 ns at the slow corner. (k) at the fast
 corner; +0.168 ns at the slow corner; the lane rebuilt from an empty build
-folder by make signoff. (j) at the fast
+folder by make signoff. (l) at the fast corner; +0.127 ns at the slow
+corner; the top rebuilt on lane-16, with 28 antenna nets left open. (j) at the fast
 corner; +0.072 ns at the slow corner; top-06's routes with one more clock
 delay cell, on lane-15.
 Lane-01 to lane-05 and top-01 to top-03 used earlier RTL, as their records say.

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 lane-16: the lane rebuilt by make signoff, both ECO rounds routed afresh
-=======================================================================
+========================================================================
 
 Lane-16 is the lane built by ``make signoff THREADS=14`` from an empty
 build folder on a new machine, flow of commit d1fd7e5 (RTL of fd8ca6b).

@@ -10,17 +10,18 @@ in IHP SG13G2 at 115 MHz as four identical lane partitions (`roi_lane`) under a
 shared top (`roi_top`), with 18 SRAMs, full scan, memory BIST and a JTAG TAP.
 
 The design is **not signed off**. `make signoff` was run from an empty
-build folder on commit d1fd7e5 (after one stop, which its record gives).
-It rebuilt the lane partition with two repairs on sign-off's extraction,
-each routed afresh (run lane-16), and ran `signoff` on it with every check
-in every mode at all three corners: setup (+0.084 ns) and hold (+0.029 ns)
-now pass, and all other checks pass but one slew miss at a bank data pin
-(0.623 ns against 0.595) and four antenna nets. The top rebuilt on lane-16
-(run top-08) had not finished routing when this was committed, so the top
-and flat figures below are still those of top-07, on lane-15: its full
-sign-off passes every check but `levels`, which waits on the lane's own
-pass. The RTL is that of fd8ca6b. Each miss stands in `signoff/pending`
-with its figure.
+build folder, and the figures below are of its two levels: the lane
+partition rebuilt with two repairs on sign-off's extraction, each routed
+afresh (run lane-16, flow of commit d1fd7e5), and the top rebuilt on it
+(run top-08, flow of commit d234abb). The run stopped three times on tool
+faults (an incremental route, a stalled detailed route, an extraction
+crash), and its later steps were run as make targets after each fix, as
+`runs/make-signoff-01.rst` records. Setup and hold pass at both levels in
+every mode. Open are one slew miss and four antenna nets in the lane, 28
+antenna nets at the top, whose route now inserts no diodes because the
+router stalled after every diode round, and one hold miss of 0.017 ns at
+a scan output in flat timing. The RTL is that of fd8ca6b. Each miss
+stands in `signoff/pending` with its figure.
 
 ![Routed lane partition, run lane-16](runs/lane-16-routed.png)
 
@@ -49,35 +50,36 @@ in the table below.
 
 The targets are the specification's. Figures name the run that made them.
 Sign-off figures are extracted, in functional mode at the slow corner unless
-stated. The top of top-07 holds the lane of lane-15 (top-06 held lane-14,
-top-05 lane-13).
+stated. The top of top-08 holds the lane of lane-16 (top-07 held lane-15,
+top-06 lane-14).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, hits accepted per lane | 1,000 per kcycle | 1,000 per kcycle, 0 lost | bench `workload`, lane-16 and top-07 |
-| Bench runs on the RTL, gate-level runs | all pass | 12 of 12; 24 of 24 gate-level at each level | lane-16, top-07 |
-| Line and branch coverage | 90%, 90% | top 99.5%, 98.3%; lane 99.2%, 97.9% | top-07, lane-16 |
-| Mutants caught, all and control | 85%, 70% | top 100% and 85%; lane alone 90% and 100% (survivors 7, 20 and 31) | top-07, lane-16 |
+| Throughput, hits accepted per lane | 1,000 per kcycle | 1,000 per kcycle, 0 lost | bench `workload`, lane-16 and top-08 |
+| Bench runs on the RTL, gate-level runs | all pass | 12 of 12; 24 of 24 gate-level at each level | lane-16, top-08 |
+| Line and branch coverage | 90%, 90% | top 99.5%, 98.3%; lane 99.2%, 97.9% | top-08, lane-16 |
+| Mutants caught, all and control | 85%, 70% | top 100% and 85%; lane alone 90% and 100% (survivors 7, 20 and 31) | top-08, lane-16 |
 | Lane synthesized cells (bar 1.5 x 36,000) | 54,000 | 47,524 (40,294 logic) | lane-16 |
 | Lane routing, DRC, LVS | clean | 0 violations, DRC pass, LVS pass | lane-16 |
 | Lane antennas | none | 4 nets on Metal2 (ratios 571.9, 402.9, 356.1 and 243.6, limit 200); the strict check of `tests/cases/strict_antenna.py` finds these and 3 more (up to 234.3) | lane-16 |
 | Lane setup and hold WNS | 0 | +0.084 ns; +0.029 ns (fast corner), every mode | lane-16 |
 | Lane slew and capacitance misses | 0 | 1 (bank 3's A_DIN[36], 0.623 ns against 0.595) and 0 | lane-16 |
 | Lane static IR drop | 0.6% | 0.09% | lane-16 |
-| Lane power, heavier of full-rate workload and all-bank BIST run | no limit (figure only) | 88.0 mW; all-bank BIST run 75.3 mW on lane-15, not repeated | lane-16, lane-15 |
+| Lane power, heavier of full-rate workload and all-bank BIST run | no limit (figure only) | 88.0 mW; all-bank BIST run 75.3 mW on lane-15, not repeated on lane-16 | lane-16, lane-15 |
 | Lane clock latency and skew, own registers | 0.6 ns skew over both levels | 1.791 ns, 0.238 ns; clock-pin slew 49.8 ps at typical | lane-16 |
-| Top setup and hold WNS | 0 | +0.172 ns; +0.012 ns at the fast corner, +0.072 ns at the slow | top-07 |
-| Top static IR drop | 1.0% | 0.57% at 393.1 mW with the lanes' own runs' power | top-07 |
-| Top routing, DRC, LVS of the top's own wiring | clean | 0 violations, pass (lanes as black boxes, passed in their own run; extra rules left out as at a release), pass | top-07 |
-| Top slew, capacitance and fanout misses | 0 | 0, 0, 0 | top-07 |
-| Top port registers off the mean clock arrival | 0.5 ns | 0.245 ns at most, all within | top-07 |
-| Top clock: mean arrival, skew, clock-pin slew (slow; slew at typical) | 5.1 ns insertion, 0.6 ns skew | 4.241 ns, 0.381 ns over the top's registers (0.770 ns in top-06), 102.7 ps | top-07 |
-| Insertion delay and skew over both levels (flat, extracted) | 5.1 ns, 0.6 ns | 4.668 ns, 0.341 ns at the slow corner; 2.158 ns, 0.266 ns at the fast; every mode the same (4.698 ns, 0.776 ns in top-06 with lane-14) | top-07 with lane-15 |
-| Flat timing over both levels (extracted) | 0 | setup -0.152 ns (the lane's own miss), hold +0.012 ns, every mode | top-07 with lane-15 |
-| Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 896 to 897 flops (0.11%), 10 lockup latches; 4 of 759, 5 latches | lane-15, top-07 |
-| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass | top-07 with lane-15 |
-| Hold-buffer area | under 10% of cell area | lane 0.37%, top 2.90% | lane-15, top-07 |
-| Utilization after the tree and repairs | 52% at floorplan (the starting figure) | lane 65.3% (output band 69.5%, readout 64.8%, ingest 65.8%); top regions downlink 66.6%, uplink 61.0%, 17.4% of all placeable area | lane-15, top-07 |
+| Top setup and hold WNS | 0 | +0.949 ns; +0.003 ns at the fast corner, +0.127 ns at the slow | top-08 |
+| Top static IR drop | 1.0% | 0.58% at 394.3 mW with the lanes' own runs' power | top-08 |
+| Top routing, DRC, LVS of the top's own wiring | clean | 0 violations, pass (lanes as black boxes, passed in their own run; extra rules left out as at a release), pass | top-08 |
+| Top antennas | none | 28 nets (ratios 210 to 1495), no diodes inserted; the lanes' inputs not judged by sign-off for want of antenna values in their abstract | top-08 |
+| Top slew, capacitance and fanout misses | 0 | 0, 0, 0 | top-08 |
+| Top port registers off the mean clock arrival | 0.5 ns | 0.447 ns at most (scan_lockup_1), all within | top-08 |
+| Top clock: mean arrival, skew, clock-pin slew (slow; slew at typical) | 5.1 ns insertion, 0.6 ns skew | 4.047 ns, 0.551 ns over the top's registers (0.381 ns in top-07), 101.7 ps | top-08 |
+| Insertion delay and skew over both levels (flat, extracted) | 5.1 ns, 0.6 ns | 4.517 ns, 0.473 ns at the slow corner; 2.097 ns, 0.332 ns at the fast; every mode the same | top-08 with lane-16 |
+| Flat timing over both levels (extracted) | 0 | setup +0.084 ns; hold -0.017 ns at the fast corner on scan_lockup_5 to scan_out[35] (register to register +0.029 ns), every mode | top-08 with lane-16 |
+| Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 896 to 897 flops (0.11%), 10 lockup latches; 4 of 759, 5 latches | lane-16, top-08 |
+| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass | top-08 with lane-16 |
+| Hold-buffer area | under 10% of cell area | lane 0.37%, top 1.41% | lane-16, top-08 |
+| Utilization after the tree and repairs | 52% at floorplan (the starting figure) | lane 66.1% (output band 75.9%, readout 65.4%, ingest 66.3%); top regions downlink 66.0%, uplink 61.4%, 17.1% of all placeable area | lane-16, top-08 |
 
 ## Status
 
@@ -93,13 +95,15 @@ Closed:
 - The project's own scripts in `tests/cases`: scan shift simulation through
   every chain, four-state reset simulation, BIST through the TAP, flat timing
   across both levels, insertion delay and skew, and chain, hold-buffer and
-  utilization figures. Each was seen to fail on a bad input. All ran on
-  lane-15 with top-07 (not yet on lane-16): the netlist simulations and level figures on the
-  final databases, flat timing and insertion on sign-off's netlists and
-  extraction of both levels with every loaded net annotated.
-- The lane's RTL proof: with register arrays keeping their names through
-  synthesis, the final netlist matches the RTL (121 of 22,744 compare
-  points rest on 20,000 random cycles, as sign-off notes).
+  utilization figures, and a strict antenna check. Each was seen to fail
+  on a bad input. All ran on lane-16 with top-08: the netlist simulations
+  and level figures on the final databases, flat timing and insertion on
+  sign-off's netlists and extraction of both levels with every loaded net
+  annotated, the strict antenna check on lane-16's GDS.
+- The lane's proofs: with register arrays keeping their names through
+  synthesis, the final netlist of lane-16 matches the synthesized one
+  (all 7,175 registers' next states, clocks and resets, 81 outputs and
+  1,136 macro inputs, with scan held off).
 - The lane's clock: a trunk from the pin buffer through the west channel and
   one tree per band, so that no clock net crosses a bank pair. Lane-16
   signs off with 0.238 ns of register skew and 1.791 ns of latency at the
@@ -109,13 +113,11 @@ Closed:
   driver to every net that crosses a bank pair with under 1.5 ns of slack
   or over 0.15 pF, so that the fresh route's new wires no longer decide
   the slack.
-- Insertion delay and skew over both levels: 4.668 ns and 0.341 ns at the
-  slow corner, 2.158 ns and 0.266 ns at the fast, in every mode (limits
-  5.1 and 0.6 ns; run top-07 with lane-15). In top-06 the top's west
-  cluster (u_reset's synchronizer, the frame builder's lane 0 ready flop,
-  scan lockup latches 1 to 3) reached its clock pins 0.43 ns before any
-  other register and set a skew of 0.776 ns; the top's ECO stage now puts
-  one more dlygate4sd3 ahead of the cluster's tap (`eco_clock.txt`).
+- Insertion delay and skew over both levels: 4.517 ns and 0.473 ns at the
+  slow corner, 2.097 ns and 0.332 ns at the fast, in every mode (limits
+  5.1 and 0.6 ns; run top-08 with lane-16).
+- Setup and hold at both levels' own sign-off, in every mode and corner
+  (lane-16, top-08).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -126,24 +128,36 @@ Open, each with its figure in `signoff/pending`:
   route stopped with DRT-1231 (a pin without an access point) on lane-14's
   second round and on lane-16's first, on six pins in all; the cause
   inside the router was not found.
-- The top rebuilt on lane-16 (run top-08) had not finished routing when
-  this was committed. Top-07, on lane-15, passes every check of its
-  sign-off but `levels`, which waits on the lane. OpenRCX (the flow's and
-  sign-off's extraction) stopped with signal 11 on top-06's routes unless
-  the wire of one of two nets was removed, so the top's ECO stage routes
-  one of them again (`TOP_ECO_REROUTE`); the cause inside OpenRCX was not
-  found, and the net's name holds only for those routes.
-- Flat timing over both levels: setup -0.152 ns was lane-15's own miss
-  (top-07 with lane-15); it has not yet been run with lane-16.
-- `make signoff` has not yet run through in one go. Its run from an empty
-  build folder stopped once (the first ECO round's incremental route), and
-  the second run on commit d1fd7e5 signed off the lane after about three
-  hours; its top steps had not finished when this was committed.
+- The top (run top-08): 28 antenna nets (ratios 210 to 1495). Every
+  detailed route of the top that followed a round of diodes stalled in its
+  third iteration, one worker on one core for over 40 minutes, so the
+  top's route and ECO stage now insert no diodes
+  (`TOP_ECO_ANTENNA_ROUNDS`). The top's `levels` check waits on the lane.
+- Flat timing: hold -0.017 ns at the fast corner from the top's last scan
+  lockup latch to scan_out[35]. The top's west cluster, which holds the
+  lockup latches 1 to 3, is 0.447 ns later than the mean arrival: the
+  tree's balancing gave it one more delay cell than in top-06, and the ECO
+  stage's extra delay cell (`eco_clock.txt`), sized for top-06, adds
+  another. Removing that cell was not tried.
+- OpenRCX (the flow's and sign-off's extraction) stops with signal 11 on
+  the routed top unless the wire of one net is removed; the net was
+  `net13420` in top-06 and `lane_data[147]` in top-08, found by removing
+  wires in halves, and the top's ECO stage routes it again
+  (`TOP_ECO_REROUTE`). A new top route needs the search again.
+- `make signoff` has not yet run through in one go. Its first run from an
+  empty build folder stopped three times on the faults above, and its
+  later steps were run as make targets after each fix
+  (`runs/make-signoff-01.rst`).
+- The lane's timing views are written with the SDC's 5% derates loaded
+  (`views.tcl`). If `write_timing_model` carries them into the arcs, the
+  top's own derates apply twice to the lanes' ports; this was not
+  checked. Flat timing, which reads both netlists, is not affected.
 - The kit's antenna deck counts a diode that only a higher metal joins, so
   `tests/cases/strict_antenna.py` runs a copy that counts it per metal
   level (`make strict-antenna`, on the top's GDS with the lanes). On
   lane-16's own GDS it finds the four nets above and three more (ratios
-  211.7 to 234.3).
+  211.7 to 234.3). Its run on the top's GDS had not ended when this was
+  committed.
 
 ## Building and testing
 
