@@ -25,7 +25,7 @@ signoff-top (by hand)         FAIL    17:33 to 18:06, antenna failed (no diodes)
 level-checks (by hand)        pass    17:35, lane and top
 netlist-sims (by hand)        pass    17:36 to 17:54, scan shift, reset and BIST through the TAP
 flat-timing (by hand)         FAIL    17:41 to 18:01, hold -0.017 ns at scan_out[35]; insertion and skew pass
-strict-antenna (by hand)      running 17:33 on, on the top's GDS at 3 threads
+strict-antenna (by hand)      FAIL    17:33 to 18:19 at 3 threads, 88 gate polygons over the limit, worst ratio 1496
 ============================= ======= ===========================================================
 
 The lane's stages ran in 79 minutes to GDS: synthesis 4.6 minutes, global

@@ -99,7 +99,7 @@ Closed:
   on a bad input. All ran on lane-16 with top-08: the netlist simulations
   and level figures on the final databases, flat timing and insertion on
   sign-off's netlists and extraction of both levels with every loaded net
-  annotated, the strict antenna check on lane-16's GDS.
+  annotated, the strict antenna check on lane-16's GDS and on the top's.
 - The lane's proofs: with register arrays keeping their names through
   synthesis, the final netlist of lane-16 matches the synthesized one
   (all 7,175 registers' next states, clocks and resets, 81 outputs and
@@ -156,8 +156,10 @@ Open, each with its figure in `signoff/pending`:
   `tests/cases/strict_antenna.py` runs a copy that counts it per metal
   level (`make strict-antenna`, on the top's GDS with the lanes). On
   lane-16's own GDS it finds the four nets above and three more (ratios
-  211.7 to 234.3). Its run on the top's GDS had not ended when this was
-  committed.
+  211.7 to 234.3). On the top's GDS with the lanes (46 minutes at 3
+  threads) it marks 88 gate polygons, worst ratio 1496, the top's own
+  worst net; the markers were not yet sorted into the top's 28 nets, the
+  lanes' and any new ones across the lanes' edges.
 
 ## Building and testing
 
