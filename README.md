@@ -170,7 +170,7 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the RTL bench, coverage and mutants, the lane through global placement with its checks, and the early sign-off of both levels, the three parts side by side (logs in `build/ci`). `.ci/run` passed on a fresh clone of commit a02b95d with this Makefile and an empty home in 14.2 minutes at 12 threads on 7 cores (24.4 minutes with the parts one after another) |
+| `make ci` | The test command: sign-off of the RTL bench, coverage and mutants, the lane through global placement with its checks, and the early sign-off of both levels, the three parts side by side (logs in `build/ci`). `.ci/run` passed on a fresh clone of commit a02b95d and an empty home in 14.2 minutes at 12 threads on 7 cores (24.4 minutes with the parts one after another); `make ci` with the Makefile of commit 044592d passed in a build folder of its own in 14.3 minutes at 4 threads a part, beside other runs (not a fresh clone) |
 | `make lane`, `make top` | A level from RTL to GDS |
 | `make lane-eco`, `make lane-eco2` | First and second repair of the routed lane on sign-off's extraction (`eco_spef.tcl`), finished to GDS in `build/roi_lane/eco` and `build/roi_lane/eco2`; both route the lane afresh; `LANE_FINAL` in the Makefile names the one that the top, the views and sign-off take (now the second) |
 | `make top-eco` | The top's own edits of its routed database (net names, tap clearance, nets routed again by `TOP_ECO_REROUTE`, delay cells of `eco_hold.txt` and clock delay cells of `eco_clock.txt`), finished to GDS in `build/roi_top/eco` |
