@@ -19,10 +19,8 @@ source $::env(TOP_FLOW)/tap_clearance.tcl
 # a name that the database does not hold is reported and passed over.
 set block [ord::get_db_block]
 foreach name [expr {[info exists ::env(TOP_ECO_REROUTE)] ? $::env(TOP_ECO_REROUTE) : {}}] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\[ \\\[ \] \\\]} $name]]
-  }
+  set found [get_nets -quiet $name]
+  set net [expr {[llength $found] == 1 ? [sta::sta_to_db_net $found] : "NULL"}]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     puts "eco_edit: no routed net $name to route again"
     continue
