@@ -104,6 +104,7 @@ lane-cts:       $(LANE_RESULTS)/4_cts.odb
 LANE_REL       = ../$(notdir $(LANE_BUILD))
 LANE_ECO       = $(LANE_BUILD)/eco
 LANE_ECO2      = $(LANE_BUILD)/eco2
+LANE_ECO3      = $(LANE_BUILD)/eco3
 lane_eco_orfs  = $(ORFS) DESIGN_CONFIG=flow/roi_lane/config.mk LANE_BUILD=$(LANE_BUILD) \
                  WORK_HOME=$(1) LOG_DIR=$(1)/logs OBJECTS_DIR=$(1)/objects \
                  REPORTS_DIR=$(1)/reports RESULTS_DIR=$(1)/results NUM_CORES=$(THREADS) \
@@ -142,10 +143,15 @@ LANE_ECO1_SETTINGS = ECO_ROUTE_FRESH=1
 # and one slew miss against 14.
 LANE_ECO2_SETTINGS = ECO_ROUTE_FRESH=1 ECO_CROSSING_SLACK=1.5 ECO_CROSSING_CAP=0.15 \
                      ECO_SETUP_MARGIN=0.25 ECO_SLEW_MARGIN=25 ECO_CAP_MARGIN=25
+# A third round, as the second, whose global routes are repaired 20% below
+# the antenna rule: lane-16 kept four antenna nets, and one slew miss that
+# this round's repair sees on its extraction.
+LANE_ECO3_SETTINGS = $(LANE_ECO2_SETTINGS) ECO_ANTENNA_MARGIN=20
 # the repaired lane that the top and sign-off take
 LANE_FINAL     = $(LANE_ECO2)
 LANE_STAGE_INPUTS_eco       = flow/common/eco_spef.tcl
 LANE_STAGE_INPUTS_eco2      = flow/common/eco_spef.tcl
+LANE_STAGE_INPUTS_eco3      = flow/common/eco_spef.tcl
 
 $(LANE_ECO)/objects/eco_placed.odb: $(LANE_RESULTS)/6_final.gds $(LANE_STAMPS)/eco.sha256
 	$(call lane_eco_edit,$(LANE_ECO),$(LANE_RESULTS),$(LANE_REL)/results,$(LANE_ECO1_SETTINGS))
@@ -165,7 +171,17 @@ $(LANE_ECO2)/results/6_1_fill.odb: $(LANE_ECO2)/objects/eco_placed.odb
 $(LANE_ECO2)/results/6_final.gds: $(LANE_ECO2)/results/6_1_fill.odb
 	$(call lane_eco_finish,$(LANE_ECO2))
 
+$(LANE_ECO3)/objects/eco_placed.odb: $(LANE_ECO2)/results/6_final.gds $(LANE_STAMPS)/eco3.sha256
+	$(call lane_eco_edit,$(LANE_ECO3),$(LANE_ECO2)/results,$(LANE_REL)/eco2/results,$(LANE_ECO3_SETTINGS))
+
+$(LANE_ECO3)/results/6_1_fill.odb: $(LANE_ECO3)/objects/eco_placed.odb
+	$(call lane_eco_route,$(LANE_ECO3),$(LANE_ECO2)/results,$(LANE_REL)/eco2/results,$(LANE_ECO3_SETTINGS))
+
+$(LANE_ECO3)/results/6_final.gds: $(LANE_ECO3)/results/6_1_fill.odb
+	$(call lane_eco_finish,$(LANE_ECO3))
+
 lane-eco:       $(LANE_ECO)/results/6_final.gds
+lane-eco3:      $(LANE_ECO3)/results/6_final.gds
 lane-eco2:      $(LANE_ECO2)/results/6_final.gds
 lane-grt:       $(LANE_RESULTS)/5_1_grt.odb
 lane-route:     $(LANE_RESULTS)/5_route.odb
@@ -287,8 +303,13 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha256
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The final report's extraction (OpenRCX) can stop with signal 11 on the
+# routed top once the database is written (top-06, top-08). The ECO stage
+# routes the net that causes it again, and its own report runs in full.
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(TOP_ORFS) do-6_report || grep -q "rcx::" $(TOP_BUILD)/logs/6_report.log
+	test -f $@
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_FINAL)/results/6_final.gds
 	$(TOP_ORFS) do-gds
@@ -303,10 +324,13 @@ TOP_ECO_ORFS  = $(ORFS) DESIGN_CONFIG=flow/roi_top/config.mk TOP_BUILD=$(TOP_BUI
                 REPORTS_DIR=$(TOP_ECO)/reports RESULTS_DIR=$(TOP_ECO)/results NUM_CORES=$(THREADS) \
                 VERILOG_FILES="$(TOP_RTL)"
 
-# nets whose wires the top's ECO stage routes again (eco_edit.tcl): OpenRCX
-# stopped on lane_data[147] of top-08 (on lane 2's scan_in[0] beside
-# tbl_data[33] in top-06), found by removing wires in halves
-TOP_ECO_REROUTE ?= lane_data[147]
+# the net on which OpenRCX stops, if any, found on the routed top by
+# removing wires in halves; the ECO stage routes it again (eco_edit.tcl)
+TOP_ECO_REROUTE = $(TOP_BUILD)/objects/rcx_reroute.txt
+
+$(TOP_ECO_REROUTE): $(TOP_RESULTS)/6_final.odb flow/roi_top/rcx_search.py flow/roi_top/rcx_try.tcl
+	$(PYTHON) flow/roi_top/rcx_search.py --odb $< --rules $(PLATFORM_DIR)/rcx_patterns.rules --out $@
+
 # pins that get a delay cell ahead of them (eco_edit.tcl)
 TOP_ECO_HOLD    ?= flow/roi_top/eco_hold.txt
 # clock pins that get a delay cell ahead of them (eco_edit.tcl)
@@ -319,10 +343,10 @@ TOP_ECO_ANTENNA_ROUNDS ?= 0
 TOP_ECO_INPUTS = flow/common/eco.tcl flow/roi_top/eco_edit.tcl $(TOP_ECO_HOLD) $(TOP_ECO_CLOCK) flow/common/net_names.tcl \
                  flow/roi_top/tap_clearance.tcl flow/common/clock_fanout.tcl
 
-$(TOP_ECO)/results/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_INPUTS)
+$(TOP_ECO)/results/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_REROUTE) $(TOP_ECO_INPUTS)
 	mkdir -p $(TOP_ECO)/results $(TOP_ECO)/reports $(TOP_ECO)/logs
 	$(TOP_ORFS) ECO_RESULTS=$(TOP_ECO)/results ECO_EDIT_TCL=flow/roi_top/eco_edit.tcl ECO_REPAIR=0 \
-	  TOP_ECO_REROUTE="$(TOP_ECO_REROUTE)" TOP_ECO_HOLD=$(TOP_ECO_HOLD) TOP_ECO_CLOCK=$(TOP_ECO_CLOCK) ECO_CLOCK_LAYERS=Metal4-TopMetal1 \
+	  TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_HOLD=$(TOP_ECO_HOLD) TOP_ECO_CLOCK=$(TOP_ECO_CLOCK) ECO_CLOCK_LAYERS=Metal4-TopMetal1 \
 	  ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
 	  RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=flow/common/eco.tcl
 

@@ -127,6 +127,14 @@ set_input_delay  {*}$outside -min 0.0          $scan_inputs
 set_output_delay {*}$outside -clock_fall -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -clock_fall -min 0.0          $scan_outputs
 
+# The flow repairs scan-output hold 0.15 ns harder than sign-off reads it.
+# Flat timing counts these ports from the mean arrival over both levels,
+# 0.105 ns after the top's own reference register in top-08, where
+# scan_out[35] passed here by 0.088 ns and missed flat by 0.017 ns.
+if {$roi_mode eq "flow"} {
+  set_output_delay {*}$outside -clock_fall -min -0.15 $scan_outputs
+}
+
 # ------------------------------------------------------------------------------
 # Crossings and asynchronous inputs
 # ------------------------------------------------------------------------------

@@ -526,7 +526,16 @@ if {$eco_start eq "route"} {
     free_listed_pins
   }
   global_route -allow_congestion
-  repair_antennas -iterations [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) : 5}]
+  # ECO_ANTENNA_MARGIN (percent) repairs the global routes below the rule:
+  # lane-16's detailed route found 19 antenna nets after this repair had
+  # cleared every global route, and four kept their misses through three
+  # rounds of diodes, which found no room beside their pins.
+  set antenna_margin {}
+  if {[info exists ::env(ECO_ANTENNA_MARGIN)]} {
+    set antenna_margin [list -ratio_margin $::env(ECO_ANTENNA_MARGIN)]
+  }
+  repair_antennas -iterations [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) : 5}] \
+    {*}$antenna_margin
   check_placement -verbose
   route_or_free_pins
   write_db $eco_objects/eco_routed.odb

@@ -122,6 +122,7 @@ export POST_CTS_TCL        = $(TOP_FLOW)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 export EDGE_DIODES         = loads
+export TOP_ANTENNA_MARGIN  = 20
 export SKIP_REPORT_METRICS = 1
 
 # -----------------------------------------------------------------------------

@@ -14,35 +14,33 @@ source $::env(TOP_FLOW)/tap_clearance.tcl
 
 # OpenRCX stops with signal 11 in Track::buildDgContext at 47% of the wires
 # on some routed tops, and no more once the wire of one net is gone (on
-# top-06 lane 2's scan_in[0] or tbl_data[33], on top-08 lane_data[147]). The
-# nets listed in TOP_ECO_REROUTE lose their wires here and are routed again;
-# a name that the database does not hold is reported and passed over.
+# top-06 lane 2's scan_in[0] or tbl_data[33], on top-08 lane_data[147]).
+# The nets that rcx_search.py lists in TOP_ECO_REROUTE lose their wires here
+# and are routed again.
 set block [ord::get_db_block]
-foreach name [expr {[info exists ::env(TOP_ECO_REROUTE)] ? $::env(TOP_ECO_REROUTE) : {}}] {
-  set found [get_nets -quiet $name]
-  set net [expr {[llength $found] == 1 ? [sta::sta_to_db_net $found] : "NULL"}]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    puts "eco_edit: no routed net $name to route again"
+set file [open $::env(TOP_ECO_REROUTE)]
+foreach name [split [string trim [read $file]] \n] {
+  if {$name eq ""} {
     continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "eco_edit: no routed net $name to route again"
   }
   odb::dbWire_destroy [$net getWire]
   puts "eco_edit: $name routed again"
 }
+close $file
 
 # Delay cells ahead of pins. Each file holds lines of a pin and a cell.
 # TOP_ECO_HOLD: hold misses that sign-off read on the routed top (run top-06:
 # scan paths from the west cluster into the frame builder's store, and lane
 # 0's out_ready, up to -0.090 ns at the fast corner).
 # TOP_ECO_CLOCK: clock delay cells; their output nets are clock nets, routed
-# on the clock layers (ECO_CLOCK_LAYERS). In the flat run of top-06 with
-# lane-14 the west cluster (u_reset's synchronizer, the frame builder's lane 0
-# ready flop and scan lockup latches 1 to 3) reached its clock pins 0.48 ns
-# before the next top register at the slow corner, and set the 0.776 ns skew
-# over both levels; its six dlygate4sd3 cells had been sized on placement
-# parasitics. One more delay cell of the same kind (0.60 ns at slow, 0.26 ns
-# at fast in top-06's extraction, the ratio of the top's clock buffers)
-# ahead of the cluster's tap buffer moves it into the rest of the top's
-# arrivals at both corners.
+# on the clock layers (ECO_CLOCK_LAYERS). One ahead of the west cluster's tap
+# buffer brought that cluster into the other arrivals of top-06, and made it
+# 0.447 ns late in top-08, whose tree had given the cluster one more delay
+# cell, so the file now lists none.
 proc read_pin_cells {variable} {
   set pairs {}
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {

@@ -22,6 +22,19 @@ global_route -end_incremental
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
+# Antennas of the repaired nets
+# -----------------------------------------------------------------------------
+
+# The stage's own antenna repair runs before this hook, so the nets of the
+# buffers above went unrepaired: 17 of top-08's 28 antenna nets were new in
+# this stage, with ratios up to 1495 on Metal5. The detailed route also
+# found 27 that the global routes had not shown, and the top's router stalls
+# after any later round of diodes, so this repair keeps a margin.
+repair_antennas -ratio_margin $::env(TOP_ANTENNA_MARGIN) -iterations 5
+check_placement -verbose
+check_antennas
+
+# -----------------------------------------------------------------------------
 # Figures on the global routes
 # -----------------------------------------------------------------------------
 
