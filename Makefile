@@ -44,7 +44,8 @@ TOOLS        := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
 STAMP         = $(PYTHON) flow/common/stamp.py
 # command-line settings that change no stage's result
 NOT_STAGE_SETTINGS = THREADS=% SIDE_THREADS=% PYTHON=% SIGNOFF=% LANE_VIEW_SOURCE=% TOP_ROUTE=% TOP_REPORT_MODE=% \
-                     SIGNOFF_OUT=% SIGNOFF_RECORD=% FLAT_OUT=% LEVELS_OUT=% CI_OUT=%
+                     SIGNOFF_OUT=% SIGNOFF_RECORD=% FLAT_OUT=% LEVELS_OUT=% CI_OUT=% TOP_ECO_ANTENNA_ROUNDS=% \
+                     TOP_ECO_THREADS=%
 
 $(LANE_STAMPS)/%.sha256: FORCE
 	$(STAMP) $@ $(LANE_STAGE_INPUTS_$*) -- $* "$(TOOLS)" "$(LANE_RTL)" "$(filter-out $(NOT_STAGE_SETTINGS),$(MAKEOVERRIDES))"
@@ -277,8 +278,6 @@ TOP_STAGE_INPUTS_route     = flow/common/edge_diodes.tcl flow/roi_top/pre_route.
 TOP_STAGE_INPUTS_early     = $(TOP_RTL) rtl/roi_lane.sv design.json $(TOP_SDC) $(TOP_SETTINGS) \
                              flow/common/design_files.py flow/roi_top/lane_ports.py
 
-$(TOP_VIEWS):
-	@echo "missing lane view $@: run make lane-views first"; exit 1
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_VIEWS) $(TOP_STAMPS)/synth.sha256
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -335,17 +334,19 @@ $(TOP_ECO_REROUTE): $(TOP_RESULTS)/6_final.odb flow/roi_top/rcx_search.py flow/r
 TOP_ECO_HOLD    ?= flow/roi_top/eco_hold.txt
 # clock pins that get a delay cell ahead of them (eco_edit.tcl)
 TOP_ECO_CLOCK   ?= flow/roi_top/eco_clock.txt
-# Rounds of antenna diodes in the top's ECO stage. On top-08 every detailed
-# route after a round of diodes (44 in the route stage, 45 in the ECO stage)
-# stalled in its third iteration, one worker on one core for over 40
-# minutes, at 7, 12 and 14 threads, so the antenna nets stay open for now.
-TOP_ECO_ANTENNA_ROUNDS ?= 0
+# Rounds of antenna diodes in the top's ECO stage, at a thread count of its
+# own. On top-08 every detailed route after a round of diodes stalled in its
+# third iteration, one worker on one core for over 40 minutes, at 7, 12 and
+# 14 threads. On top-09's route, a round of 28 diodes for 14 nets routed in
+# 10 minutes at 4 threads and left one antenna net.
+TOP_ECO_ANTENNA_ROUNDS ?= 2
+TOP_ECO_THREADS        ?= 4
 TOP_ECO_INPUTS = flow/common/eco.tcl flow/roi_top/eco_edit.tcl $(TOP_ECO_HOLD) $(TOP_ECO_CLOCK) flow/common/net_names.tcl \
                  flow/roi_top/tap_clearance.tcl flow/common/clock_fanout.tcl
 
 $(TOP_ECO)/results/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_REROUTE) $(TOP_ECO_INPUTS)
 	mkdir -p $(TOP_ECO)/results $(TOP_ECO)/reports $(TOP_ECO)/logs
-	$(TOP_ORFS) ECO_RESULTS=$(TOP_ECO)/results ECO_EDIT_TCL=flow/roi_top/eco_edit.tcl ECO_REPAIR=0 \
+	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) ECO_RESULTS=$(TOP_ECO)/results ECO_EDIT_TCL=flow/roi_top/eco_edit.tcl ECO_REPAIR=0 \
 	  TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_HOLD=$(TOP_ECO_HOLD) TOP_ECO_CLOCK=$(TOP_ECO_CLOCK) ECO_CLOCK_LAYERS=Metal4-TopMetal1 \
 	  ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
 	  RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=flow/common/eco.tcl
@@ -427,7 +428,9 @@ FLAT_OUT    ?= build/flat
 LEVELS_OUT  ?= build/levels
 
 # lane views from the repaired lane, one corner a session
-lane-views-final: $(LANE_FINAL)/results/6_final.gds
+lane-views-final: $(TOP_VIEWS)
+
+$(TOP_VIEWS) &: $(LANE_FINAL)/results/6_final.gds
 	for corner in slow typ fast; do \
 	  $(call lane_eco_orfs,$(LANE_FINAL)) CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(LANE_VIEWS) \
 	    RUN_LOG_NAME_STEM=views_$$corner run RUN_SCRIPT=flow/common/views.tcl || exit 1; \
@@ -547,8 +550,8 @@ top-clean:
 	rm -rf $(TOP_BUILD)
 
 # 'signoff' is also a folder, so that make would take it as built without this
-.PHONY: signoff ci ci-function lane top lane-report lane-views lane-picture lane-gate lane-check lane-early lane-ci \
-        top-report top-picture top-gate top-check top-early lane-views-final signoff-lane signoff-top flat-timing \
+.PHONY: signoff ci ci-function lane top lane-report lane-views lane-views-final lane-picture lane-gate lane-check lane-early lane-ci \
+        top-report top-picture top-gate top-check top-early signoff-lane signoff-top flat-timing \
         level-checks netlist-sims strict-antenna bist-rtl lane-clean top-clean
 
 FORCE:

@@ -4,9 +4,10 @@
 # ==============================================================================
 
 # OpenRCX stops with signal 11 in Track::buildDgContext on some routed tops
-# (top-06, top-08), and no more once the wire of one net is gone. The search
-# removes wires in halves until one net is left, and writes its name for the
-# ECO stage, which routes it again. An empty file means that extraction ran.
+# (top-06, top-08), and no more once the wire of one net is gone (of two on
+# top-09). The search removes wires in halves down to the fewest nets that
+# must go, and writes their names for the ECO stage, which routes them
+# again. An empty file means that extraction ran.
 
 import argparse
 import os
@@ -64,25 +65,31 @@ nets = open(listing).read().split()
 if not nets:
     sys.exit("rcx_search: the database holds no routed net")
 
+# Smallest subset of the candidates whose wires, removed with those of the
+# fixed nets, let extraction run. When neither half is enough alone, each
+# half holds a net that stops it.
+def smallest(candidates, fixed, pool):
+    if len(candidates) == 1:
+        return candidates
+    first = candidates[:len(candidates) // 2]
+    second = candidates[len(candidates) // 2:]
+    first_ok, second_ok = pool.map(extracts, [fixed + first, fixed + second])
+    if first_ok:
+        return smallest(first, fixed, pool)
+    if second_ok:
+        return smallest(second, fixed, pool)
+    in_first = smallest(first, fixed + second, pool)
+    return in_first + smallest(second, fixed + in_first, pool)
+
+
 found = []
 if not extracts([]):
     if not extracts(nets):
         sys.exit("rcx_search: extraction stops with every signal wire removed")
-    candidates = nets
     with ThreadPoolExecutor(max_workers=2) as pool:
-        while len(candidates) > 1:
-            first = candidates[:len(candidates) // 2]
-            second = candidates[len(candidates) // 2:]
-            first_ok, second_ok = pool.map(extracts, [first, second])
-            if first_ok:
-                candidates = first
-            elif second_ok:
-                candidates = second
-            else:
-                sys.exit(f"rcx_search: neither half of {len(candidates)} nets alone lets extraction run")
-    if not extracts(candidates):
-        sys.exit(f"rcx_search: extraction still stops without {candidates[0]}")
-    found = candidates
+        found = smallest(nets, [], pool)
+    if not extracts(found):
+        sys.exit(f"rcx_search: extraction still stops without {' '.join(found)}")
 
 with open(args.out, "w") as file:
     file.write("".join(name + "\n" for name in found))
