@@ -334,12 +334,13 @@ $(TOP_ECO_REROUTE): $(TOP_RESULTS)/6_final.odb flow/roi_top/rcx_search.py flow/r
 TOP_ECO_HOLD    ?= flow/roi_top/eco_hold.txt
 # clock pins that get a delay cell ahead of them (eco_edit.tcl)
 TOP_ECO_CLOCK   ?= flow/roi_top/eco_clock.txt
-# Rounds of antenna diodes in the top's ECO stage, at a thread count of its
-# own. On top-08 every detailed route after a round of diodes stalled in its
-# third iteration, one worker on one core for over 40 minutes, at 7, 12 and
-# 14 threads. On top-09's route, a round of 28 diodes for 14 nets routed in
-# 10 minutes at 4 threads and left one antenna net.
-TOP_ECO_ANTENNA_ROUNDS ?= 2
+# Rounds of antenna diodes in the top's ECO stage, ahead of its edits, at a
+# thread count of its own. On top-08 every detailed route after a round of
+# diodes stalled in its third iteration, one worker on one core for over 40
+# minutes, at 7, 12 and 14 threads, and on top-09 so did one after the ECO's
+# own routes at 4 threads. One round of 28 diodes on top-09's routed
+# database routed in 10 minutes at 4 threads and left one antenna net.
+TOP_ECO_ANTENNA_ROUNDS ?= 1
 TOP_ECO_THREADS        ?= 4
 TOP_ECO_INPUTS = flow/common/eco.tcl flow/roi_top/eco_edit.tcl $(TOP_ECO_HOLD) $(TOP_ECO_CLOCK) flow/common/net_names.tcl \
                  flow/roi_top/tap_clearance.tcl flow/common/clock_fanout.tcl

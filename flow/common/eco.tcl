@@ -29,6 +29,24 @@ proc cell_state {inst} {
 }
 
 remove_fillers
+
+# ------------------------------------------------------------------------------
+# Antenna diodes on the routed level
+# ------------------------------------------------------------------------------
+
+# Rounds of diodes come ahead of the edits. On the top, a detailed route
+# after a round of diodes on the ECO's own routes stalled in its third
+# iteration (top-08 at 7 to 14 threads, top-09 at 4): one worker on one core
+# for over 40 minutes, its memory growing. The same round on top-09's
+# routed database, before any edit, routed in 10 minutes at 4 threads.
+set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
+set round 0
+while {$round < $rounds && [check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_antenna_drc.rpt -verbose 1
+  incr round
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
@@ -141,19 +159,12 @@ if {[dict size $::touched] > 0 && !$repair} {
 }
 
 # ------------------------------------------------------------------------------
-# Route, antennas and fill
+# Route and fill
 # ------------------------------------------------------------------------------
 
 orfs_write_db $::env(ECO_RESULTS)/6_0_eco_edited.odb
 if {[dict size $::touched] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
-  set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
-  set round 0
-  while {$round < $rounds && [check_antennas]} {
-    repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
-    incr round
-  }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 }
 filler_placement $::env(FILL_CELLS)
