@@ -33,6 +33,7 @@ lane-13   lane    second ECO, sign-off (d)       +0.047 ns    0         -0.080 n
 lane-14   lane    ECO to GDS, sign-off (d)       -0.327 ns    -2.58 ns  +0.017 ns (g)  0          pass  1.045 mm2
 lane-15   lane    second ECO, sign-off (d)       -0.152 ns    -0.94 ns  +0.012 ns (i)  --         pass  1.048 mm2
 lane-16   lane    make signoff, sign-off (d)     +0.084 ns    0         +0.029 ns (k)  0          pass  1.061 mm2
+lane-17   lane    third ECO trial, sign-off (d)  -0.120 ns    -1.00 ns  see record     --         pass  see record
 top-01    top     detailed placement             -0.42 ns     -1.37 ns  -0.75 ns (b)   ~20,000    --    see record
 top-02    top     global route estimate          -0.244 ns    -1.2 ns   -0.74 ns (b)   0          --    0.309 mm2
 top-03    top     clock tree (trials)            --           --        --             --         --    --
@@ -41,6 +42,7 @@ top-05    top     GDS, sign-off (d)              -0.029 ns    -0.13 ns  -0.022 n
 top-06    top     ECO to GDS, sign-off (d)       +0.171 ns    0         +0.018 ns (h)  0          pass  0.412 mm2
 top-07    top     ECO to GDS, sign-off (d)       +0.172 ns    0         +0.012 ns (j)  --         pass  0.412 mm2
 top-08    top     make signoff, sign-off (d)     +0.949 ns    0         +0.003 ns (l)  --         pass  0.406 mm2
+top-09    top     ECO to GDS, sign-off (d)       +0.920 ns    0         +0.010 ns (m)  --         pass  0.406 mm2
 ========= ======= ============================== ============ ========= ============== ========== ===== ==========
 
 (a) before the tree. (b) before hold repair. (c) at an extra iteration, when
@@ -53,5 +55,6 @@ corner; +0.168 ns at the slow corner; the lane rebuilt from an empty build
 folder by make signoff. (l) at the fast corner; +0.127 ns at the slow
 corner; the top rebuilt on lane-16, with 28 antenna nets left open. (j) at the fast
 corner; +0.072 ns at the slow corner; top-06's routes with one more clock
-delay cell, on lane-15.
+delay cell, on lane-15. (m) at the fast corner; +0.145 ns at the slow
+corner; on lane-16, with 4 antenna nets left.
 Lane-01 to lane-05 and top-01 to top-03 used earlier RTL, as their records say.

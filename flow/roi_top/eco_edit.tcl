@@ -37,10 +37,11 @@ close $file
 # scan paths from the west cluster into the frame builder's store, and lane
 # 0's out_ready, up to -0.090 ns at the fast corner).
 # TOP_ECO_CLOCK: clock delay cells; their output nets are clock nets, routed
-# on the clock layers (ECO_CLOCK_LAYERS). One ahead of the west cluster's tap
-# buffer brought that cluster into the other arrivals of top-06, and made it
-# 0.447 ns late in top-08, whose tree had given the cluster one more delay
-# cell, so the file now lists none.
+# on the clock layers (ECO_CLOCK_LAYERS). The west cluster's delay cells are
+# sized on placement parasitics, and its tap buffer has needed one more
+# behind the routed tree: a dlygate4sd3 on top-06 and top-08 (0.447 ns late
+# on top-08, whose tree gave the cluster one more cell) and a dlygate4sd1
+# from top-10 on.
 proc read_pin_cells {variable} {
   set pairs {}
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
