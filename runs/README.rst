@@ -43,6 +43,7 @@ top-06    top     ECO to GDS, sign-off (d)       +0.171 ns    0         +0.018 n
 top-07    top     ECO to GDS, sign-off (d)       +0.172 ns    0         +0.012 ns (j)  --         pass  0.412 mm2
 top-08    top     make signoff, sign-off (d)     +0.949 ns    0         +0.003 ns (l)  --         pass  0.406 mm2
 top-09    top     ECO to GDS, sign-off (d)       +0.920 ns    0         +0.010 ns (m)  --         pass  0.406 mm2
+top-10    top     ECO to GDS, sign-off (d)       +0.920 ns    0         +0.011 ns (n)  --         pass  0.406 mm2
 ========= ======= ============================== ============ ========= ============== ========== ===== ==========
 
 (a) before the tree. (b) before hold repair. (c) at an extra iteration, when
@@ -56,5 +57,7 @@ folder by make signoff. (l) at the fast corner; +0.127 ns at the slow
 corner; the top rebuilt on lane-16, with 28 antenna nets left open. (j) at the fast
 corner; +0.072 ns at the slow corner; top-06's routes with one more clock
 delay cell, on lane-15. (m) at the fast corner; +0.145 ns at the slow
-corner; on lane-16, with 4 antenna nets left.
+corner; on lane-16, with 4 antenna nets left. (n) at the fast corner;
++0.145 ns at the slow corner; top-09's routes with a smaller west clock
+delay cell.
 Lane-01 to lane-05 and top-01 to top-03 used earlier RTL, as their records say.

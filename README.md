@@ -9,19 +9,15 @@ uplink. A 16-bit downlink carries configuration and ROI requests. It is built
 in IHP SG13G2 at 115 MHz as four identical lane partitions (`roi_lane`) under a
 shared top (`roi_top`), with 18 SRAMs, full scan, memory BIST and a JTAG TAP.
 
-The design is **not signed off**. `make signoff` was run from an empty
-build folder, and the figures below are of its two levels: the lane
-partition rebuilt with two repairs on sign-off's extraction, each routed
-afresh (run lane-16, flow of commit d1fd7e5), and the top rebuilt on it
-(run top-08, flow of commit d234abb). The run stopped three times on tool
-faults (an incremental route, a stalled detailed route, an extraction
-crash), and its later steps were run as make targets after each fix, as
-`runs/make-signoff-01.rst` records. Setup and hold pass at both levels in
-every mode. Open are one slew miss and four antenna nets in the lane, 28
-antenna nets at the top, whose route now inserts no diodes because the
-router stalled after every diode round, and one hold miss of 0.017 ns at
-a scan output in flat timing. The RTL is that of fd8ca6b. Each miss
-stands in `signoff/pending` with its figure.
+The design is **not signed off**. The figures below are of the lane
+partition of run lane-16 (flow of commit d1fd7e5), rebuilt by `make signoff`
+from an empty build folder with two repairs on sign-off's extraction, and of
+the top of run top-10 (flow of commit 332474d) built on it. Setup and hold
+pass at both levels in every mode, and flat timing over both levels meets
+every limit, with 0.443 ns of clock skew. Open are one slew miss and four
+antenna nets in the lane, and four antenna nets at the top (28 in top-08).
+`make signoff` has not yet run through in one go. The RTL is that of
+fd8ca6b. Each miss stands in `signoff/pending` with its figure.
 
 ![Routed lane partition, run lane-16](runs/lane-16-routed.png)
 
@@ -50,36 +46,36 @@ in the table below.
 
 The targets are the specification's. Figures name the run that made them.
 Sign-off figures are extracted, in functional mode at the slow corner unless
-stated. The top of top-08 holds the lane of lane-16 (top-07 held lane-15,
-top-06 lane-14).
+stated. The tops of top-08 to top-10 hold the lane of lane-16 (top-07 held
+lane-15, top-06 lane-14).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, hits accepted per lane | 1,000 per kcycle | 1,000 per kcycle, 0 lost | bench `workload`, lane-16 and top-08 |
-| Bench runs on the RTL, gate-level runs | all pass | 12 of 12; 24 of 24 gate-level at each level | lane-16, top-08 |
-| Line and branch coverage | 90%, 90% | top 99.5%, 98.3%; lane 99.2%, 97.9% | top-08, lane-16 |
-| Mutants caught, all and control | 85%, 70% | top 100% and 85%; lane alone 90% and 100% (survivors 7, 20 and 31) | top-08, lane-16 |
+| Throughput, hits accepted per lane | 1,000 per kcycle | 1,000 per kcycle, 0 lost | bench `workload`, lane-16 and top-10 |
+| Bench runs on the RTL, gate-level runs | all pass | 12 of 12; 24 of 24 gate-level at each level | lane-16, top-10 |
+| Line and branch coverage | 90%, 90% | top 99.5%, 98.3%; lane 99.2%, 97.9% | top-10, lane-16 |
+| Mutants caught, all and control | 85%, 70% | top 100% and 85%; lane alone 90% and 100% (survivors 7, 20 and 31) | top-10, lane-16 |
 | Lane synthesized cells (bar 1.5 x 36,000) | 54,000 | 47,524 (40,294 logic) | lane-16 |
 | Lane routing, DRC, LVS | clean | 0 violations, DRC pass, LVS pass | lane-16 |
 | Lane antennas | none | 4 nets on Metal2 (ratios 571.9, 402.9, 356.1 and 243.6, limit 200); the strict check of `tests/cases/strict_antenna.py` finds these and 3 more (up to 234.3) | lane-16 |
 | Lane setup and hold WNS | 0 | +0.084 ns; +0.029 ns (fast corner), every mode | lane-16 |
 | Lane slew and capacitance misses | 0 | 1 (bank 3's A_DIN[36], 0.623 ns against 0.595) and 0 | lane-16 |
 | Lane static IR drop | 0.6% | 0.09% | lane-16 |
-| Lane power, heavier of full-rate workload and all-bank BIST run | no limit (figure only) | 88.0 mW; all-bank BIST run 75.3 mW on lane-15, not repeated on lane-16 | lane-16, lane-15 |
+| Lane power, heavier of full-rate workload and all-bank BIST run | no limit (figure only) | 88.0 mW; all-bank BIST run 75.4 mW (`signoff run --only power -D power_run=bist_traffic`) | lane-16 |
 | Lane clock latency and skew, own registers | 0.6 ns skew over both levels | 1.791 ns, 0.238 ns; clock-pin slew 49.8 ps at typical | lane-16 |
-| Top setup and hold WNS | 0 | +0.949 ns; +0.003 ns at the fast corner, +0.127 ns at the slow | top-08 |
-| Top static IR drop | 1.0% | 0.58% at 394.3 mW with the lanes' own runs' power | top-08 |
-| Top routing, DRC, LVS of the top's own wiring | clean | 0 violations, pass (lanes as black boxes, passed in their own run; extra rules left out as at a release), pass | top-08 |
-| Top antennas | none | 28 nets (ratios 210 to 1495), no diodes inserted; the lanes' inputs not judged by sign-off for want of antenna values in their abstract | top-08 |
-| Top slew, capacitance and fanout misses | 0 | 0, 0, 0 | top-08 |
-| Top port registers off the mean clock arrival | 0.5 ns | 0.447 ns at most (scan_lockup_1), all within | top-08 |
-| Top clock: mean arrival, skew, clock-pin slew (slow; slew at typical) | 5.1 ns insertion, 0.6 ns skew | 4.047 ns, 0.551 ns over the top's registers (0.381 ns in top-07), 101.7 ps | top-08 |
-| Insertion delay and skew over both levels (flat, extracted) | 5.1 ns, 0.6 ns | 4.517 ns, 0.473 ns at the slow corner; 2.097 ns, 0.332 ns at the fast; every mode the same | top-08 with lane-16 |
-| Flat timing over both levels (extracted) | 0 | setup +0.084 ns; hold -0.017 ns at the fast corner on scan_lockup_5 to scan_out[35] (register to register +0.029 ns), every mode | top-08 with lane-16 |
-| Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 896 to 897 flops (0.11%), 10 lockup latches; 4 of 759, 5 latches | lane-16, top-08 |
-| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass | top-08 with lane-16 |
-| Hold-buffer area | under 10% of cell area | lane 0.37%, top 1.41% | lane-16, top-08 |
-| Utilization after the tree and repairs | 52% at floorplan (the starting figure) | lane 66.1% (output band 75.9%, readout 65.4%, ingest 66.3%); top regions downlink 66.0%, uplink 61.4%, 17.1% of all placeable area | lane-16, top-08 |
+| Top setup and hold WNS | 0 | +0.920 ns; +0.011 ns at the fast corner, +0.145 ns at the slow | top-10 |
+| Top static IR drop | 1.0% | 0.58% at 394.3 mW with the lanes' own runs' power | top-10 |
+| Top routing, DRC, LVS of the top's own wiring | clean | 0 violations, pass (lanes as black boxes, passed in their own run; extra rules left out as at a release), pass | top-10 |
+| Top antennas | none | 4 nets (ratios 272 to 939); the lanes' inputs not judged by sign-off for want of antenna values in their abstract | top-10 |
+| Top slew, capacitance and fanout misses | 0 | 0, 0, 0 | top-10 |
+| Top port registers off the mean clock arrival | 0.5 ns | 0.100 ns at most (scan_lockup_2, fast corner), all within | top-10 |
+| Top clock: mean arrival, skew, clock-pin slew (slow; slew at typical) | 5.1 ns insertion, 0.6 ns skew | 4.081 ns, 0.274 ns over the top's registers (0.518 ns in top-09), 102.6 ps | top-10 |
+| Insertion delay and skew over both levels (flat, extracted) | 5.1 ns, 0.6 ns | 4.531 ns, 0.443 ns at the slow corner; 2.104 ns, 0.331 ns at the fast; every mode the same | top-10 with lane-16 |
+| Flat timing over both levels (extracted) | 0 | setup +0.084 ns; hold +0.029 ns at the fast corner, every mode | top-10 with lane-16 |
+| Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 896 to 897 flops (0.11%), 10 lockup latches; 4 of 759, 5 latches | lane-16, top-10 |
+| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass | top-10 with lane-16 |
+| Hold-buffer area | under 10% of cell area | lane 0.37%, top 1.42% | lane-16, top-10 |
+| Utilization after the tree and repairs | 52% at floorplan (the starting figure) | lane 66.1% (output band 75.9%, readout 65.4%, ingest 66.3%); top regions downlink 66.0%, uplink 61.5%, 17.1% of all placeable area | lane-16, top-10 |
 
 ## Status
 
