@@ -92,10 +92,10 @@ Closed:
   every chain, four-state reset simulation, BIST through the TAP, flat timing
   across both levels, insertion delay and skew, and chain, hold-buffer and
   utilization figures, and a strict antenna check. Each was seen to fail
-  on a bad input. All ran on lane-16 with top-08: the netlist simulations
+  on a bad input. All ran on lane-16 with top-10: the netlist simulations
   and level figures on the final databases, flat timing and insertion on
   sign-off's netlists and extraction of both levels with every loaded net
-  annotated, the strict antenna check on lane-16's GDS and on the top's.
+  annotated, the strict antenna check on the top's GDS with the lanes.
 - The lane's proofs: with register arrays keeping their names through
   synthesis, the final netlist of lane-16 matches the synthesized one
   (all 7,175 registers' next states, clocks and resets, 81 outputs and
@@ -109,53 +109,61 @@ Closed:
   driver to every net that crosses a bank pair with under 1.5 ns of slack
   or over 0.15 pF, so that the fresh route's new wires no longer decide
   the slack.
-- Insertion delay and skew over both levels: 4.517 ns and 0.473 ns at the
-  slow corner, 2.097 ns and 0.332 ns at the fast, in every mode (limits
-  5.1 and 0.6 ns; run top-08 with lane-16).
+- The lane's timing views carry no derates of their own: a fast view of
+  lane-16 written with the SDC's derates removed had the same values in
+  all 1,567 arcs as the one written with them, so the top's derates apply
+  once.
+- Flat timing over both levels in every mode and corner: setup +0.084 ns,
+  hold +0.029 ns, insertion 4.531 ns and skew 0.443 ns at the slow corner,
+  2.104 ns and 0.331 ns at the fast (limits 5.1 and 0.6 ns; run top-10
+  with lane-16). The flow repairs the top's scan outputs 0.15 ns harder
+  for hold than sign-off reads them, which cleared top-08's flat miss at
+  scan_out[35], and a dlygate4sd1 ahead of the west cluster's tap buffer
+  brought that cluster into the other arrivals (`runs/top-09.rst`,
+  `runs/top-10.rst`).
 - Setup and hold at both levels' own sign-off, in every mode and corner
-  (lane-16, top-08).
+  (lane-16, top-10).
+- OpenRCX (the flow's and sign-off's extraction) stops with signal 11 on
+  some routed tops unless the wires of a few nets are removed.
+  `flow/roi_top/rcx_search.py` finds those nets by removing wires in
+  halves (five nets in 73 extractions on top-09), and the top's ECO stage
+  routes them again.
 
 Open, each with its figure in `signoff/pending`:
 
 - The lane (run lane-16): one slew miss at the slow corner (bank 3's
   A_DIN[36], 0.623 ns against 0.595) and four antenna nets on Metal2
   (ratios 243.6 to 571.9), which three rounds of diodes did not clear.
-  Both ECO rounds route the whole lane afresh, because the incremental
-  route stopped with DRT-1231 (a pin without an access point) on lane-14's
-  second round and on lane-16's first, on six pins in all; the cause
-  inside the router was not found.
-- The top (run top-08): 28 antenna nets (ratios 210 to 1495). Every
-  detailed route of the top that followed a round of diodes stalled in its
-  third iteration, one worker on one core for over 40 minutes, so the
-  top's route and ECO stage now insert no diodes
-  (`TOP_ECO_ANTENNA_ROUNDS`). The top's `levels` check waits on the lane.
-- Flat timing: hold -0.017 ns at the fast corner from the top's last scan
-  lockup latch to scan_out[35]. The top's west cluster, which holds the
-  lockup latches 1 to 3, is 0.447 ns later than the mean arrival: the
-  tree's balancing gave it one more delay cell than in top-06, and the ECO
-  stage's extra delay cell (`eco_clock.txt`), sized for top-06, adds
-  another. Removing that cell was not tried.
-- OpenRCX (the flow's and sign-off's extraction) stops with signal 11 on
-  the routed top unless the wire of one net is removed; the net was
-  `net13420` in top-06 and `lane_data[147]` in top-08, found by removing
-  wires in halves, and the top's ECO stage routes it again
-  (`TOP_ECO_REROUTE`). A new top route needs the search again.
+  The pin's driver stands across the bank from it, some 400 um of wire,
+  and a buffer beside the pin was not tried. The diodes of the antenna
+  nets were placed 30 to 100 um from their pins. Both ECO rounds route
+  the whole lane afresh, because the incremental route stopped with
+  DRT-1231 (a pin without an access point) on lane-14's second round and
+  on lane-16's first. A third round (lane-17, `make lane-eco3`) left one
+  antenna net but missed setup by 0.120 ns and the same slew pin by more,
+  so it was not taken (`runs/lane-17.rst`).
+- The top (run top-10): four antenna nets (ratios 272 to 939). The global
+  route hook now repairs antennas after its own buffers, with a 20%
+  margin, and the ECO stage makes one round of diodes ahead of its edits.
+  A detailed route after a round of diodes on the ECO's own routes
+  stalled in its third iteration on top-08 and top-09 (one worker on one
+  core for over 40 minutes, its memory growing), so the nets that the
+  ECO's own route leaves stay open. The top's `levels` check waits on
+  the lane.
 - `make signoff` has not yet run through in one go. Its first run from an
-  empty build folder stopped three times on the faults above, and its
-  later steps were run as make targets after each fix
-  (`runs/make-signoff-01.rst`).
-- The lane's timing views are written with the SDC's 5% derates loaded
-  (`views.tcl`). If `write_timing_model` carries them into the arcs, the
-  top's own derates apply twice to the lanes' ports; this was not
-  checked. Flat timing, which reads both netlists, is not affected.
+  empty build folder stopped three times on tool faults
+  (`runs/make-signoff-01.rst`). Each fault now has a way round in the flow
+  (the lane's rounds route afresh, the top's diode round comes ahead of
+  its edits, the extraction search is a make target), and the lane's
+  views are now a file target, but the whole run was not repeated.
 - The kit's antenna deck counts a diode that only a higher metal joins, so
   `tests/cases/strict_antenna.py` runs a copy that counts it per metal
   level (`make strict-antenna`, on the top's GDS with the lanes). On
   lane-16's own GDS it finds the four nets above and three more (ratios
-  211.7 to 234.3). On the top's GDS with the lanes (46 minutes at 3
-  threads) it marks 88 gate polygons, worst ratio 1496, the top's own
-  worst net; the markers were not yet sorted into the top's 28 nets, the
-  lanes' and any new ones across the lanes' edges.
+  211.7 to 234.3). On top-10's GDS with the lanes (40 minutes at 3
+  threads) it marks 31 gate polygons, lane-16's 16 among them (reported
+  once, in the lane's cell), worst ratio 956.8 at the top's net10948
+  (939.0 in sign-off's reading); top-08's GDS had 88, worst 1496.
 
 ## Building and testing
 
@@ -167,9 +175,9 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off of the RTL bench, coverage and mutants, the lane through global placement with its checks, and the early sign-off of both levels, the three parts side by side (logs in `build/ci`). `.ci/run` passed on a fresh clone of commit a02b95d and an empty home in 14.2 minutes at 12 threads on 7 cores (24.4 minutes with the parts one after another); `make ci` with the Makefile of commit 044592d passed in a build folder of its own in 14.3 minutes at 4 threads a part, beside other runs (not a fresh clone) |
-| `make lane`, `make top` | A level from RTL to GDS |
-| `make lane-eco`, `make lane-eco2` | First and second repair of the routed lane on sign-off's extraction (`eco_spef.tcl`), finished to GDS in `build/roi_lane/eco` and `build/roi_lane/eco2`; both route the lane afresh; `LANE_FINAL` in the Makefile names the one that the top, the views and sign-off take (now the second) |
-| `make top-eco` | The top's own edits of its routed database (net names, tap clearance, nets routed again by `TOP_ECO_REROUTE`, delay cells of `eco_hold.txt` and clock delay cells of `eco_clock.txt`), finished to GDS in `build/roi_top/eco` |
+| `make lane`, `make top` | A level from RTL to GDS; `make lane-views-final` writes the final lane's LEF and timing views for the top, one corner a session |
+| `make lane-eco`, `make lane-eco2`, `make lane-eco3` | First, second and third repair of the routed lane on sign-off's extraction (`eco_spef.tcl`), finished to GDS in `build/roi_lane/eco`, `eco2` and `eco3`; each routes the lane afresh; `LANE_FINAL` in the Makefile names the one that the top, the views and sign-off take (now the second; the third was a trial, `runs/lane-17.rst`) |
+| `make top-eco` | The top's own work on its routed database: the nets on which OpenRCX stops, found by `rcx_search.py`, one round of antenna diodes, net names, tap clearance, delay cells of `eco_hold.txt` and clock delay cells of `eco_clock.txt`, finished to GDS in `build/roi_top/eco` |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff` on both levels (with `--record`, which writes `runs/signoff.csv`) and the project's own checks, with a pass or FAIL line and the time per step in `build/signoff/steps.txt`; once the lane's views are written, the top's build and sign-off run beside the lane's sign-off, each at half the threads |
 | `make flat-timing`, `make level-checks`, `make netlist-sims`, `make strict-antenna` | The project's own checks on the final databases, GDS and sign-off outputs |
 | `python3 model/gen_vectors.py` | Regenerates the bench vectors in `tb/vectors` from the reference model |
