@@ -174,7 +174,7 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the RTL bench, coverage and mutants, the lane through global placement with its checks, and the early sign-off of both levels, the three parts side by side (logs in `build/ci`). `.ci/run` passed on a fresh clone of commit a02b95d and an empty home in 14.2 minutes at 12 threads on 7 cores (24.4 minutes with the parts one after another); `make ci` with the Makefile of commit 044592d passed in a build folder of its own in 14.3 minutes at 4 threads a part, beside other runs (not a fresh clone) |
+| `make ci` | The test command: sign-off of the RTL bench, coverage and mutants, the lane through global placement with its checks, and the early sign-off of both levels, the three parts side by side (logs in `build/ci`). `.ci/run` passed on a fresh clone of commit a0e4e8e with an empty home in 14.1 minutes at 12 threads, beside a 3-thread run of the strict antenna check |
 | `make lane`, `make top` | A level from RTL to GDS; `make lane-views-final` writes the final lane's LEF and timing views for the top, one corner a session |
 | `make lane-eco`, `make lane-eco2`, `make lane-eco3` | First, second and third repair of the routed lane on sign-off's extraction (`eco_spef.tcl`), finished to GDS in `build/roi_lane/eco`, `eco2` and `eco3`; each routes the lane afresh; `LANE_FINAL` in the Makefile names the one that the top, the views and sign-off take (now the second; the third was a trial, `runs/lane-17.rst`) |
 | `make top-eco` | The top's own work on its routed database: the nets on which OpenRCX stops, found by `rcx_search.py`, one round of antenna diodes, net names, tap clearance, delay cells of `eco_hold.txt` and clock delay cells of `eco_clock.txt`, finished to GDS in `build/roi_top/eco` |
