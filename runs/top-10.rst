@@ -40,3 +40,11 @@ top-09. Three of them (two into the placer's buffers, one into the frame
 buffer's A_ADDR[6]) were not among the route stage's 14 and came with the
 diode round or the edits' route, which were not told apart. The fourth is
 the input of the hold delay cell ahead of lane 0's out_ready.
+
+A trial on a copy of top-10's routed database removed the wires of the
+four antenna nets, routed them again globally with jumpers allowed
+(``repair_antennas -jumper_only``, which found two violations on the
+global routes and inserted none), and routed them in detail at 4
+threads. The router stopped with DRT-0206 (a connectivity error) on the
+frame buffer's net12915, with 241 violations left, so the trial gave
+nothing to take into the flow.
