@@ -34,6 +34,7 @@ lane-14   lane    ECO to GDS, sign-off (d)       -0.327 ns    -2.58 ns  +0.017 n
 lane-15   lane    second ECO, sign-off (d)       -0.152 ns    -0.94 ns  +0.012 ns (i)  --         pass  1.048 mm2
 lane-16   lane    make signoff, sign-off (d)     +0.084 ns    0         +0.029 ns (k)  0          pass  1.061 mm2
 lane-17   lane    third ECO trial, sign-off (d)  -0.120 ns    -1.00 ns  see record     --         pass  see record
+lane-18   lane    slew buffer trial (d)          +0.088 ns    0         +0.029 ns (k)  --         --    see record
 top-01    top     detailed placement             -0.42 ns     -1.37 ns  -0.75 ns (b)   ~20,000    --    see record
 top-02    top     global route estimate          -0.244 ns    -1.2 ns   -0.74 ns (b)   0          --    0.309 mm2
 top-03    top     clock tree (trials)            --           --        --             --         --    --

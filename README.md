@@ -134,8 +134,11 @@ Open, each with its figure in `signoff/pending`:
 - The lane (run lane-16): one slew miss at the slow corner (bank 3's
   A_DIN[36], 0.623 ns against 0.595) and four antenna nets on Metal2
   (ratios 243.6 to 571.9), which three rounds of diodes did not clear.
-  The pin's driver stands across the bank from it, some 400 um of wire,
-  and a buffer beside the pin was not tried. The diodes of the antenna
+  The pin's driver stands across the bank from it, some 400 um of wire.
+  A trial that put a buffer beside the pin and routed its two nets
+  incrementally cleared the miss with setup and hold unchanged, and added
+  one antenna net at the buffer's input (ratio 201.6); it is not yet a
+  stage of the flow (`runs/lane-18.rst`). The diodes of the antenna
   nets were placed 30 to 100 um from their pins. Both ECO rounds route
   the whole lane afresh, because the incremental route stopped with
   DRT-1231 (a pin without an access point) on lane-14's second round and
