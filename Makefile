@@ -181,6 +181,19 @@ $(LANE_ECO3)/results/6_1_fill.odb: $(LANE_ECO3)/objects/eco_placed.odb
 $(LANE_ECO3)/results/6_final.gds: $(LANE_ECO3)/results/6_1_fill.odb
 	$(call lane_eco_finish,$(LANE_ECO3))
 
+# Buffers beside far macro pins of the second round's lane (pin_buffers.txt),
+# with only their nets routed again; not yet the lane that the top takes.
+LANE_ECO_PINS = $(LANE_BUILD)/eco_pins
+
+$(LANE_ECO_PINS)/results/6_1_fill.odb: $(LANE_ECO2)/results/6_final.gds flow/common/eco_pins.tcl flow/roi_lane/pin_buffers.txt
+	mkdir -p $(LANE_ECO_PINS)/results $(LANE_ECO_PINS)/reports $(LANE_ECO_PINS)/logs $(LANE_ECO_PINS)/objects
+	$(call lane_eco_orfs,$(LANE_ECO_PINS)) ECO_SOURCE=$(LANE_ECO2)/results ECO_RESULTS=$(LANE_ECO_PINS)/results \
+	  ECO_PIN_BUFFERS=flow/roi_lane/pin_buffers.txt RUN_LOG_NAME_STEM=eco_pins run RUN_SCRIPT=flow/common/eco_pins.tcl
+
+$(LANE_ECO_PINS)/results/6_final.gds: $(LANE_ECO_PINS)/results/6_1_fill.odb
+	$(call lane_eco_finish,$(LANE_ECO_PINS))
+
+lane-eco-pins:  $(LANE_ECO_PINS)/results/6_final.gds
 lane-eco:       $(LANE_ECO)/results/6_final.gds
 lane-eco3:      $(LANE_ECO3)/results/6_final.gds
 lane-eco2:      $(LANE_ECO2)/results/6_final.gds

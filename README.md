@@ -135,10 +135,11 @@ Open, each with its figure in `signoff/pending`:
   A_DIN[36], 0.623 ns against 0.595) and four antenna nets on Metal2
   (ratios 243.6 to 571.9), which three rounds of diodes did not clear.
   The pin's driver stands across the bank from it, some 400 um of wire.
-  A trial that put a buffer beside the pin and routed its two nets
-  incrementally cleared the miss with setup and hold unchanged, and added
-  one antenna net at the buffer's input (ratio 201.6); it is not yet a
-  stage of the flow (`runs/lane-18.rst`). The diodes of the antenna
+  `make lane-eco-pins` puts an sg13g2_buf_8 beside the pin and routes
+  only its two nets again. On lane-16 it cleared the miss with setup and
+  hold unchanged (+0.088 and +0.029 ns) and no new antenna net, in
+  sign-off's parasitics, electrical, antenna and slack checks; the lane's
+  full sign-off and a top on its views were not run (`runs/lane-18.rst`). The diodes of the antenna
   nets were placed 30 to 100 um from their pins. Both ECO rounds route
   the whole lane afresh, because the incremental route stopped with
   DRT-1231 (a pin without an access point) on lane-14's second round and
@@ -180,6 +181,7 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | The test command: sign-off of the RTL bench, coverage and mutants, the lane through global placement with its checks, and the early sign-off of both levels, the three parts side by side (logs in `build/ci`). `.ci/run` passed on a fresh clone of commit a0e4e8e with an empty home in 14.1 minutes at 12 threads, beside a 3-thread run of the strict antenna check |
 | `make lane`, `make top` | A level from RTL to GDS; `make lane-views-final` writes the final lane's LEF and timing views for the top, one corner a session |
 | `make lane-eco`, `make lane-eco2`, `make lane-eco3` | First, second and third repair of the routed lane on sign-off's extraction (`eco_spef.tcl`), finished to GDS in `build/roi_lane/eco`, `eco2` and `eco3`; each routes the lane afresh; `LANE_FINAL` in the Makefile names the one that the top, the views and sign-off take (now the second; the third was a trial, `runs/lane-17.rst`) |
+| `make lane-eco-pins` | Buffers beside the far macro pins listed in `flow/roi_lane/pin_buffers.txt` on the second round's lane, with only their nets routed again (`eco_pins.tcl`), finished to GDS in `build/roi_lane/eco_pins`; not yet the lane that the top takes |
 | `make top-eco` | The top's own work on its routed database: the nets on which OpenRCX stops, found by `rcx_search.py`, one round of antenna diodes, net names, tap clearance, delay cells of `eco_hold.txt` and clock delay cells of `eco_clock.txt`, finished to GDS in `build/roi_top/eco` |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff` on both levels (with `--record`, which writes `runs/signoff.csv`) and the project's own checks, with a pass or FAIL line and the time per step in `build/signoff/steps.txt`; once the lane's views are written, the top's build and sign-off run beside the lane's sign-off, each at half the threads |
 | `make flat-timing`, `make level-checks`, `make netlist-sims`, `make strict-antenna` | The project's own checks on the final databases, GDS and sign-off outputs |
