@@ -139,8 +139,10 @@ Open, each with its figure in `signoff/pending`:
   only its two nets again. On lane-16 it cleared the miss with setup and
   hold unchanged (+0.088 and +0.029 ns) and no new antenna net, in
   sign-off's parasitics, electrical, antenna and slack checks; the lane's
-  full sign-off and a top on its views were not run (`runs/lane-18.rst`). The diodes of the antenna
-  nets were placed 30 to 100 um from their pins. Both ECO rounds route
+  full sign-off and a top on its views were not run (`runs/lane-18.rst`).
+  The diodes of the antenna nets were placed 30 to 100 um from their
+  pins, and a trial that moved them beside the pins did not clear the
+  nets, since the router joined them elsewhere. Both ECO rounds route
   the whole lane afresh, because the incremental route stopped with
   DRT-1231 (a pin without an access point) on lane-14's second round and
   on lane-16's first. A third round (lane-17, `make lane-eco3`) left one
