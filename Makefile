@@ -148,8 +148,9 @@ LANE_ECO2_SETTINGS = ECO_ROUTE_FRESH=1 ECO_CROSSING_SLACK=1.5 ECO_CROSSING_CAP=0
 # the antenna rule: lane-16 kept four antenna nets, and one slew miss that
 # this round's repair sees on its extraction.
 LANE_ECO3_SETTINGS = $(LANE_ECO2_SETTINGS) ECO_ANTENNA_MARGIN=20
-# the repaired lane that the top and sign-off take
-LANE_FINAL     = $(LANE_ECO2)
+# the repaired lane that the top and sign-off take: the second round with
+# buffers beside far macro pins (eco_pins below)
+LANE_FINAL     = $(LANE_ECO_PINS)
 LANE_STAGE_INPUTS_eco       = flow/common/eco_spef.tcl
 LANE_STAGE_INPUTS_eco2      = flow/common/eco_spef.tcl
 LANE_STAGE_INPUTS_eco3      = flow/common/eco_spef.tcl
@@ -182,7 +183,7 @@ $(LANE_ECO3)/results/6_final.gds: $(LANE_ECO3)/results/6_1_fill.odb
 	$(call lane_eco_finish,$(LANE_ECO3))
 
 # Buffers beside far macro pins of the second round's lane (pin_buffers.txt),
-# with only their nets routed again; not yet the lane that the top takes.
+# with only their nets routed again: the lane that the top takes.
 LANE_ECO_PINS = $(LANE_BUILD)/eco_pins
 
 $(LANE_ECO_PINS)/results/6_1_fill.odb: $(LANE_ECO2)/results/6_final.gds flow/common/eco_pins.tcl flow/roi_lane/pin_buffers.txt
@@ -505,11 +506,13 @@ bist-rtl:
 # A failing step does not stop the others, and the summary lists each result.
 # Once the lane's views are written, the top's build and sign-off run beside
 # the lane's sign-off (about 100 minutes of the lane's alone), each with half
-# of the threads.
+# of the threads. The strict antenna check of the GDS (about 40 minutes) runs
+# beside the other checks.
 SIGNOFF_LANE_STEPS  = lane-gds lane-views-final
 SIGNOFF_TOP_STEPS   = top-gds top-eco signoff-top
 SIGNOFF_SIDE_STEPS  = signoff-lane
-SIGNOFF_CHECK_STEPS = flat-timing level-checks netlist-sims strict-antenna
+SIGNOFF_CHECK_STEPS = flat-timing level-checks netlist-sims
+SIGNOFF_GDS_STEPS   = strict-antenna
 SIDE_THREADS       ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 # $(1): steps, $(2): threads of each
@@ -527,7 +530,8 @@ signoff:
 	@$(call signoff_steps,$(SIGNOFF_LANE_STEPS),$(THREADS))
 	@( $(call signoff_steps,$(SIGNOFF_TOP_STEPS),$(SIDE_THREADS)) ) & \
 	 ( $(call signoff_steps,$(SIGNOFF_SIDE_STEPS),$(SIDE_THREADS)) ) & wait
-	@$(call signoff_steps,$(SIGNOFF_CHECK_STEPS),$(THREADS))
+	@( $(call signoff_steps,$(SIGNOFF_CHECK_STEPS),$(SIDE_THREADS)) ) & \
+	 ( $(call signoff_steps,$(SIGNOFF_GDS_STEPS),$(SIDE_THREADS)) ) & wait
 	@! grep -q FAIL $(SIGNOFF_OUT)/steps.txt
 
 # ==============================================================================

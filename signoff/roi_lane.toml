@@ -7,7 +7,7 @@ design  = "designs/roi_lane.json"
 
 [vars]
 power_run    = "workload"
-lane_results = "eco2/results"
+lane_results = "eco_pins/results"
 
 [files]
 synth = "build/roi_lane/results/1_2_yosys.v"

@@ -8,8 +8,9 @@ patience = 4
 
 [vars]
 power_run    = "workload"
-# the lane as it is signed off: eco2/results after the second ECO round
-lane_results = "eco2/results"
+# the lane as it is signed off: eco_pins/results, the second ECO round
+# with buffers beside far macro pins
+lane_results = "eco_pins/results"
 # the top as it is signed off: eco/results after the stage that renames nets
 top_results  = "eco/results"
 # the top's build folder

@@ -23,7 +23,7 @@ LANE_CHAINS    = 8
 TOP_CHAINS     = 4
 
 LEVELS = {
-    "lane": {"block": "roi_lane", "odb": "build/roi_lane/eco2/results/6_final.odb",
+    "lane": {"block": "roi_lane", "odb": "build/roi_lane/eco_pins/results/6_final.odb",
              "plan": "build/roi_lane/results/lane_plan.json"},
     "top":  {"block": "roi_top", "odb": "build/roi_top/eco/results/6_final.odb",
              "plan": "build/roi_top/reports/floorplan.json"},
