@@ -13,7 +13,19 @@ remove_fillers
 # Buffers
 # ------------------------------------------------------------------------------
 
+# Cells placed before the edit are locked while the new buffers are
+# legalized: a cell that the placer moves keeps its old wires, which the
+# router then finds broken (lane-19's first trial, checkConnectivity).
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
 set touched {}
+set added {}
 set file [open $::env(ECO_PIN_BUFFERS)]
 foreach line [split [read $file] \n] {
   if {[regexp {^\s*(#|$)} $line]} {
@@ -22,20 +34,37 @@ foreach line [split [read $file] \n] {
   if {[llength $line] != 4} {
     error "eco_pins: unread line: $line"
   }
+  # the first field is a pin, or a list of pins that one buffer drives
   lassign $line name cell x y
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} {
-    error "eco_pins: no pin $name"
+  set pin {}
+  foreach one $name {
+    set found [get_pins -quiet $one]
+    if {[llength $found] != 1} {
+      error "eco_pins: no pin $one"
+    }
+    lappend pin $found
   }
   set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
     -buffer_name pin_buffer -net_name pin_buffer_net]]
   lappend touched [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
+  lappend added [list $inst $name $x $y]
   puts "eco_pins: $cell [$inst getName] ahead of $name"
 }
 close $file
 
 detailed_placement
 check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set dbu [$block getDefUnits]
+foreach entry $added {
+  lassign $entry inst name x y
+  lassign [$inst getLocation] ix iy
+  puts [format "eco_pins: %s placed at (%.1f, %.1f), %.1f um from (%.1f, %.1f) asked for %s" [$inst getName] \
+    [expr {double($ix) / $dbu}] [expr {double($iy) / $dbu}] \
+    [expr {abs(double($ix) / $dbu - $x) + abs(double($iy) / $dbu - $y)}] $x $y $name]
+}
 
 # ------------------------------------------------------------------------------
 # Route
