@@ -26,3 +26,13 @@ foreach {corner layer resistance capacitance} {
 } {
   set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
 }
+
+# On the top built on the lane of lane-19, global routing ended with 17
+# overflows on Metal3 and Metal5 in four gcells of the uplink band between
+# the frame buffer's SRAMs and the lanes' south edges (x 2333 to 2455 um,
+# y 237 to 382 um), one track over 20 in each. A region adjustment can only
+# take capacity away (a smaller one wrapped Metal5's count, GRT-0113), so
+# the two horizontal layers are derated less over the whole top: Metal3 from
+# 0.50 to 0.45 and Metal5 from 0.15 to 0.10 (fastroute.tcl).
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal5 0.10
