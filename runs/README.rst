@@ -35,6 +35,7 @@ lane-15   lane    second ECO, sign-off (d)       -0.152 ns    -0.94 ns  +0.012 n
 lane-16   lane    make signoff, sign-off (d)     +0.084 ns    0         +0.029 ns (k)  0          pass  1.061 mm2
 lane-17   lane    third ECO trial, sign-off (d)  -0.120 ns    -1.00 ns  see record     --         pass  see record
 lane-18   lane    slew buffer trial (d)          +0.088 ns    0         +0.029 ns (k)  --         --    see record
+lane-19   lane    pin buffers, sign-off (d)      +0.088 ns    0         +0.029 ns (o)  --         pass  1.061 mm2
 top-01    top     detailed placement             -0.42 ns     -1.37 ns  -0.75 ns (b)   ~20,000    --    see record
 top-02    top     global route estimate          -0.244 ns    -1.2 ns   -0.74 ns (b)   0          --    0.309 mm2
 top-03    top     clock tree (trials)            --           --        --             --         --    --
@@ -60,5 +61,6 @@ corner; +0.072 ns at the slow corner; top-06's routes with one more clock
 delay cell, on lane-15. (m) at the fast corner; +0.145 ns at the slow
 corner; on lane-16, with 4 antenna nets left. (n) at the fast corner;
 +0.145 ns at the slow corner; top-09's routes with a smaller west clock
-delay cell.
+delay cell. (o) at the fast corner; +0.167 ns at the slow corner; SIGNOFF
+PASS, the first lane to pass.
 Lane-01 to lane-05 and top-01 to top-03 used earlier RTL, as their records say.
