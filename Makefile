@@ -348,6 +348,8 @@ $(TOP_ECO_REROUTE): $(TOP_RESULTS)/6_final.odb flow/roi_top/rcx_search.py flow/r
 TOP_ECO_HOLD    ?= flow/roi_top/eco_hold.txt
 # clock pins that get a delay cell ahead of them (eco_edit.tcl)
 TOP_ECO_CLOCK   ?= flow/roi_top/eco_clock.txt
+# buffers at given places (eco_edit.tcl)
+TOP_ECO_BUFFERS ?= flow/roi_top/eco_buffers.txt
 # Rounds of antenna diodes in the top's ECO stage, ahead of its edits, at a
 # thread count of its own. On top-08 every detailed route after a round of
 # diodes stalled in its third iteration, one worker on one core for over 40
@@ -356,13 +358,13 @@ TOP_ECO_CLOCK   ?= flow/roi_top/eco_clock.txt
 # database routed in 10 minutes at 4 threads and left one antenna net.
 TOP_ECO_ANTENNA_ROUNDS ?= 1
 TOP_ECO_THREADS        ?= 4
-TOP_ECO_INPUTS = flow/common/eco.tcl flow/roi_top/eco_edit.tcl $(TOP_ECO_HOLD) $(TOP_ECO_CLOCK) flow/common/net_names.tcl \
+TOP_ECO_INPUTS = flow/common/eco.tcl flow/roi_top/eco_edit.tcl $(TOP_ECO_HOLD) $(TOP_ECO_CLOCK) $(TOP_ECO_BUFFERS) flow/common/net_names.tcl \
                  flow/roi_top/tap_clearance.tcl flow/common/clock_fanout.tcl
 
 $(TOP_ECO)/results/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_REROUTE) $(TOP_ECO_INPUTS)
 	mkdir -p $(TOP_ECO)/results $(TOP_ECO)/reports $(TOP_ECO)/logs
 	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) ECO_RESULTS=$(TOP_ECO)/results ECO_EDIT_TCL=flow/roi_top/eco_edit.tcl ECO_REPAIR=0 \
-	  TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_HOLD=$(TOP_ECO_HOLD) TOP_ECO_CLOCK=$(TOP_ECO_CLOCK) ECO_CLOCK_LAYERS=Metal4-TopMetal1 \
+	  TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_HOLD=$(TOP_ECO_HOLD) TOP_ECO_CLOCK=$(TOP_ECO_CLOCK) TOP_ECO_BUFFERS=$(TOP_ECO_BUFFERS) ECO_CLOCK_LAYERS=Metal4-TopMetal1 \
 	  ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
 	  RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=flow/common/eco.tcl
 

@@ -91,3 +91,37 @@ foreach {name cell} [read_pin_cells TOP_ECO_CLOCK] {
   delay_ahead $name $cell eco_clock_delay $index CLOCK
   incr index
 }
+
+# Buffers at given places (TOP_ECO_BUFFERS): lines of a pin or a list of
+# pins that one buffer drives, the cell, x and y in um, and the net type of
+# the buffer's output (SIGNAL or CLOCK). A buffer near a far driver shortens
+# the wire that the driver sees; one beside a small gate takes a long wire
+# in its place.
+set index 0
+if {[info exists ::env(TOP_ECO_BUFFERS)] && $::env(TOP_ECO_BUFFERS) ne ""} {
+  set file [open $::env(TOP_ECO_BUFFERS)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[llength $line] != 5} {
+      error "eco_edit: unread line in $::env(TOP_ECO_BUFFERS): $line"
+    }
+    lassign $line names cell x y type
+    set pins {}
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        error "eco_edit: no pin $name to buffer"
+      }
+      lappend pins $pin
+    }
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_buffer_$index -net_name eco_buffer_${index}_net]]
+    if {[[$inst getMaster] getName] ne $cell} {
+      error "eco_edit: no $cell inserted ahead of $names"
+    }
+    [[$inst findITerm X] getNet] setSigType $type
+    puts "eco_edit: $cell [$inst getName] at ($x, $y) ahead of $names"
+    incr index
+  }
+  close $file
+}
