@@ -46,6 +46,8 @@ top-07    top     ECO to GDS, sign-off (d)       +0.172 ns    0         +0.012 n
 top-08    top     make signoff, sign-off (d)     +0.949 ns    0         +0.003 ns (l)  --         pass  0.406 mm2
 top-09    top     ECO to GDS, sign-off (d)       +0.920 ns    0         +0.010 ns (m)  --         pass  0.406 mm2
 top-10    top     ECO to GDS, sign-off (d)       +0.920 ns    0         +0.011 ns (n)  --         pass  0.406 mm2
+top-11    top     make signoff, sign-off (d)     +0.576 ns    0         -0.133 ns (p)  0          pass  0.411 mm2
+top-12    top     ECO to GDS, sign-off (d)       +0.576 ns    0         +0.004 ns (q)  --         pass  0.411 mm2
 ========= ======= ============================== ============ ========= ============== ========== ===== ==========
 
 (a) before the tree. (b) before hold repair. (c) at an extra iteration, when
@@ -63,4 +65,7 @@ corner; on lane-16, with 4 antenna nets left. (n) at the fast corner;
 +0.145 ns at the slow corner; top-09's routes with a smaller west clock
 delay cell. (o) at the fast corner; +0.167 ns at the slow corner; SIGNOFF
 PASS, the first lane to pass.
+(p) at the slow corner; -0.034 ns at the fast; the top rebuilt on lane-19.
+(q) at the fast corner; +0.052 ns at the slow; top-11's routes with its
+misses mended, one antenna net left.
 Lane-01 to lane-05 and top-01 to top-03 used earlier RTL, as their records say.

@@ -12,11 +12,11 @@ shared top (`roi_top`), with 18 SRAMs, full scan, memory BIST and a JTAG TAP.
 The design is **not signed off** as a whole. The lane partition is: run
 lane-19 (flow of commit 6ccca74), the lane of lane-16 with nine buffers
 beside far pins, reads **SIGNOFF PASS roi_lane** in every mode and corner.
-The top of run top-11 (flow of commit 3c33bd7), rebuilt on lane-19's views
-by `make signoff`, fails sign-off on one hold path into the frame buffer
-(-0.133 ns), one slew miss, one clock-pin slew miss and one antenna net;
-flat insertion delay and skew over both levels meet their limits (4.660
-and 0.501 ns). Top-10 on lane-16 had passed setup and hold. The RTL is
+The top was rebuilt on lane-19's views by `make signoff` (run top-11, flow
+of commit 3c33bd7) and its misses mended in its ECO stage (run top-12,
+flow of commit 0036a90): top-12 meets setup (+0.576 ns) and hold (+0.004
+ns at the fast corner) and every slew limit in every mode, and one antenna
+net (ratio 279.8) keeps it open. The RTL is
 that of fd8ca6b. Each miss stands in `signoff/pending` with its figure.
 
 ![Routed lane partition, run lane-16](runs/lane-16-routed.png)
@@ -47,7 +47,7 @@ in the table below.
 
 The targets are the specification's. Figures name the run that made them.
 Sign-off figures are extracted, in functional mode at the slow corner unless
-stated. Top-11 holds the lane of lane-19; top-08 to top-10 held lane-16.
+stated. Top-11 and top-12 hold the lane of lane-19; top-08 to top-10 held lane-16.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,13 +64,13 @@ stated. Top-11 holds the lane of lane-19; top-08 to top-10 held lane-16.
 | Lane static IR drop | 0.6% | 0.09% | lane-19 |
 | Lane power, heavier of full-rate workload and all-bank BIST run | no limit (figure only) | 88.0 mW (lane-19); all-bank BIST run 75.4 mW on lane-16, not repeated on lane-19 (`signoff run --only power -D power_run=bist_traffic`) | lane-19, lane-16 |
 | Lane clock latency and skew, own registers | 0.6 ns skew over both levels | 1.789 ns, 0.239 ns; clock-pin slew 49.8 ps at typical | lane-19 |
-| Top setup and hold WNS | 0 | +0.576 ns; hold **-0.133 ns** at the slow corner, -0.034 ns at the fast (write_address[1] to the frame buffer's A_ADDR[1]); top-10 met both (+0.920, +0.011 ns) | top-11 |
-| Top static IR drop | 1.0% | 0.57% at 394.8 mW with the lanes' own runs' power | top-11 |
-| Top routing, DRC, LVS of the top's own wiring | clean | 0 violations, pass (lanes as black boxes, passed in their own run; extra rules left out as at a release), pass | top-11 |
-| Top antennas | none | 1 net (net10977, ratio 330.8; 4 in top-10); the lanes' inputs not judged by sign-off for want of antenna values in their abstract | top-11 |
-| Top slew, capacitance and fanout misses | 0 | **2 pins** (lane_bist_done[2], 2.591 ns against 2.507), 0, 0 | top-11 |
-| Top port registers off the mean clock arrival | 0.5 ns | 0.169 ns at most, all within | top-11 |
-| Top clock: mean arrival, skew, clock-pin slew (slow; slew at typical) | 5.1 ns insertion, 0.6 ns skew, 150 ps slew | 4.149 ns, 0.338 ns over the top's registers, **195.0 ps** at u_tap/dr_shift[20] on the TAP clock | top-11 |
+| Top setup and hold WNS | 0 | +0.576 ns; +0.004 ns at the fast corner, +0.052 ns at the slow (top-11: -0.133 ns into the frame buffer's A_ADDR[1]) | top-12 |
+| Top static IR drop | 1.0% | 0.57% at 394.8 mW with the lanes' own runs' power | top-12 |
+| Top routing, DRC, LVS of the top's own wiring | clean | 0 violations, pass (lanes as black boxes, passed in their own run; extra rules left out as at a release), pass | top-12 |
+| Top antennas | none | 1 net (u_frame_buf/net12415 at a hold delay cell, ratio 279.8; net10977 at 330.8 in top-11, 4 nets in top-10); the lanes' inputs not judged by sign-off for want of antenna values in their abstract | top-12 |
+| Top slew, capacitance and fanout misses | 0 | 0, 0, 0 (top-11: 2 pins on lane_bist_done[2]) | top-12 |
+| Top port registers off the mean clock arrival | 0.5 ns | 0.169 ns at most, all within | top-12 |
+| Top clock: mean arrival, skew, clock-pin slew (slow; slew at typical) | 5.1 ns insertion, 0.6 ns skew, 150 ps slew | 4.149 ns, 0.338 ns over the top's registers, 98.8 ps (195.0 ps in top-11) | top-12 |
 | Insertion delay and skew over both levels (flat, extracted) | 5.1 ns, 0.6 ns | 4.660 ns, 0.501 ns at the slow corner; 2.167 ns, 0.376 ns at the fast; every mode the same | top-11 with lane-19 |
 | Flat timing over both levels (extracted) | 0 | setup +0.088 ns; hold **-0.134 ns** at the slow corner (the top's own miss), every mode | top-11 with lane-19 |
 | Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 896 to 897 flops (0.11%), 10 lockup latches; 4 of 759, 5 latches | lane-19, top-11 |
@@ -128,19 +128,15 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- The top (run top-11, rebuilt on lane-19's views): hold -0.133 ns at the
-  slow corner (-0.034 ns at the fast) from u_frame_build/write_address[1]
-  to the frame buffer's A_ADDR[1], the same in flat timing; a slew miss
-  on lane 2's bist_done wire (2.591 ns against 2.507); a clock-pin slew
-  of 195 ps on the TAP clock at u_tap/dr_shift[20] (limit 150); and one
-  antenna net (net10977, ratio 330.8). Top-10, the same flow on lane-16,
-  met setup, hold, slew and clock slew and kept four antenna nets; the
-  rebuild moved every cell. Its global route first overflowed by 17
-  tracks in the uplink band, now cleared by derating Metal3 and Metal5
-  less (`runs/top-11.rst`). The fixes are in the ECO stage's lists (two
-  delay cells ahead of the SRAM pins in `eco_hold.txt`, three buffers in
-  `eco_buffers.txt`); their run, top-12, is described in the closing
-  lines of `runs/top-11.rst` and below when it has been signed off.
+- The top (run top-12): one antenna net, u_frame_buf/net12415 at the
+  input of the hold delay cell ahead of the frame buffer's A_ADDR[1]
+  (ratio 279.8, limit 200). Top-11, the top rebuilt on lane-19's views,
+  had missed hold by 0.133 ns on that pin, slew on lane 2's bist_done wire
+  and clock-pin slew on the TAP clock, and kept one other antenna net;
+  top-12's ECO lists mended all four, and the delay cell brought the new
+  net (`runs/top-11.rst`, `runs/top-12.rst`). Its global route had first
+  overflowed by 17 tracks in the uplink band, now cleared by derating
+  Metal3 and Metal5 less.
 - The top's ECO stage makes one round of antenna diodes ahead of its
   edits, because a detailed route after diodes on the ECO's own routes
   stalled in its third iteration on top-08 and top-09 (one worker on one
