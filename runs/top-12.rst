@@ -39,7 +39,15 @@ Mean register clock arrival, slow   4.149 ns (4.149 ns)
 Port registers off the mean         0.169 ns (0.169 ns)
 Power, IR drop                      394.8 mW with the lanes' runs, 0.57% (the same)
 DRC, LVS, routing                   pass, pass, 0 violations (the same)
+Flat setup, hold (with lane-19)     +0.088 ns, +0.020 ns at the fast corner (+0.088, -0.134 ns)
+Flat insertion, skew, slow / fast   4.660 / 0.501 ns, 2.167 / 0.376 ns (the same)
 =================================== ==========================================
+
+Flat figures are from ``make flat-timing`` (``tests/cases/flat_timing.py``
+and ``clock_insertion.py`` on sign-off's netlists and extraction of both
+levels, 14 threads, 21 minutes), which passes every mode and corner; its
+pending row is removed. Level checks and netlist simulations were run on
+top-11, not repeated on top-12.
 
 Slack, electrical and clocks pass every item and failed only on their
 pending rows from top-11, which are removed. The antenna check stays open

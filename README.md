@@ -16,7 +16,8 @@ The top was rebuilt on lane-19's views by `make signoff` (run top-11, flow
 of commit 3c33bd7) and its misses mended in its ECO stage (run top-12,
 flow of commit 0036a90): top-12 meets setup (+0.576 ns) and hold (+0.004
 ns at the fast corner) and every slew limit in every mode, and one antenna
-net (ratio 279.8) keeps it open. The RTL is
+net (ratio 279.8) keeps it open. Flat timing over both levels meets every
+limit (setup +0.088 ns, hold +0.020 ns, 0.501 ns of clock skew). The RTL is
 that of fd8ca6b. Each miss stands in `signoff/pending` with its figure.
 
 ![Routed lane partition, run lane-16](runs/lane-16-routed.png)
@@ -71,8 +72,8 @@ stated. Top-11 and top-12 hold the lane of lane-19; top-08 to top-10 held lane-1
 | Top slew, capacitance and fanout misses | 0 | 0, 0, 0 (top-11: 2 pins on lane_bist_done[2]) | top-12 |
 | Top port registers off the mean clock arrival | 0.5 ns | 0.169 ns at most, all within | top-12 |
 | Top clock: mean arrival, skew, clock-pin slew (slow; slew at typical) | 5.1 ns insertion, 0.6 ns skew, 150 ps slew | 4.149 ns, 0.338 ns over the top's registers, 98.8 ps (195.0 ps in top-11) | top-12 |
-| Insertion delay and skew over both levels (flat, extracted) | 5.1 ns, 0.6 ns | 4.660 ns, 0.501 ns at the slow corner; 2.167 ns, 0.376 ns at the fast; every mode the same | top-11 with lane-19 |
-| Flat timing over both levels (extracted) | 0 | setup +0.088 ns; hold **-0.134 ns** at the slow corner (the top's own miss), every mode | top-11 with lane-19 |
+| Insertion delay and skew over both levels (flat, extracted) | 5.1 ns, 0.6 ns | 4.660 ns, 0.501 ns at the slow corner; 2.167 ns, 0.376 ns at the fast; every mode the same | top-12 with lane-19 |
+| Flat timing over both levels (extracted) | 0 | setup +0.088 ns; hold +0.020 ns at the fast corner, every mode (top-11: -0.134 ns, the top's own miss) | top-12 with lane-19 |
 | Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 896 to 897 flops (0.11%), 10 lockup latches; 4 of 759, 5 latches | lane-19, top-11 |
 | Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass | top-11 with lane-19 |
 | Hold-buffer area | under 10% of cell area | lane 0.37%, top 1.53% | lane-19, top-11 |
@@ -117,9 +118,12 @@ Closed:
   lane-16 written with the SDC's derates removed had the same values in
   all 1,567 arcs as the one written with them, so the top's derates apply
   once. The views are written one corner a session.
-- Insertion delay and skew over both levels in every mode: 4.660 ns and
-  0.501 ns at the slow corner, 2.167 ns and 0.376 ns at the fast (limits
-  5.1 and 0.6 ns; run top-11 with lane-19).
+- Flat timing over both levels in every mode and corner (run top-12 with
+  lane-19): setup +0.088 ns, hold +0.020 ns at the fast corner, insertion
+  4.660 ns and skew 0.501 ns at the slow corner, 2.167 ns and 0.376 ns at
+  the fast (limits 5.1 and 0.6 ns).
+- Setup, hold and slew at both levels' own sign-off in every mode and
+  corner (lane-19, top-12).
 - OpenRCX (the flow's and sign-off's extraction) stops with signal 11 on
   some routed tops unless the wires of a few nets are removed.
   `flow/roi_top/rcx_search.py` finds those nets by removing wires in
