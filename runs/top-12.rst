@@ -46,8 +46,9 @@ Flat insertion, skew, slow / fast   4.660 / 0.501 ns, 2.167 / 0.376 ns (the same
 Flat figures are from ``make flat-timing`` (``tests/cases/flat_timing.py``
 and ``clock_insertion.py`` on sign-off's netlists and extraction of both
 levels, 14 threads, 21 minutes), which passes every mode and corner; its
-pending row is removed. Level checks and netlist simulations were run on
-top-11, not repeated on top-12.
+pending row is removed. Level checks (hold buffers 1.53% of cell area, four
+chains of 759 flops) and netlist simulations (scan shift through every
+chain, four-state reset, BIST through the TAP) pass on top-12 with lane-19.
 
 Slack, electrical and clocks pass every item and failed only on their
 pending rows from top-11, which are removed. The antenna check stays open

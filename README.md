@@ -74,9 +74,9 @@ stated. Top-11 and top-12 hold the lane of lane-19; top-08 to top-10 held lane-1
 | Top clock: mean arrival, skew, clock-pin slew (slow; slew at typical) | 5.1 ns insertion, 0.6 ns skew, 150 ps slew | 4.149 ns, 0.338 ns over the top's registers, 98.8 ps (195.0 ps in top-11) | top-12 |
 | Insertion delay and skew over both levels (flat, extracted) | 5.1 ns, 0.6 ns | 4.660 ns, 0.501 ns at the slow corner; 2.167 ns, 0.376 ns at the fast; every mode the same | top-12 with lane-19 |
 | Flat timing over both levels (extracted) | 0 | setup +0.088 ns; hold +0.020 ns at the fast corner, every mode (top-11: -0.134 ns, the top's own miss) | top-12 with lane-19 |
-| Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 896 to 897 flops (0.11%), 10 lockup latches; 4 of 759, 5 latches | lane-19, top-11 |
-| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass | top-11 with lane-19 |
-| Hold-buffer area | under 10% of cell area | lane 0.37%, top 1.53% | lane-19, top-11 |
+| Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 896 to 897 flops (0.11%), 10 lockup latches; 4 of 759, 5 latches | lane-19, top-12 |
+| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass | top-12 with lane-19 (and top-11) |
+| Hold-buffer area | under 10% of cell area | lane 0.37%, top 1.53% | lane-19, top-12 |
 | Utilization after the tree and repairs | 52% at floorplan (the starting figure) | lane 66.1% (output band 76.0%, readout 65.4%, ingest 66.3%); top regions downlink 62.2%, uplink 61.4%, 17.3% of all placeable area | lane-19, top-11 |
 
 ## Status
@@ -94,7 +94,8 @@ Closed:
   every chain, four-state reset simulation, BIST through the TAP, flat timing
   across both levels, insertion delay and skew, and chain, hold-buffer and
   utilization figures, and a strict antenna check. Each was seen to fail
-  on a bad input. All ran on lane-19 with top-11: the netlist simulations
+  on a bad input. All ran on lane-19 with top-11 and again with top-12 (the
+  strict antenna check on top-11 only): the netlist simulations
   and level figures on the final databases, flat timing and insertion on
   sign-off's netlists and extraction of both levels with every loaded net
   annotated, the strict antenna check on the top's GDS with the lanes.
