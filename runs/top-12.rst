@@ -49,6 +49,9 @@ levels, 14 threads, 21 minutes), which passes every mode and corner; its
 pending row is removed. Level checks (hold buffers 1.53% of cell area, four
 chains of 759 flops) and netlist simulations (scan shift through every
 chain, four-state reset, BIST through the TAP) pass on top-12 with lane-19.
+The strict antenna check on top-12's GDS with the lanes (4 threads, 43
+minutes) marks 14 gate polygons, worst 284.6 at the new delay cell; the
+other 12 are top-11's inside the SRAMs.
 
 Slack, electrical and clocks pass every item and failed only on their
 pending rows from top-11, which are removed. The antenna check stays open

@@ -94,8 +94,8 @@ Closed:
   every chain, four-state reset simulation, BIST through the TAP, flat timing
   across both levels, insertion delay and skew, and chain, hold-buffer and
   utilization figures, and a strict antenna check. Each was seen to fail
-  on a bad input. All ran on lane-19 with top-11 and again with top-12 (the
-  strict antenna check on top-11 only): the netlist simulations
+  on a bad input. All ran on lane-19 with top-11 and again with top-12: the
+  netlist simulations
   and level figures on the final databases, flat timing and insertion on
   sign-off's netlists and extraction of both levels with every loaded net
   annotated, the strict antenna check on the top's GDS with the lanes.
@@ -154,11 +154,12 @@ Open, each with its figure in `signoff/pending`:
 - The kit's antenna deck counts a diode that only a higher metal joins, so
   `tests/cases/strict_antenna.py` runs a copy that counts it per metal
   level (`make strict-antenna`, on the top's GDS with the lanes). On
-  top-11's GDS with lane-19 (39 minutes at 4 threads) it marks 15 gate
-  polygons, worst ratio 331.4 at the top's net10977: four gates inside the
-  frame buffer's SRAMs (205.6 to 236.4) and three inside lane banks 0 and
-  1 near their address pins (211.7 to 234.3), which the kit's deck and
-  sign-off pass; top-10 with lane-16 had 31.
+  top-12's GDS with lane-19 (43 minutes at 4 threads) it marks 14 gate
+  polygons, worst ratio 284.6 at the hold delay cell of sign-off's one
+  antenna net; the rest are four gates inside the frame buffer's SRAMs
+  (205.6 to 236.4) and three inside lane banks 0 and 1 near their address
+  pins (211.7 to 234.3), which the kit's deck and sign-off pass. Top-11
+  had 15, top-10 with lane-16 had 31.
 
 ## Building and testing
 
