@@ -139,7 +139,8 @@ Open, each with its figure in `signoff/pending`:
   had missed hold by 0.133 ns on that pin, slew on lane 2's bist_done wire
   and clock-pin slew on the TAP clock, and kept one other antenna net;
   top-12's ECO lists mended all four, and the delay cell brought the new
-  net (`runs/top-11.rst`, `runs/top-12.rst`). Its global route had first
+  net (`runs/top-11.rst`, `runs/top-12.rst`); a delay cell nearer the
+  wire's driver, or a buf_8 ahead of it, was not run. Its global route had first
   overflowed by 17 tracks in the uplink band, now cleared by derating
   Metal3 and Metal5 less.
 - The top's ECO stage makes one round of antenna diodes ahead of its
