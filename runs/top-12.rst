@@ -20,7 +20,8 @@ commit 0036a90) with three more entries in its lists:
 The stage's diode round routed to 0 violations as on top-11; the edits
 touched 28 nets and removed 19 wires, and their detailed route reached 0
 violations. Its own antenna check found one net, the input of the new
-delay cell ahead of A_ADDR[1].
+delay cell ahead of A_ADDR[1]. ``runs/top-12-routed.png`` is the flow's picture of
+the routed top.
 
 Sign-off of top-12, every check, ``--record`` (14 threads, 30 minutes),
 func mode at the slow corner unless stated; top-11's figures in brackets:
