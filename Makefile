@@ -182,14 +182,18 @@ $(LANE_ECO3)/results/6_1_fill.odb: $(LANE_ECO3)/objects/eco_placed.odb
 $(LANE_ECO3)/results/6_final.gds: $(LANE_ECO3)/results/6_1_fill.odb
 	$(call lane_eco_finish,$(LANE_ECO3))
 
-# Buffers beside far macro pins of the second round's lane (pin_buffers.txt),
-# with only their nets routed again: the lane that the top takes.
+# Buffers beside far macro pins of the second round's lane (pin_buffers.txt)
+# and antenna diodes beside SRAM pins (pin_diodes.txt), with only their nets
+# routed again: the lane that the top takes.
 LANE_ECO_PINS = $(LANE_BUILD)/eco_pins
+LANE_ECO_PINS_INPUTS = flow/common/eco_pins.tcl flow/common/eco_lists.tcl flow/roi_lane/pin_buffers.txt \
+                       flow/roi_lane/pin_diodes.txt
 
-$(LANE_ECO_PINS)/results/6_1_fill.odb: $(LANE_ECO2)/results/6_final.gds flow/common/eco_pins.tcl flow/roi_lane/pin_buffers.txt
+$(LANE_ECO_PINS)/results/6_1_fill.odb: $(LANE_ECO2)/results/6_final.gds $(LANE_ECO_PINS_INPUTS)
 	mkdir -p $(LANE_ECO_PINS)/results $(LANE_ECO_PINS)/reports $(LANE_ECO_PINS)/logs $(LANE_ECO_PINS)/objects
 	$(call lane_eco_orfs,$(LANE_ECO_PINS)) ECO_SOURCE=$(LANE_ECO2)/results ECO_RESULTS=$(LANE_ECO_PINS)/results \
-	  ECO_PIN_BUFFERS=flow/roi_lane/pin_buffers.txt RUN_LOG_NAME_STEM=eco_pins run RUN_SCRIPT=flow/common/eco_pins.tcl
+	  ECO_PIN_BUFFERS=flow/roi_lane/pin_buffers.txt ECO_PIN_DIODES=flow/roi_lane/pin_diodes.txt \
+	  RUN_LOG_NAME_STEM=eco_pins run RUN_SCRIPT=flow/common/eco_pins.tcl
 
 $(LANE_ECO_PINS)/results/6_final.gds: $(LANE_ECO_PINS)/results/6_1_fill.odb
 	$(call lane_eco_finish,$(LANE_ECO_PINS))
@@ -293,7 +297,10 @@ TOP_STAGE_INPUTS_early     = $(TOP_RTL) rtl/roi_lane.sv design.json $(TOP_SDC) $
                              flow/common/design_files.py flow/roi_top/lane_ports.py
 
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_VIEWS) $(TOP_STAMPS)/synth.sha256
+# The lane's views enter by content: a lane edit that leaves its views as
+# they were (diodes inside it) leaves the top's stages as they are.
+$(TOP_STAMPS)/synth.sha256: $(TOP_VIEWS)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha256
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.sha256
@@ -350,6 +357,8 @@ TOP_ECO_HOLD    ?= flow/roi_top/eco_hold.txt
 TOP_ECO_CLOCK   ?= flow/roi_top/eco_clock.txt
 # buffers at given places (eco_edit.tcl)
 TOP_ECO_BUFFERS ?= flow/roi_top/eco_buffers.txt
+# antenna diodes beside given pins (eco_edit.tcl)
+TOP_ECO_DIODES  ?= flow/roi_top/eco_diodes.txt
 # Rounds of antenna diodes in the top's ECO stage, ahead of its edits, at a
 # thread count of its own. On top-08 every detailed route after a round of
 # diodes stalled in its third iteration, one worker on one core for over 40
@@ -358,13 +367,13 @@ TOP_ECO_BUFFERS ?= flow/roi_top/eco_buffers.txt
 # database routed in 10 minutes at 4 threads and left one antenna net.
 TOP_ECO_ANTENNA_ROUNDS ?= 1
 TOP_ECO_THREADS        ?= 4
-TOP_ECO_INPUTS = flow/common/eco.tcl flow/roi_top/eco_edit.tcl $(TOP_ECO_HOLD) $(TOP_ECO_CLOCK) $(TOP_ECO_BUFFERS) flow/common/net_names.tcl \
+TOP_ECO_INPUTS = flow/common/eco.tcl flow/roi_top/eco_edit.tcl $(TOP_ECO_HOLD) $(TOP_ECO_CLOCK) $(TOP_ECO_BUFFERS) $(TOP_ECO_DIODES) flow/common/eco_lists.tcl flow/common/net_names.tcl \
                  flow/roi_top/tap_clearance.tcl flow/common/clock_fanout.tcl
 
 $(TOP_ECO)/results/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_REROUTE) $(TOP_ECO_INPUTS)
 	mkdir -p $(TOP_ECO)/results $(TOP_ECO)/reports $(TOP_ECO)/logs
 	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) ECO_RESULTS=$(TOP_ECO)/results ECO_EDIT_TCL=flow/roi_top/eco_edit.tcl ECO_REPAIR=0 \
-	  TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_HOLD=$(TOP_ECO_HOLD) TOP_ECO_CLOCK=$(TOP_ECO_CLOCK) TOP_ECO_BUFFERS=$(TOP_ECO_BUFFERS) ECO_CLOCK_LAYERS=Metal4-TopMetal1 \
+	  TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_HOLD=$(TOP_ECO_HOLD) TOP_ECO_CLOCK=$(TOP_ECO_CLOCK) TOP_ECO_BUFFERS=$(TOP_ECO_BUFFERS) TOP_ECO_DIODES=$(TOP_ECO_DIODES) ECO_CLOCK_LAYERS=Metal4-TopMetal1 \
 	  ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
 	  RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=flow/common/eco.tcl
 

@@ -83,9 +83,26 @@ if {$repair} {
 
 # the level's own edits of the routed database (ECO_EDIT_TCL), after the
 # repair, which would otherwise buffer a clock net that an edit lengthens
+# Cells placed before the edits are locked while the new ones are legalized:
+# a neighbour that the placer moves loses its wires, and its rerouted net
+# can break the antenna rule (top-13's trial: net11760, ratio 268.6, at a
+# buffer shifted for a diode).
 if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
   source $::env(ECO_EDIT_TCL)
   detailed_placement
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
 }
 
 # ------------------------------------------------------------------------------

@@ -1,11 +1,12 @@
 # ==============================================================================
-# eco_pins.tcl    Buffers beside listed pins of a routed level
+# eco_pins.tcl    Buffers and diodes beside listed pins of a routed level
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_COMMON)/eco_lists.tcl
 set block [ord::get_db_block]
 remove_fillers
 
@@ -26,31 +27,21 @@ foreach inst [$block getInsts] {
 
 set touched {}
 set added {}
-set file [open $::env(ECO_PIN_BUFFERS)]
-foreach line [split [read $file] \n] {
-  if {[regexp {^\s*(#|$)} $line]} {
-    continue
-  }
-  if {[llength $line] != 4} {
-    error "eco_pins: unread line: $line"
-  }
-  # the first field is a pin, or a list of pins that one buffer drives
+# the first field is a pin, or a list of pins that one buffer drives
+foreach line [eco_list_lines $::env(ECO_PIN_BUFFERS) 4 eco_pins] {
   lassign $line name cell x y
-  set pin {}
-  foreach one $name {
-    set found [get_pins -quiet $one]
-    if {[llength $found] != 1} {
-      error "eco_pins: no pin $one"
-    }
-    lappend pin $found
-  }
-  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
-    -buffer_name pin_buffer -net_name pin_buffer_net]]
+  set inst [eco_buffer_at $name $cell $x $y pin_buffer eco_pins]
   lappend touched [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
   lappend added [list $inst $name $x $y]
   puts "eco_pins: $cell [$inst getName] ahead of $name"
 }
-close $file
+
+# antenna diodes beside listed pins (ECO_PIN_DIODES), after the buffers
+if {[info exists ::env(ECO_PIN_DIODES)] && $::env(ECO_PIN_DIODES) ne ""} {
+  foreach diode [eco_pin_diodes $::env(ECO_PIN_DIODES) pin_diode eco_pins] {
+    lappend touched [[$diode findITerm A] getNet]
+  }
+}
 
 detailed_placement
 check_placement -verbose
@@ -70,7 +61,7 @@ foreach entry $added {
 # Route
 # ------------------------------------------------------------------------------
 
-# Only the buffers' two nets lose their wires. The incremental route of
+# Only the buffers' two nets and the diodes' nets lose their wires. The incremental route of
 # lane-18's trial passed pin access, unlike the full repairs of lane-14
 # and lane-16 (DRT-1231).
 foreach net $touched {

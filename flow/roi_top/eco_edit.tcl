@@ -10,6 +10,7 @@
 
 source $::env(OBJECTS_DIR)/floorplan_numbers.tcl
 source $::env(FLOW_COMMON)/net_names.tcl
+source $::env(FLOW_COMMON)/eco_lists.tcl
 source $::env(TOP_FLOW)/tap_clearance.tcl
 
 # OpenRCX stops with signal 11 in Track::buildDgContext at 47% of the wires
@@ -42,24 +43,29 @@ close $file
 # behind the routed tree: a dlygate4sd3 on top-06 and top-08 (0.447 ns late
 # on top-08, whose tree gave the cluster one more cell) and a dlygate4sd1
 # from top-10 on.
+# A line holds a pin and a cell, and may end in the word 'diode': an antenna
+# diode then goes beside the delay cell's input. A delay cell at a far pin
+# takes the whole old wire on its small input gate (top-12: ratio 279.8 on
+# u_frame_buf/net12415 at a dlygate4sd1_1 ahead of the frame buffer's
+# A_ADDR[1], limit 200).
 proc read_pin_cells {variable} {
-  set pairs {}
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
-    return $pairs
+    return {}
   }
-  set file [open $::env($variable)]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\s*(#|$)} $line]} continue
-    if {[llength $line] != 2} {
+  set lines {}
+  foreach line [eco_list_lines $::env($variable) {2 3} eco_edit] {
+    if {[llength $line] == 2} {
+      lappend line ""
+    }
+    if {[lindex $line 2] ni {"" diode}} {
       error "eco_edit: unread line in $::env($variable): $line"
     }
-    lappend pairs {*}$line
+    lappend lines $line
   }
-  close $file
-  return $pairs
+  return $lines
 }
 
-proc delay_ahead {name cell prefix index type} {
+proc delay_ahead {name cell prefix index type diode} {
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
     error "eco_edit: no pin $name to delay"
@@ -79,16 +85,19 @@ proc delay_ahead {name cell prefix index type} {
   }
   [$iterm getNet] setSigType $type
   puts "eco_edit: $cell [$inst getName] ahead of $name"
+  if {$diode eq "diode"} {
+    eco_diode_at [[$inst findITerm A] getNet] $x $y ${prefix}_diode_$index
+  }
 }
 
 set index 0
-foreach {name cell} [read_pin_cells TOP_ECO_HOLD] {
-  delay_ahead $name $cell eco_hold $index SIGNAL
+foreach line [read_pin_cells TOP_ECO_HOLD] {
+  delay_ahead {*}[lrange $line 0 1] eco_hold $index SIGNAL [lindex $line 2]
   incr index
 }
 set index 0
-foreach {name cell} [read_pin_cells TOP_ECO_CLOCK] {
-  delay_ahead $name $cell eco_clock_delay $index CLOCK
+foreach line [read_pin_cells TOP_ECO_CLOCK] {
+  delay_ahead {*}[lrange $line 0 1] eco_clock_delay $index CLOCK [lindex $line 2]
   incr index
 }
 
@@ -99,29 +108,16 @@ foreach {name cell} [read_pin_cells TOP_ECO_CLOCK] {
 # in its place.
 set index 0
 if {[info exists ::env(TOP_ECO_BUFFERS)] && $::env(TOP_ECO_BUFFERS) ne ""} {
-  set file [open $::env(TOP_ECO_BUFFERS)]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\s*(#|$)} $line]} continue
-    if {[llength $line] != 5} {
-      error "eco_edit: unread line in $::env(TOP_ECO_BUFFERS): $line"
-    }
+  foreach line [eco_list_lines $::env(TOP_ECO_BUFFERS) 5 eco_edit] {
     lassign $line names cell x y type
-    set pins {}
-    foreach name $names {
-      set pin [get_pins -quiet $name]
-      if {[llength $pin] != 1} {
-        error "eco_edit: no pin $name to buffer"
-      }
-      lappend pins $pin
-    }
-    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_buffer_$index -net_name eco_buffer_${index}_net]]
-    if {[[$inst getMaster] getName] ne $cell} {
-      error "eco_edit: no $cell inserted ahead of $names"
-    }
+    set inst [eco_buffer_at $names $cell $x $y eco_buffer_$index eco_edit]
     [[$inst findITerm X] getNet] setSigType $type
     puts "eco_edit: $cell [$inst getName] at ($x, $y) ahead of $names"
     incr index
   }
-  close $file
+}
+
+# Antenna diodes beside given pins (TOP_ECO_DIODES), on the pins' nets
+if {[info exists ::env(TOP_ECO_DIODES)] && $::env(TOP_ECO_DIODES) ne ""} {
+  eco_pin_diodes $::env(TOP_ECO_DIODES) eco_diode eco_edit
 }
