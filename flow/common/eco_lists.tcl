@@ -23,7 +23,9 @@ proc eco_list_lines {path counts what} {
   return $lines
 }
 
-# the pin of each name, found once
+# The pin of each name, found once. A driver's pin stands for every load of
+# its net, so that a list names a net by a pin that a rebuild keeps (a
+# partition's output) rather than by the repair buffers it drives.
 proc eco_pins_of {names what} {
   set pins {}
   foreach name $names {
@@ -31,7 +33,15 @@ proc eco_pins_of {names what} {
     if {[llength $pin] != 1} {
       error "$what: no pin $name"
     }
-    lappend pins $pin
+    if {[get_property $pin direction] eq "output"} {
+      set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      if {[llength $loads] == 0} {
+        error "$what: pin $name drives no load"
+      }
+      lappend pins {*}$loads
+    } else {
+      lappend pins $pin
+    }
   }
   return $pins
 }
