@@ -1,18 +1,18 @@
 name,figure,value
 roi_lane,bench_lane_hits_per_kcycle,1000
 roi_lane,bench_lost_hits,0
-roi_lane,cell_area_um2,1.06084e+06
+roi_lane,cell_area_um2,1.06086e+06
 roi_lane,core_area_um2,2.91542e+06
 roi_lane,die_area_um2,2.95682e+06
 roi_lane,excepted_endpoints,0
 roi_lane,exceptions,4
-roi_lane,hold_slack_ns,0.028755
+roi_lane,hold_slack_ns,0.028761
 roi_lane,period_ns,8.695
-roi_lane,power_mw,87.9622
-roi_lane,setup_slack_ns,0.08811
+roi_lane,power_mw,87.9618
+roi_lane,setup_slack_ns,0.087474
 roi_lane,synth_cells,47524
 roi_lane,timed_endpoints,60216
-roi_lane,wire_length_um,4.4918e+06
+roi_lane,wire_length_um,4.49129e+06
 roi_top,bench_lane_hits_per_kcycle,1000
 roi_top,bench_lost_hits,0
 roi_top,cell_area_um2,411257

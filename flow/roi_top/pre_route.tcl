@@ -34,5 +34,9 @@ foreach {corner layer resistance capacitance} {
 # take capacity away (a smaller one wrapped Metal5's count, GRT-0113), so
 # the two horizontal layers are derated less over the whole top: Metal3 from
 # 0.50 to 0.45 and Metal5 from 0.15 to 0.10 (fastroute.tcl).
-set_global_routing_layer_adjustment Metal3 0.45
-set_global_routing_layer_adjustment Metal5 0.10
+# Rebuilt on lane-20's views, the top's global route met no overflow, but the
+# incremental route after the stage's setup repair ended with one track
+# over 21 in two gcells of the same band (x 2333 to 2491 um, y 259 to 274
+# um, GRT-0232): Metal3 goes to 0.40 and Metal5 to 0.05.
+set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal5 0.05
