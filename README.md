@@ -20,6 +20,22 @@ net (ratio 279.8) keeps it open. Flat timing over both levels meets every
 limit (setup +0.088 ns, hold +0.020 ns, 0.501 ns of clock skew). The RTL is
 that of fd8ca6b. Each miss stands in `signoff/pending` with its figure.
 
+**Latest (flow of the commit that adds this paragraph):** lane-20 (lane-19
+with three antenna diodes beside bank pins, `runs/lane-20.rst`) reads
+**SIGNOFF PASS roi_lane** (setup +0.087 ns, hold +0.029 ns). Top-13 is
+top-11's routed base (built on lane-19's views; lane-20's LEF is the same,
+its views differ by at most 0.04 ps) finished by the ECO stage with diodes
+beside three frame-buffer SRAM pins and the two hold delay cells, and with
+lane-20's GDS: `signoff run` (`-D top_build=build/roi_top13`) reads
+SIGNOFF FAIL roi_top, 26 passed; failed drc, lvs and levels, antenna open
+(u_frame_buf/net12407 at place10620/A, 204.7). The drc, lvs and levels
+failures were not yet read. The strict antenna check on top-13's GDS still
+fails (worst 205.2 near (3527, 259); full list not yet read). Top-14 (one
+more diode, at place10620/A) was routed but not signed off. The top rebuilt
+on lane-20's views by `make` reached GDS with Metal3 0.40 and Metal5 0.05
+global-route derates but has no ECO lists of its own yet: `make` is not
+consistent with top-13 until that rebuild is finished and signed off.
+
 ![Routed lane partition, run lane-16](runs/lane-16-routed.png)
 
 The picture is one lane partition after its second repair and a fresh
