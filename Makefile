@@ -517,13 +517,16 @@ bist-rtl:
 # A failing step does not stop the others, and the summary lists each result.
 # Once the lane's views are written, the top's build and sign-off run beside
 # the lane's sign-off (about 100 minutes of the lane's alone), each with half
-# of the threads. The strict antenna check of the GDS (about 40 minutes) runs
-# beside the other checks.
+# of the threads. The top's sign-off waits for the lane's, since its check
+# levels reads the lane's run in $(SIGNOFF_OUT)/roi_lane, which a run empties
+# at its start; flat timing follows the top's sign-off, whose netlists and
+# extraction it reads. The netlist simulations and the strict antenna check
+# of the GDS (about 40 minutes) run beside them.
 SIGNOFF_LANE_STEPS  = lane-gds lane-views-final
-SIGNOFF_TOP_STEPS   = top-gds top-eco signoff-top
+SIGNOFF_TOP_STEPS   = top-gds top-eco
 SIGNOFF_SIDE_STEPS  = signoff-lane
-SIGNOFF_CHECK_STEPS = flat-timing level-checks netlist-sims
-SIGNOFF_GDS_STEPS   = strict-antenna
+SIGNOFF_CHECK_STEPS = signoff-top flat-timing
+SIGNOFF_GDS_STEPS   = level-checks netlist-sims strict-antenna
 SIDE_THREADS       ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 # $(1): steps, $(2): threads of each
