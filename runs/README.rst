@@ -36,6 +36,7 @@ lane-16   lane    make signoff, sign-off (d)     +0.084 ns    0         +0.029 n
 lane-17   lane    third ECO trial, sign-off (d)  -0.120 ns    -1.00 ns  see record     --         pass  see record
 lane-18   lane    slew buffer trial (d)          +0.088 ns    0         +0.029 ns (k)  --         --    see record
 lane-19   lane    pin buffers, sign-off (d)      +0.088 ns    0         +0.029 ns (o)  --         pass  1.061 mm2
+lane-20   lane    pin diodes, sign-off (d)       +0.087 ns    0         +0.029 ns (r)  --         pass  1.061 mm2
 top-01    top     detailed placement             -0.42 ns     -1.37 ns  -0.75 ns (b)   ~20,000    --    see record
 top-02    top     global route estimate          -0.244 ns    -1.2 ns   -0.74 ns (b)   0          --    0.309 mm2
 top-03    top     clock tree (trials)            --           --        --             --         --    --
@@ -48,6 +49,8 @@ top-09    top     ECO to GDS, sign-off (d)       +0.920 ns    0         +0.010 n
 top-10    top     ECO to GDS, sign-off (d)       +0.920 ns    0         +0.011 ns (n)  --         pass  0.406 mm2
 top-11    top     make signoff, sign-off (d)     +0.576 ns    0         -0.133 ns (p)  0          pass  0.411 mm2
 top-12    top     ECO to GDS, sign-off (d)       +0.576 ns    0         +0.004 ns (q)  --         pass  0.411 mm2
+top-13    top     ECO to GDS, sign-off (d)       +0.578 ns    0         +0.004 ns (s)  --         FAIL  see record
+top-14    top     ECO to GDS                     --           --        --             --         --    --
 ========= ======= ============================== ============ ========= ============== ========== ===== ==========
 
 (a) before the tree. (b) before hold repair. (c) at an extra iteration, when
@@ -68,4 +71,9 @@ PASS, the first lane to pass.
 (p) at the slow corner; -0.034 ns at the fast; the top rebuilt on lane-19.
 (q) at the fast corner; +0.052 ns at the slow; top-11's routes with its
 misses mended, one antenna net left.
+(r) at the fast corner; lane-19 with three diodes beside bank pins, SIGNOFF
+PASS roi_lane.
+(s) the worst over the corners, as sign-off recorded it in runs/signoff.csv;
+top-11's routes on lane-19's views with lane-20's GDS; drc, lvs and levels
+failed, unread.
 Lane-01 to lane-05 and top-01 to top-03 used earlier RTL, as their records say.
