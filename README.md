@@ -33,8 +33,11 @@ failures were not yet read. The strict antenna check on top-13's GDS still
 fails (worst 205.2 near (3527, 259); full list not yet read). Top-14 (one
 more diode, at place10620/A) was routed but not signed off. The top rebuilt
 on lane-20's views by `make` reached GDS with Metal3 0.40 and Metal5 0.05
-global-route derates but has no ECO lists of its own yet: `make` is not
-consistent with top-13 until that rebuild is finished and signed off.
+global-route derates; it was not signed off (`runs/top-13.rst`). From
+commit 9a0842c the top's ECO lists keep only lines that name ports, macro
+pins and cells that synthesis names, so that the rebuilt top's ECO stage
+takes none of top-11's repair cells; `make` is not consistent with top-13
+until that rebuild is finished and signed off.
 
 ![Routed lane partition, run lane-16](runs/lane-16-routed.png)
 
