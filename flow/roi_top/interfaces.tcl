@@ -87,6 +87,50 @@ foreach inst [$block getInsts] {
 puts "interfaces: [dict size $placed] frame buffer registers placed over their macro pins"
 
 # -----------------------------------------------------------------------------
+# Tie cells beside their loads
+# -----------------------------------------------------------------------------
+# The floorplan stage gives each tied input a tie cell of its own beside it,
+# but global placement does not keep them there: in the top built on
+# lane-20's views 165 tied pins lay over 100 um from their tie cell (at most
+# 3.3 mm), and the ties of the frame buffer's mask and delay pins drove up
+# to 2.3 mm of wire, 1.5 ns of slew at the slow corner (limit 0.595 ns).
+# Each tie cell goes back beside the first pin it drives, within the core;
+# detailed placement then legalizes it.
+set core [$block getCoreArea]
+set ties 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![string match sg13g2_tie* [$master getName]] } {
+    continue
+  }
+  set target ""
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if { ![$pin isOutputSignal] || $net eq "NULL" } {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if { $load ne $pin && $target eq "" } {
+        set target $load
+      }
+    }
+  }
+  if { $target eq "" } {
+    continue
+  }
+  lassign [$target getAvgXY] found x y
+  if { !$found } {
+    lassign [[$target getInst] getLocation] x y
+  }
+  set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2)) }]
+  set y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], $y - [$master getHeight] / 2)) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr ties
+}
+puts "interfaces: $ties tie cells placed beside the pins they drive"
+
+# -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
 # buffers from timing-driven placement
