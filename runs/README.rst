@@ -51,6 +51,7 @@ top-11    top     make signoff, sign-off (d)     +0.576 ns    0         -0.133 n
 top-12    top     ECO to GDS, sign-off (d)       +0.576 ns    0         +0.004 ns (q)  --         pass  0.411 mm2
 top-13    top     ECO to GDS, sign-off (d)       +0.578 ns    0         +0.004 ns (s)  --         FAIL  see record
 top-14    top     ECO to GDS                     --           --        --             --         --    --
+top-15    top     make signoff, sign-off (d)     -0.114 ns    -0.114 ns +0.073 ns (t)  0          pass  0.415 mm2
 ========= ======= ============================== ============ ========= ============== ========== ===== ==========
 
 (a) before the tree. (b) before hold repair. (c) at an extra iteration, when
@@ -76,4 +77,6 @@ PASS roi_lane.
 (s) the worst over the corners, as sign-off recorded it in runs/signoff.csv;
 top-11's routes on lane-19's views with lane-20's GDS; drc, lvs and levels
 failed, unread.
+(t) the worst over the corners; the top rebuilt on lane-20 by make signoff
+from an empty build folder (runs/make-signoff-03.rst).
 Lane-01 to lane-05 and top-01 to top-03 used earlier RTL, as their records say.
