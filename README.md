@@ -9,35 +9,21 @@ uplink. A 16-bit downlink carries configuration and ROI requests. It is built
 in IHP SG13G2 at 115 MHz as four identical lane partitions (`roi_lane`) under a
 shared top (`roi_top`), with 18 SRAMs, full scan, memory BIST and a JTAG TAP.
 
-The design is **not signed off** as a whole. The lane partition is: run
-lane-19 (flow of commit 6ccca74), the lane of lane-16 with nine buffers
-beside far pins, reads **SIGNOFF PASS roi_lane** in every mode and corner.
-The top was rebuilt on lane-19's views by `make signoff` (run top-11, flow
-of commit 3c33bd7) and its misses mended in its ECO stage (run top-12,
-flow of commit 0036a90): top-12 meets setup (+0.576 ns) and hold (+0.004
-ns at the fast corner) and every slew limit in every mode, and one antenna
-net (ratio 279.8) keeps it open. Flat timing over both levels meets every
-limit (setup +0.088 ns, hold +0.020 ns, 0.501 ns of clock skew). The RTL is
-that of fd8ca6b. Each miss stands in `signoff/pending` with its figure.
-
-**Latest (flow of the commit that adds this paragraph):** lane-20 (lane-19
-with three antenna diodes beside bank pins, `runs/lane-20.rst`) reads
-**SIGNOFF PASS roi_lane** (setup +0.087 ns, hold +0.029 ns). Top-13 is
-top-11's routed base (built on lane-19's views; lane-20's LEF is the same,
-its views differ by at most 0.04 ps) finished by the ECO stage with diodes
-beside three frame-buffer SRAM pins and the two hold delay cells, and with
-lane-20's GDS: `signoff run` (`-D top_build=build/roi_top13`) reads
-SIGNOFF FAIL roi_top, 26 passed; failed drc, lvs and levels, antenna open
-(u_frame_buf/net12407 at place10620/A, 204.7). The drc, lvs and levels
-failures were not yet read. The strict antenna check on top-13's GDS still
-fails (worst 205.2 near (3527, 259); full list not yet read). Top-14 (one
-more diode, at place10620/A) was routed but not signed off. The top rebuilt
-on lane-20's views by `make` reached GDS with Metal3 0.40 and Metal5 0.05
-global-route derates; it was not signed off (`runs/top-13.rst`). From
-commit 9a0842c the top's ECO lists keep only lines that name ports, macro
-pins and cells that synthesis names, so that the rebuilt top's ECO stage
-takes none of top-11's repair cells; `make` is not consistent with top-13
-until that rebuild is finished and signed off.
+The design is **not signed off** as a whole. The lane partition is:
+lane-20 (lane-19 with three antenna diodes beside bank pins,
+`runs/lane-20.rst`) reads **SIGNOFF PASS roi_lane** in every mode and
+corner (setup +0.087 ns, hold +0.029 ns at the fast corner), and `make
+signoff` rebuilt it from an empty build folder with the same figures
+(`runs/make-signoff-03.rst`, commit 28dbb2a). That run went through every
+step without a stop in 2 hours 34 minutes; its top, top-15, reads SIGNOFF
+FAIL roi_top (21 checks pass, drc, lvs and levels among them) on four
+faults: a clock-gate clone that the tree builder left with an open clock
+input (chain 35's end latch unclocked), tie cells up to 2.3 mm from the
+SRAM pins they drive (slew 1.499 ns against 0.595), one setup path (-0.114
+ns) and two antenna nets. Commit e0c4e09 mends the first two in the flow;
+the top rebuilt with them (top-16) was not yet signed off when this was
+written. The RTL is that of fd8ca6b. Each miss stands in `signoff/pending`
+with its figure.
 
 ![Routed lane partition, run lane-16](runs/lane-16-routed.png)
 
