@@ -14,11 +14,16 @@
 # branch of the same clock's tree (a net whose name holds the text that
 # clock_tree.tcl gives the branches of clk, clk_regs_): the
 # clone then repeats the gate's enable on a nearby leaf of the same clock,
-# as the tree builder meant. A clone whose gate is on another clock, or for
+# as the tree builder meant. Only a net with fewer loads than the fanout
+# limit (CLOCK_FANOUT_LIMIT) is taken: in top-16 the clone made its leaf's
+# ninth load, clock_fanout.tcl split the leaf buffer, and the twin made the
+# cluster root's ninth load (fanout 9 against 8 at sign-off). A clone whose
+# gate is on another clock, or for
 # which no such register is found, stops the stage.
 
 set block [ord::get_db_block]
 set branches clk_regs_
+set limit $::env(CLOCK_FANOUT_LIMIT)
 set mended 0
 foreach inst [$block getInsts] {
   if { ![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name] } {
@@ -52,7 +57,8 @@ foreach inst [$block getInsts] {
       continue
     }
     set net [$pin getNet]
-    if { [$net getSigType] ne "CLOCK" || ![string match *$branches* [$net getName]] } {
+    if { [$net getSigType] ne "CLOCK" || ![string match *$branches* [$net getName]]
+         || [llength [$net getITerms]] > $limit } {
       continue
     }
     lassign [$candidate getLocation] x y
@@ -63,7 +69,7 @@ foreach inst [$block getInsts] {
     }
   }
   if { $best eq "" } {
-    error "clock_gate_clones: no register on a branch $branches for [$inst getName]"
+    error "clock_gate_clones: no register on a branch $branches with a free load for [$inst getName]"
   }
   $clock connect $best
   incr mended
