@@ -10,20 +10,20 @@ in IHP SG13G2 at 115 MHz as four identical lane partitions (`roi_lane`) under a
 shared top (`roi_top`), with 18 SRAMs, full scan, memory BIST and a JTAG TAP.
 
 The design is **not signed off** as a whole. The lane partition is:
-lane-20 (lane-19 with three antenna diodes beside bank pins,
-`runs/lane-20.rst`) reads **SIGNOFF PASS roi_lane** in every mode and
-corner (setup +0.087 ns, hold +0.029 ns at the fast corner), and `make
+lane-20 (`runs/lane-20.rst`) reads **SIGNOFF PASS roi_lane** in every mode
+and corner (setup +0.087 ns, hold +0.029 ns at the fast corner), and `make
 signoff` rebuilt it from an empty build folder with the same figures
-(`runs/make-signoff-03.rst`, commit 28dbb2a). That run went through every
-step without a stop in 2 hours 34 minutes; its top, top-15, reads SIGNOFF
-FAIL roi_top (21 checks pass, drc, lvs and levels among them) on four
-faults: a clock-gate clone that the tree builder left with an open clock
-input (chain 35's end latch unclocked), tie cells up to 2.3 mm from the
-SRAM pins they drive (slew 1.499 ns against 0.595), one setup path (-0.114
-ns) and two antenna nets. Commit e0c4e09 mends the first two in the flow;
-the top rebuilt with them (top-16) was not yet signed off when this was
-written. The RTL is that of fd8ca6b. Each miss stands in `signoff/pending`
-with its figure.
+(`runs/make-signoff-03.rst`, commit 28dbb2a, 2 hours 34 minutes, every
+step run without a stop). The top of that run, top-15, failed on four
+faults, two of them in the flow (a clock-gate clone left with an open
+clock input, tie cells left far from their pins), which commits e0c4e09
+and 3d0d1d0 mend. Top-19 (flow of commit 1688f5e, `runs/top-16.rst`) reads
+**SIGNOFF OPEN roi_top**: 29 checks pass and none fails, with one antenna
+net open (ratio 579.3 at a repair buffer's input, limit 200). Setup +0.168
+ns, hold +0.059 ns at the fast corner; flat timing over both levels meets
+every limit (setup +0.087 ns, hold +0.029 ns, insertion 4.464 ns and skew
+0.419 ns at the slow corner). The RTL is that of fd8ca6b. Each miss stands
+in `signoff/pending` with its figure.
 
 ![Routed lane partition, run lane-16](runs/lane-16-routed.png)
 
@@ -53,7 +53,7 @@ in the table below.
 
 The targets are the specification's. Figures name the run that made them.
 Sign-off figures are extracted, in functional mode at the slow corner unless
-stated. Top-11 and top-12 hold the lane of lane-19; top-08 to top-10 held lane-16.
+stated. Top-15 to top-19 hold the lane of lane-20; their records (runs/make-signoff-03.rst, runs/top-16.rst) name their commits.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -62,27 +62,27 @@ stated. Top-11 and top-12 hold the lane of lane-19; top-08 to top-10 held lane-1
 | Line and branch coverage | 90%, 90% | top 99.5%, 98.3%; lane 99.2%, 97.9% | top-11, lane-19 |
 | Mutants caught, all and control | 85%, 70% | top 100% and 85%; lane alone 90% and 100% (survivors 7, 20 and 31) | top-11, lane-19 |
 | Lane synthesized cells (bar 1.5 x 36,000) | 54,000 | 47,524 (40,294 logic) | lane-19 |
-| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS roi_lane**, 28 checks | lane-19 |
-| Lane routing, DRC, LVS | clean | 0 violations, DRC pass, LVS pass | lane-19 |
-| Lane antennas | none | 0 nets (4 in lane-16); the strict check of `tests/cases/strict_antenna.py` marks 3 gates inside banks 0 and 1 (ratios 211.7 to 234.3) | lane-19 |
-| Lane setup and hold WNS | 0 | +0.088 ns; +0.029 ns (fast corner), every mode | lane-19 |
+| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS roi_lane**, 28 checks; the same figures from an empty build folder | lane-20, make-signoff-03 |
+| Lane routing, DRC, LVS | clean | 0 violations, DRC pass, LVS pass | lane-20 |
+| Lane antennas | none | 0 nets; lane-20 adds diodes beside the three bank pins that the strict check of `tests/cases/strict_antenna.py` had marked inside banks 0 and 1 on lane-19 (211.7 to 234.3) | lane-20 |
+| Lane setup and hold WNS | 0 | +0.087 ns; +0.029 ns (fast corner), every mode | lane-20 |
 | Lane slew and capacitance misses | 0 | 0 and 0 (worst slew bank 3's A_ADDR[0], 0.553 ns against 0.595) | lane-19 |
-| Lane static IR drop | 0.6% | 0.09% | lane-19 |
-| Lane power, heavier of full-rate workload and all-bank BIST run | no limit (figure only) | 88.0 mW (lane-19); all-bank BIST run 75.4 mW on lane-16, not repeated on lane-19 (`signoff run --only power -D power_run=bist_traffic`) | lane-19, lane-16 |
-| Lane clock latency and skew, own registers | 0.6 ns skew over both levels | 1.789 ns, 0.239 ns; clock-pin slew 49.8 ps at typical | lane-19 |
-| Top setup and hold WNS | 0 | +0.576 ns; +0.004 ns at the fast corner, +0.052 ns at the slow (top-11: -0.133 ns into the frame buffer's A_ADDR[1]) | top-12 |
-| Top static IR drop | 1.0% | 0.57% at 394.8 mW with the lanes' own runs' power | top-12 |
-| Top routing, DRC, LVS of the top's own wiring | clean | 0 violations, pass (lanes as black boxes, passed in their own run; extra rules left out as at a release), pass | top-12 |
-| Top antennas | none | 1 net (u_frame_buf/net12415 at a hold delay cell, ratio 279.8; net10977 at 330.8 in top-11, 4 nets in top-10); the lanes' inputs not judged by sign-off for want of antenna values in their abstract | top-12 |
-| Top slew, capacitance and fanout misses | 0 | 0, 0, 0 (top-11: 2 pins on lane_bist_done[2]) | top-12 |
-| Top port registers off the mean clock arrival | 0.5 ns | 0.169 ns at most, all within | top-12 |
-| Top clock: mean arrival, skew, clock-pin slew (slow; slew at typical) | 5.1 ns insertion, 0.6 ns skew, 150 ps slew | 4.149 ns, 0.338 ns over the top's registers, 98.8 ps (195.0 ps in top-11) | top-12 |
-| Insertion delay and skew over both levels (flat, extracted) | 5.1 ns, 0.6 ns | 4.660 ns, 0.501 ns at the slow corner; 2.167 ns, 0.376 ns at the fast; every mode the same | top-12 with lane-19 |
-| Flat timing over both levels (extracted) | 0 | setup +0.088 ns; hold +0.020 ns at the fast corner, every mode (top-11: -0.134 ns, the top's own miss) | top-12 with lane-19 |
-| Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 896 to 897 flops (0.11%), 10 lockup latches; 4 of 759, 5 latches | lane-19, top-12 |
-| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass | top-12 with lane-19 (and top-11) |
-| Hold-buffer area | under 10% of cell area | lane 0.37%, top 1.53% | lane-19, top-12 |
-| Utilization after the tree and repairs | 52% at floorplan (the starting figure) | lane 66.1% (output band 76.0%, readout 65.4%, ingest 66.3%); top regions downlink 62.2%, uplink 61.4%, 17.3% of all placeable area | lane-19, top-11 |
+| Lane static IR drop | 0.6% | 0.09% | lane-20 |
+| Lane power, heavier of full-rate workload and all-bank BIST run | no limit (figure only) | 88.0 mW (lane-20); all-bank BIST run 75.4 mW on lane-16, not repeated since (`signoff run --only power -D power_run=bist_traffic`) | lane-20, lane-16 |
+| Lane clock latency and skew, own registers | 0.6 ns skew over both levels | 1.789 ns, 0.239 ns; clock-pin slew 49.8 ps at typical | lane-20 |
+| Top setup and hold WNS | 0 | +0.168 ns; +0.059 ns at the fast corner, +0.110 ns at the slow (top-15: -0.114 ns setup) | top-19 |
+| Top static IR drop | 1.0% | 0.57% at 395.2 mW with the lanes' own runs' power | top-19 |
+| Top routing, DRC, LVS of the top's own wiring | clean | 0 violations, pass (lanes as black boxes, passed in their own run; extra rules left out as at a release), pass | top-19 |
+| Top antennas | none | 1 net (net13497 at u_uplink/place11755/A, ratio 579.3); top-15 to top-18 had 2, 3, 1 and 1; the lanes' inputs not judged by sign-off for want of antenna values in their abstract | top-19 |
+| Top slew, capacitance and fanout misses | 0 | 0, 0, 0 (top-15: 6 pins at 1.499 ns from far tie cells; top-16: fanout 9 on a clock buffer) | top-19 |
+| Top port registers off the mean clock arrival | 0.5 ns | 0.166 ns at most, all within | top-19 |
+| Top clock: mean arrival, skew, clock-pin slew (slow; slew at typical) | 5.1 ns insertion, 0.6 ns skew, 150 ps slew | 4.020 ns, 0.311 ns over the top's registers, 141.0 ps | top-19 |
+| Insertion delay and skew over both levels (flat, extracted) | 5.1 ns, 0.6 ns | 4.464 ns, 0.419 ns at the slow corner; 2.063 ns, 0.313 ns at the fast; every mode the same | top-19 with lane-20 |
+| Flat timing over both levels (extracted) | 0 | setup +0.087 ns; hold +0.029 ns at the fast corner, every mode (top-15: -0.114 ns, the top's own path) | top-19 with lane-20 |
+| Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 896 to 897 flops (0.11%), 10 lockup latches; 4 of 759, 5 latches | lane-20, top-18 |
+| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass (top-15: chain 35 unknown, for an open clock input) | top-18 and top-17 with lane-20 |
+| Hold-buffer area | under 10% of cell area | lane 0.37%, top 1.79% | lane-20, top-18 |
+| Utilization after the tree and repairs | 52% at floorplan (the starting figure) | lane 66.1% (output band 76.0%, readout 65.4%, ingest 66.3%); top regions west 65.5%, downlink 62.8%, uplink 61.1%, 17.4% of all placeable area | lane-20, top-18 |
 
 ## Status
 
@@ -99,13 +99,15 @@ Closed:
   every chain, four-state reset simulation, BIST through the TAP, flat timing
   across both levels, insertion delay and skew, and chain, hold-buffer and
   utilization figures, and a strict antenna check. Each was seen to fail
-  on a bad input. All ran on lane-19 with top-11 and again with top-12: the
-  netlist simulations
-  and level figures on the final databases, flat timing and insertion on
+  on a bad input. All ran on lane-20 with top-15 and again with top-17 to
+  top-19 (the netlist simulations and level figures on top-17 and top-18,
+  flat timing on top-17 to top-19, the strict antenna check on top-15 and
+  top-18): the netlist simulations and level figures on the final databases, flat timing and insertion on
   sign-off's netlists and extraction of both levels with every loaded net
   annotated, the strict antenna check on the top's GDS with the lanes.
-- **The lane partition is signed off**: lane-19 reads SIGNOFF PASS roi_lane,
-  28 checks in every mode and corner (`runs/lane-19.rst`): setup +0.088 ns,
+- **The lane partition is signed off**: lane-20 reads SIGNOFF PASS roi_lane,
+  28 checks in every mode and corner (`runs/lane-20.rst`, rebuilt alike by
+  `runs/make-signoff-03.rst`); lane-19 before it (`runs/lane-19.rst`): setup +0.088 ns,
   hold +0.029 ns at the fast corner, no slew, capacitance or antenna miss,
   DRC and LVS pass. The stage `make lane-eco-pins` put a buf_8 beside bank
   3's far A_DIN[36] (lane-16's slew miss) and one at each end of the four
@@ -138,34 +140,33 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- The top (run top-12): one antenna net, u_frame_buf/net12415 at the
-  input of the hold delay cell ahead of the frame buffer's A_ADDR[1]
-  (ratio 279.8, limit 200). Top-11, the top rebuilt on lane-19's views,
-  had missed hold by 0.133 ns on that pin, slew on lane 2's bist_done wire
-  and clock-pin slew on the TAP clock, and kept one other antenna net;
-  top-12's ECO lists mended all four, and the delay cell brought the new
-  net (`runs/top-11.rst`, `runs/top-12.rst`); a delay cell nearer the
-  wire's driver, or a buf_8 ahead of it, was not run. Its global route had first
-  overflowed by 17 tracks in the uplink band, now cleared by derating
-  Metal3 and Metal5 less.
+- The top (run top-19): one antenna net, net13497 at u_uplink/place11755/A,
+  a buf_2 of the top's repair (ratio 579.3, limit 200), whose wire the ECO
+  stage's detailed route changed while it mended the edits. Each round of
+  listed diodes from top-16 to top-19 mended the nets it named and left
+  one other: most were the frame buffer's address nets, which feed both
+  halves, where a hold delay cell at one half's pin leaves the wire on to
+  the other half's pin joined to the cell's diode only through a higher
+  metal. Top-20 (a diode beside place11755/A, the line tied to top-17's
+  routed database as `flow/roi_top/eco_diodes.txt` says) was routed to GDS
+  and its sign-off started; its result was not read when this was written.
 - The top's ECO stage makes one round of antenna diodes ahead of its
   edits, because a detailed route after diodes on the ECO's own routes
   stalled in its third iteration on top-08 and top-09 (one worker on one
   core for over 40 minutes, its memory growing).
-- `make signoff` has not yet run through in one go. Its first run from an
-  empty build folder stopped three times on tool faults
-  (`runs/make-signoff-01.rst`); its second, on the previous build folder,
-  stopped once, on the top's global route overflow, and its remaining
-  steps were run as make targets (`runs/make-signoff-02.rst`).
-- The kit's antenna deck counts a diode that only a higher metal joins, so
-  `tests/cases/strict_antenna.py` runs a copy that counts it per metal
-  level (`make strict-antenna`, on the top's GDS with the lanes). On
-  top-12's GDS with lane-19 (43 minutes at 4 threads) it marks 14 gate
-  polygons, worst ratio 284.6 at the hold delay cell of sign-off's one
-  antenna net; the rest are four gates inside the frame buffer's SRAMs
-  (205.6 to 236.4) and three inside lane banks 0 and 1 near their address
-  pins (211.7 to 234.3), which the kit's deck and sign-off pass. Top-11
-  had 15, top-10 with lane-16 had 31.
+- The tree builder clones clock gates and can leave a clone's clock input
+  open (top-15); `flow/roi_top/clock_gate_clones.tcl` connects it after the
+  tree. The fault lies in the tool, and the lane's flow has no such step;
+  lane-20's sign-off finds no undriven pin, which such a clone would be.
+- The strict antenna check (`tests/cases/strict_antenna.py`, a diode
+  counted only on the metal levels that join it) fails on top-18's GDS
+  with the lanes: 20 markers on 4 gates, worst 315.2 near (3391.0, 196.3)
+  and 227.5 near (2700.7, 174.8), not yet traced to their pins; it was not
+  run on top-19. Top-15 had 14 gates, top-12 14.
+- Two `make signoff` runs before the third stopped on tool faults
+  (`runs/make-signoff-01.rst`, `runs/make-signoff-02.rst`); the third ran
+  through (`runs/make-signoff-03.rst`), and its top has since been mended
+  by commits after it, which a fourth run would take in one go.
 
 ## Building and testing
 
