@@ -52,6 +52,11 @@ top-12    top     ECO to GDS, sign-off (d)       +0.576 ns    0         +0.004 n
 top-13    top     ECO to GDS, sign-off (d)       +0.578 ns    0         +0.004 ns (s)  --         FAIL  see record
 top-14    top     ECO to GDS                     --           --        --             --         --    --
 top-15    top     make signoff, sign-off (d)     -0.114 ns    -0.114 ns +0.073 ns (t)  0          pass  0.415 mm2
+top-16    top     GDS and ECO, sign-off (d)      +0.188 ns    0         -0.012 ns (u)  --         pass  see record
+top-17    top     GDS and ECO, sign-off (d)      +0.164 ns    0         +0.060 ns (u)  --         pass  0.414 mm2
+top-18    top     ECO to GDS, sign-off (d)       +0.164 ns    0         +0.061 ns (u)  --         pass  0.414 mm2
+top-19    top     ECO to GDS, sign-off (d)       +0.168 ns    0         +0.059 ns (u)  --         pass  0.414 mm2
+top-20    top     ECO to GDS, sign-off (d)       +0.166 ns    0         +0.060 ns (u)  --         pass  0.414 mm2
 ========= ======= ============================== ============ ========= ============== ========== ===== ==========
 
 (a) before the tree. (b) before hold repair. (c) at an extra iteration, when
@@ -79,4 +84,5 @@ top-11's routes on lane-19's views with lane-20's GDS; drc, lvs and levels
 failed, unread.
 (t) the worst over the corners; the top rebuilt on lane-20 by make signoff
 from an empty build folder (runs/make-signoff-03.rst).
+(u) the worst over the corners, at the fast corner; runs/top-16.rst.
 Lane-01 to lane-05 and top-01 to top-03 used earlier RTL, as their records say.

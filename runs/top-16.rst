@@ -75,3 +75,30 @@ The pattern: each address net of the frame buffer feeds both halves, and a
 delay cell at one half's pin leaves the wire on to the other half's pin
 joined to the cell's diode only through a higher metal. Each round of
 diodes so far mended the nets it named and left at most one more.
+
+4. Top-19 and top-20
+--------------------
+
+Top-19 adds a diode beside the second half's A_ADDR[0] (commit 1688f5e).
+Sign-off: **SIGNOFF OPEN roi_top**, 29 checks passed, none failed; antenna
+open on net13497 at u_uplink/place11755/A, a buf_2 of the top's repair
+(ratio 579.3), whose wire the ECO's detailed route changed while it mended
+the edits. Setup +0.168 ns, hold +0.059 ns (fast), +0.110 ns (slow), 395.2
+mW, IR drop 0.57%, mean register clock arrival 4.020 ns, skew 0.311 ns,
+clock-pin slew 141.0 ps, port registers within 0.166 ns. Flat timing over
+both levels passes: setup +0.087 ns, hold +0.029 ns (fast), insertion
+4.464 ns and skew 0.419 ns (slow), 2.063 ns and 0.313 ns (fast).
+
+Top-20 adds a diode beside place11755/A (commit 325e35e). Sign-off (14
+threads): SIGNOFF OPEN roi_top, 29 checks passed; antenna open on another
+net, net12087 at u_frame_buf/read_data[40]$_DFF_P_/SCE, ratio 372.4;
+setup +0.166 ns, hold +0.060 ns, 395.2 mW. Neither the netlist simulations
+nor the strict antenna check nor flat timing was run on top-19 or top-20.
+
+Each ECO round so far mended the nets its list named and the detailed
+route of the edits left one other net over the limit somewhere on the top,
+at a gate that the round had not touched. A list kept by hand does not
+converge this way; the next step is for the stage to judge antennas after
+its own route and put diodes on what it finds, within the one diode round
+that routes without stalling, or to route the edited nets with the
+antenna-aware settings that the lane's flow uses.

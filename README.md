@@ -53,7 +53,7 @@ in the table below.
 
 The targets are the specification's. Figures name the run that made them.
 Sign-off figures are extracted, in functional mode at the slow corner unless
-stated. Top-15 to top-19 hold the lane of lane-20; their records (runs/make-signoff-03.rst, runs/top-16.rst) name their commits.
+stated. Top-15 to top-20 hold the lane of lane-20; their records (runs/make-signoff-03.rst, runs/top-16.rst) name their commits.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -148,8 +148,10 @@ Open, each with its figure in `signoff/pending`:
   halves, where a hold delay cell at one half's pin leaves the wire on to
   the other half's pin joined to the cell's diode only through a higher
   metal. Top-20 (a diode beside place11755/A, the line tied to top-17's
-  routed database as `flow/roi_top/eco_diodes.txt` says) was routed to GDS
-  and its sign-off started; its result was not read when this was written.
+  routed database as `flow/roi_top/eco_diodes.txt` says) reads SIGNOFF OPEN
+  roi_top as well, 29 checks passed, on another net: net12087 at
+  u_frame_buf/read_data[40]$_DFF_P_/SCE, ratio 372.4 (`runs/top-16.rst`).
+  A hand-kept list does not converge this way.
 - The top's ECO stage makes one round of antenna diodes ahead of its
   edits, because a detailed route after diodes on the ECO's own routes
   stalled in its third iteration on top-08 and top-09 (one worker on one
