@@ -44,7 +44,7 @@ TOOLS        := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
 STAMP         = $(PYTHON) flow/common/stamp.py
 # command-line settings that change no stage's result
 NOT_STAGE_SETTINGS = THREADS=% SIDE_THREADS=% PYTHON=% SIGNOFF=% LANE_VIEW_SOURCE=% TOP_ROUTE=% TOP_REPORT_MODE=% \
-                     SIGNOFF_OUT=% SIGNOFF_RECORD=% FLAT_OUT=% LEVELS_OUT=% CI_OUT=% TOP_ECO_ANTENNA_ROUNDS=% \
+                     SIGNOFF_OUT=% SIGNOFF_RECORD=% FLAT_OUT=% LEVELS_OUT=% CI_OUT=% TOP_ECO_ANTENNA_ROUNDS=% TOP_ECO_ROUTE_ANTENNA_ROUNDS=% \
                      TOP_ECO_THREADS=%
 
 $(LANE_STAMPS)/%.sha256: FORCE
@@ -367,6 +367,11 @@ TOP_ECO_DIODES  ?= flow/roi_top/eco_diodes.txt
 # database routed in 10 minutes at 4 threads and left one antenna net.
 TOP_ECO_ANTENNA_ROUNDS ?= 1
 TOP_ECO_THREADS        ?= 4
+# Rounds of diodes beside the pins that check_antennas reports after the
+# ECO's own route (eco.tcl), each followed by a route of the diodes' nets:
+# the hand-kept list of such pins did not converge (top-16 to top-20), since
+# each route left one new net over the rule.
+TOP_ECO_ROUTE_ANTENNA_ROUNDS ?= 3
 TOP_ECO_INPUTS = flow/common/eco.tcl flow/roi_top/eco_edit.tcl $(TOP_ECO_HOLD) $(TOP_ECO_CLOCK) $(TOP_ECO_BUFFERS) $(TOP_ECO_DIODES) flow/common/eco_lists.tcl flow/common/net_names.tcl \
                  flow/roi_top/tap_clearance.tcl flow/common/clock_fanout.tcl
 
@@ -374,7 +379,7 @@ $(TOP_ECO)/results/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_REROUTE) $
 	mkdir -p $(TOP_ECO)/results $(TOP_ECO)/reports $(TOP_ECO)/logs
 	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) ECO_RESULTS=$(TOP_ECO)/results ECO_EDIT_TCL=flow/roi_top/eco_edit.tcl ECO_REPAIR=0 \
 	  TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_HOLD=$(TOP_ECO_HOLD) TOP_ECO_CLOCK=$(TOP_ECO_CLOCK) TOP_ECO_BUFFERS=$(TOP_ECO_BUFFERS) TOP_ECO_DIODES=$(TOP_ECO_DIODES) ECO_CLOCK_LAYERS=Metal4-TopMetal1 \
-	  ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
+	  ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) ECO_ROUTE_ANTENNA_ROUNDS=$(TOP_ECO_ROUTE_ANTENNA_ROUNDS) \
 	  RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=flow/common/eco.tcl
 
 $(TOP_ECO)/results/6_final.gds: $(TOP_ECO)/results/6_1_fill.odb

@@ -8,6 +8,7 @@
 # routed database (ECO_EDIT_TCL) follow the repair, and their nets are routed
 # again with the rest.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_COMMON)/eco_lists.tcl
 load_design 6_final.odb 6_final.sdc
 
 set ::clock_tree_built 1
@@ -183,6 +184,101 @@ orfs_write_db $::env(ECO_RESULTS)/6_0_eco_edited.odb
 if {[dict size $::touched] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+}
+
+# ------------------------------------------------------------------------------
+# Antenna diodes on the ECO's own routes
+# ------------------------------------------------------------------------------
+
+# The route above can leave a net over the antenna rule, each time on
+# another net: top-19 at u_uplink/place11755/A (ratio 579.3), top-20 at
+# u_frame_buf/read_data[40]$_DFF_P_/SCE (372.4). A diode goes beside each
+# pin that the check reports, the other cells stay locked while it is
+# legalized, and only the diodes' nets are routed again. repair_antennas is
+# not used here: the detailed route after its round on the ECO's routes
+# stalled (top-08, top-09).
+
+# the {net pin} pairs over the rule in a check_antennas report
+proc eco_antenna_pins {path} {
+  set file [open $path]
+  set net ""
+  set pin ""
+  set pairs {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Net: (\S+)$} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+) \(\S+\)$} $line -> pin]} {
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      if {$net eq "" || $pin eq ""} {
+        close $file
+        error "eco: violation without a net and pin in $path: $line"
+      }
+      if {[list $net $pin] ni $pairs} {
+        lappend pairs [list $net $pin]
+      }
+    }
+  }
+  close $file
+  return $pairs
+}
+
+# the net's pin of a name in the report, which escapes brackets
+proc eco_antenna_iterm {net name} {
+  foreach iterm [$net getITerms] {
+    set full "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$full eq $name || [string map {\\ ""} $full] eq [string map {\\ ""} $name]} {
+      return $iterm
+    }
+  }
+  error "eco: no pin $name on net [$net getName]"
+}
+
+set antenna_rounds [expr {[info exists ::env(ECO_ROUTE_ANTENNA_ROUNDS)] ? $::env(ECO_ROUTE_ANTENNA_ROUNDS) : 0}]
+set antenna_round 0
+while {[dict size $::touched] > 0 && $antenna_round < $antenna_rounds} {
+  set pairs [eco_antenna_pins $::env(REPORTS_DIR)/eco_antennas.log]
+  if {[llength $pairs] == 0} {
+    break
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set nets [dict create]
+  set index 0
+  foreach pair $pairs {
+    lassign $pair net_name pin_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "eco: no net $net_name of the antenna report"
+    }
+    set iterm [eco_antenna_iterm $net $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    eco_diode_at $net $x $y eco_route_diode_${antenna_round}_$index
+    dict set nets [$net getId] $net
+    incr index
+  }
+  detailed_placement
+  check_placement -verbose
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  dict for {id net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: antenna round $antenna_round, [llength $pairs] pins on [dict size $nets] nets"
+  global_route -allow_congestion
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_antenna_route_drc.rpt -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  incr antenna_round
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
