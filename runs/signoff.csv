@@ -20,11 +20,11 @@ roi_top,core_area_um2,1.45029e+07
 roi_top,die_area_um2,1.46313e+07
 roi_top,excepted_endpoints,954
 roi_top,exceptions,13
-roi_top,hold_slack_ns,0.058653
+roi_top,hold_slack_ns,0.058176
 roi_top,max_delays_ns,48.695
 roi_top,period_ns,8.695
-roi_top,power_mw,395.217
-roi_top,setup_slack_ns,0.168141
+roi_top,power_mw,395.221
+roi_top,setup_slack_ns,0.162244
 roi_top,synth_cells,12066
 roi_top,timed_endpoints,39316
-roi_top,wire_length_um,3.16398e+06
+roi_top,wire_length_um,3.16378e+06
