@@ -121,3 +121,31 @@ if {[info exists ::env(TOP_ECO_BUFFERS)] && $::env(TOP_ECO_BUFFERS) ne ""} {
 if {[info exists ::env(TOP_ECO_DIODES)] && $::env(TOP_ECO_DIODES) ne ""} {
   eco_pin_diodes $::env(TOP_ECO_DIODES) eco_diode eco_edit
 }
+
+# A diode beside every address pin of the frame buffer's SRAMs. Their
+# address nets run to both halves on Metal3 and reach their drivers through
+# higher metal, and the strict antenna check found a new one over the limit
+# after nearly every round that listed the last: top-12 to top-22 (205.6 on
+# the first half's B_ADDR[5] in top-22, a net that no round had touched;
+# the ECO's detailed route reroutes neighbours while it mends).
+set index 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {^[AB]_(BIST_)?ADDR\[\d+\]$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "eco_edit: address pin [$inst getName]/[[$iterm getMTerm] getName] has no shape"
+    }
+    eco_diode_at $net $x $y eco_addr_diode_$index
+    incr index
+  }
+}
+if {$index != 72} {
+  error "eco_edit: $index address pins of the frame buffer's SRAMs found, not 72"
+}

@@ -1,0 +1,82 @@
+.. ============================================================================
+.. top-21.rst    The top's ECO stage with its own antenna check (top-21 to top-23)
+.. ============================================================================
+
+Top-21 to top-23: antennas judged by the ECO stage itself
+=========================================================
+
+Each run takes top-17's routed database (the top of ``runs/top-16.rst``,
+on lane-20's views and GDS) through the ECO stage (``make top-eco``, 4
+threads) and signs it off (``make signoff-top``, 6 or 7 threads). They
+differ only in the ECO stage.
+
+1. Top-21: diodes where the check finds them
+--------------------------------------------
+
+From top-16 to top-20 each round of listed diodes mended the nets that it
+named, and the ECO's detailed route left one other net over the antenna
+rule somewhere else on the top. Commit a9a21de gives the stage (flow/common/eco.tcl, used by the top alone) up to
+three rounds after its own route: ``check_antennas``, a diode beside each
+pin that the report marks as violated, the other cells locked while the
+diodes are legalized, and a route of the diodes' nets only. The listed
+diode beside ``u_uplink/place11755/A`` (a repair cell's name) was taken
+out of ``flow/roi_top/eco_diodes.txt``.
+
+On top-21 the ECO's route left net13497 at ``u_uplink/place11755/A``, as
+on top-19; the first round put ``eco_route_diode_0_0`` beside it, and the
+check after the round's route read no net. Sign-off: 29 checks passed and
+antenna failed only because its pending row had nothing left under it
+(``nothing fails under the pending row roi_top:antenna``). Netlist
+simulations pass. Flat timing was started and stopped for top-22.
+
+2. Top-22: SIGNOFF PASS roi_top
+-------------------------------
+
+Commit 3d3509c removes the antenna pending row and adds a diode beside the
+first half's A_BIST_ADDR[8]: top-20's strict antenna check (run on
+top-20's GDS in this session) marked two gates of one net inside that
+SRAM at ratio 227.5, which KLayout's netlist extraction over GatPoly to
+Metal4 of the kit's GDS of the macro joined to the A_BIST_ADDR[8] pin
+shape. The ECO's route left no antenna net, so no round ran.
+
+Sign-off (commit 930b09b records its figures in runs/signoff.csv):
+**SIGNOFF PASS roi_top**, 30 checks passed, none failed or pending.
+
+====================================== ==============================================
+Figure                                 Top-22
+====================================== ==============================================
+Setup WNS, func, slow                  +0.162 ns (g_lane[2].end_write to slice_count[0])
+Hold WNS, func, fast / typical / slow  +0.058 / +0.079 / +0.109 ns (write_data[11] to A_DIN[11])
+Antenna nets (sign-off)                0
+Static IR drop                         0.573% VDD (6.88 mV), 0.549% VSS, limit 1%
+Power                                  395.2 mW, with the lanes' own runs
+Mean register clock arrival, slow      4.018 ns; skew 0.314 ns over the top's registers
+Clock-pin slew (typical)               141.0 ps (limit 150)
+Port registers off the mean arrival    0.168 ns at most (limit 0.5)
+Cell area, wire                        414,090 um2; 3,163,780 um
+====================================== ==============================================
+
+Flat timing over both levels (``make flat-timing``): every mode and
+corner met, setup +0.087 ns and hold +0.109 ns at the slow corner, hold
++0.029 ns at the fast; insertion 4.464 ns and skew 0.419 ns at the slow
+corner, 2.063 ns and 0.313 ns at the fast (limits 5.1 and 0.6 ns). The
+netlist simulations pass (every chain of both levels, the four-state
+reset, BIST through the TAP). Level checks: lane 66.1% utilization, hold
+buffers 0.37% of cell area, chains 896 to 897 flops; top 17.4%, hold
+buffers 1.79%, chains of 759 flops.
+
+The strict antenna check (``tests/cases/strict_antenna.py``) failed on
+top-22's GDS: 10 markers on 2 gates of one net inside the first half's
+SRAM, ratio 205.6, at (2669.63, 177.46) to (2669.76, 180.04) on the die.
+Traced as above, the net reaches the macro's edge at the B_ADDR[5] pin
+shape, which no list had named and no ECO edit had touched: the detailed
+route reroutes neighbours of the nets it routes while it mends spacing.
+
+3. Top-23: a diode at every address pin
+---------------------------------------
+
+The strict check found a new address net over the limit after nearly every
+round that listed the last one (top-12 to top-22). ``eco_edit.tcl`` now
+puts a diode beside each of the 72 address pins of the two SRAMs (A_ADDR,
+B_ADDR, A_BIST_ADDR and B_BIST_ADDR, 9 bits each), and the list's address
+lines go.
