@@ -57,6 +57,9 @@ top-17    top     GDS and ECO, sign-off (d)      +0.164 ns    0         +0.060 n
 top-18    top     ECO to GDS, sign-off (d)       +0.164 ns    0         +0.061 ns (u)  --         pass  0.414 mm2
 top-19    top     ECO to GDS, sign-off (d)       +0.168 ns    0         +0.059 ns (u)  --         pass  0.414 mm2
 top-20    top     ECO to GDS, sign-off (d)       +0.166 ns    0         +0.060 ns (u)  --         pass  0.414 mm2
+top-21    top     ECO to GDS, sign-off (d)       +0.168 ns    0         +0.059 ns (u)  --         pass  0.414 mm2
+top-22    top     ECO to GDS, sign-off (d)       +0.162 ns    0         +0.058 ns (v)  --         pass  0.414 mm2
+top-23    top     ECO to GDS, sign-off (d)       +0.145 ns    0         +0.063 ns (v)  --         pass  0.414 mm2
 ========= ======= ============================== ============ ========= ============== ========== ===== ==========
 
 (a) before the tree. (b) before hold repair. (c) at an extra iteration, when
@@ -85,4 +88,6 @@ failed, unread.
 (t) the worst over the corners; the top rebuilt on lane-20 by make signoff
 from an empty build folder (runs/make-signoff-03.rst).
 (u) the worst over the corners, at the fast corner; runs/top-16.rst.
+(v) the worst over the corners, at the fast corner; SIGNOFF PASS roi_top;
+runs/top-21.rst.
 Lane-01 to lane-05 and top-01 to top-03 used earlier RTL, as their records say.

@@ -26,7 +26,8 @@ On top-21 the ECO's route left net13497 at ``u_uplink/place11755/A``, as
 on top-19; the first round put ``eco_route_diode_0_0`` beside it, and the
 check after the round's route read no net. Sign-off: 29 checks passed and
 antenna failed only because its pending row had nothing left under it
-(``nothing fails under the pending row roi_top:antenna``). Netlist
+(``nothing fails under the pending row roi_top:antenna``); setup +0.168
+ns, hold +0.059 ns at the fast corner. Netlist
 simulations pass. Flat timing was started and stopped for top-22.
 
 2. Top-22: SIGNOFF PASS roi_top
@@ -80,3 +81,36 @@ round that listed the last one (top-12 to top-22). ``eco_edit.tcl`` now
 puts a diode beside each of the 72 address pins of the two SRAMs (A_ADDR,
 B_ADDR, A_BIST_ADDR and B_BIST_ADDR, 9 bits each), and the list's address
 lines go.
+
+The ECO's route left three nets over the rule (``frame_read_data[10]``,
+``u_frame_build/net10448``, ``u_frame_buf/net13690``); the first round put
+a diode beside each reported pin and the check after its route read none.
+Sign-off (commit bad3f21): **SIGNOFF PASS roi_top**, 30 checks passed.
+
+====================================== ==============================================
+Figure                                 Top-23
+====================================== ==============================================
+Setup WNS, func, slow                  +0.145 ns (g_lane[2].end_write to slice_count[0])
+Hold WNS, func, fast / typical / slow  +0.063 / +0.087 / +0.123 ns (write_data[11] to A_DIN[11])
+Antenna nets (sign-off)                0
+Static IR drop                         0.573% VDD (6.88 mV), 0.549% VSS, limit 1%
+Power, full-rate workload              395.2 mW, with the lanes' own runs (87.96 mW each)
+Power, all-bank BIST run               383.3 mW (``--only power -D power_run=bist_traffic``)
+Mean register clock arrival, slow      4.022 ns; skew 0.306 ns over the top's registers
+Clock-pin slew (typical)               141.0 ps (limit 150)
+Port registers off the mean arrival    0.165 ns at most (limit 0.5)
+Cell area, wire                        414,434 um2; 3,164,891 um
+====================================== ==============================================
+
+Flat timing over both levels: every mode and corner met, setup +0.087 ns,
+hold +0.123 ns at the slow corner and +0.029 ns at the fast; insertion
+4.466 ns and skew 0.427 ns at the slow corner, 2.064 ns and 0.313 ns at
+the fast. Netlist simulations pass. Level checks as top-22, with the top
+at 17.5% utilization.
+
+The strict antenna check still fails, on one net: two gates inside the
+second half's SRAM at (3400.73, 177.46) to (3400.86, 180.04), ratio 256.1,
+traced to A_BIST_ADDR[6], a pin with a diode beside it since top-16. The
+router joins such a diode to the net where it likes, and the strict deck
+counts it only on the metal levels that join it; on this net the joint
+lies above Metal3.

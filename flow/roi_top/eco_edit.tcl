@@ -122,30 +122,44 @@ if {[info exists ::env(TOP_ECO_DIODES)] && $::env(TOP_ECO_DIODES) ne ""} {
   eco_pin_diodes $::env(TOP_ECO_DIODES) eco_diode eco_edit
 }
 
-# A diode beside every address pin of the frame buffer's SRAMs. Their
+# A buffer beside every address pin of the frame buffer's SRAMs. Their
 # address nets run to both halves on Metal3 and reach their drivers through
 # higher metal, and the strict antenna check found a new one over the limit
 # after nearly every round that listed the last: top-12 to top-22 (205.6 on
 # the first half's B_ADDR[5] in top-22, a net that no round had touched;
-# the ECO's detailed route reroutes neighbours while it mends).
-set index 0
+# the ECO's detailed route reroutes neighbours while it mends). A diode
+# beside each pin (top-23) did not serve: the router joined it to the net
+# through a higher metal, and the second half's A_BIST_ADDR[6] read 256.1.
+# With a buffer at the pin, the SRAM's gate sees only the short wire from
+# the buffer, and the long wire ends on the buffer's input, whose antenna
+# values check_antennas reads, so that the rounds after the route (eco.tcl)
+# mend it. The address had 5 ns of setup to spare at the SRAMs.
+set pins {}
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![regexp {^[AB]_(BIST_)?ADDR\[\d+\]$} [[$iterm getMTerm] getName]]} {
+    set port [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || ![regexp {^[AB]_(BIST_)?ADDR\[\d+\]$} $port]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
-      error "eco_edit: address pin [$inst getName]/[[$iterm getMTerm] getName] has no shape"
+      error "eco_edit: address pin [$inst getName]/$port has no shape"
     }
-    eco_diode_at $net $x $y eco_addr_diode_$index
-    incr index
+    lappend pins [list "[string map {\\ ""} [$inst getName]]/$port" $x $y]
   }
 }
-if {$index != 72} {
-  error "eco_edit: $index address pins of the frame buffer's SRAMs found, not 72"
+if {[llength $pins] != 72} {
+  error "eco_edit: [llength $pins] address pins of the frame buffer's SRAMs found, not 72"
+}
+set dbu [$block getDefUnits]
+set index 0
+foreach pin $pins {
+  lassign $pin name x y
+  set inst [eco_buffer_at $name sg13g2_buf_2 [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    eco_addr_buffer_$index eco_edit]
+  puts "eco_edit: sg13g2_buf_2 [$inst getName] ahead of $name"
+  incr index
 }
