@@ -60,6 +60,7 @@ top-20    top     ECO to GDS, sign-off (d)       +0.166 ns    0         +0.060 n
 top-21    top     ECO to GDS, sign-off (d)       +0.168 ns    0         +0.059 ns (u)  --         pass  0.414 mm2
 top-22    top     ECO to GDS, sign-off (d)       +0.162 ns    0         +0.058 ns (v)  --         pass  0.414 mm2
 top-23    top     ECO to GDS, sign-off (d)       +0.145 ns    0         +0.063 ns (v)  --         pass  0.414 mm2
+top-24    top     ECO to GDS, sign-off (d)       +0.161 ns    0         +0.060 ns (v)  --         pass  0.415 mm2
 ========= ======= ============================== ============ ========= ============== ========== ===== ==========
 
 (a) before the tree. (b) before hold repair. (c) at an extra iteration, when

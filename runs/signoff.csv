@@ -15,16 +15,16 @@ roi_lane,timed_endpoints,60216
 roi_lane,wire_length_um,4.49129e+06
 roi_top,bench_lane_hits_per_kcycle,1000
 roi_top,bench_lost_hits,0
-roi_top,cell_area_um2,414434
+roi_top,cell_area_um2,414712
 roi_top,core_area_um2,1.45029e+07
 roi_top,die_area_um2,1.46313e+07
 roi_top,excepted_endpoints,954
 roi_top,exceptions,13
-roi_top,hold_slack_ns,0.062755
+roi_top,hold_slack_ns,0.060479
 roi_top,max_delays_ns,48.695
 roi_top,period_ns,8.695
-roi_top,power_mw,395.218
-roi_top,setup_slack_ns,0.145062
+roi_top,power_mw,395.234
+roi_top,setup_slack_ns,0.161303
 roi_top,synth_cells,12066
 roi_top,timed_endpoints,39316
-roi_top,wire_length_um,3.16489e+06
+roi_top,wire_length_um,3.16467e+06

@@ -114,3 +114,38 @@ traced to A_BIST_ADDR[6], a pin with a diode beside it since top-16. The
 router joins such a diode to the net where it likes, and the strict deck
 counts it only on the metal levels that join it; on this net the joint
 lies above Metal3.
+
+4. Top-24: a buffer at every address pin
+----------------------------------------
+
+Commit e241de7 puts a buf_2 beside each of the 72 address pins in place of
+the diodes (``eco_edit.tcl``): the SRAM's gate then sees only the short
+wire from the buffer, and the long address wire ends on the buffer's
+input, whose antenna values ``check_antennas`` reads. The ECO's route left
+five nets over the rule, all address nets at the new buffers' inputs
+(u_frame_buf/net10516, net10517, net11527, net11532 and
+u_frame_build/net10448); the first round put six diodes beside the
+reported pins, and the check after its route read none.
+
+Sign-off: **SIGNOFF PASS roi_top**, 30 checks passed. The strict antenna
+check of top-24's GDS with the lanes passes: 0 markers.
+
+====================================== ==============================================
+Figure                                 Top-24
+====================================== ==============================================
+Setup WNS, func, slow                  +0.161 ns (g_lane[2].end_write to slice_count[0])
+Hold WNS, func, fast / typical / slow  +0.060 / +0.085 / +0.120 ns (write_data[11] to A_DIN[11])
+Antenna nets (sign-off; strict check)  0; 0 markers
+Static IR drop                         0.573% VDD (6.88 mV), 0.549% VSS, limit 1%
+Power, full-rate workload              395.2 mW, with the lanes' own runs (87.96 mW each)
+Mean register clock arrival, slow      4.016 ns; skew 0.316 ns over the top's registers
+Clock-pin slew (typical)               141.0 ps (limit 150)
+Port registers off the mean arrival    0.171 ns at most (limit 0.5)
+Cell area, wire                        414,712 um2; 3,164,668 um
+====================================== ==============================================
+
+All-bank BIST run: 383.3 mW. Flat timing over both levels: every mode and
+corner met, setup +0.087 ns, hold +0.120 ns at the slow corner and +0.029
+ns at the fast; insertion 4.456 ns and skew 0.422 ns at the slow corner,
+2.060 ns and 0.310 ns at the fast. Netlist simulations pass (every chain,
+the four-state reset, BIST through the TAP). Level checks as top-23.

@@ -9,18 +9,18 @@ uplink. A 16-bit downlink carries configuration and ROI requests. It is built
 in IHP SG13G2 at 115 MHz as four identical lane partitions (`roi_lane`) under a
 shared top (`roi_top`), with 18 SRAMs, full scan, memory BIST and a JTAG TAP.
 
-Both levels read **SIGNOFF PASS** in every mode and corner. The lane
-partition, lane-20 (`runs/lane-20.rst`), reads **SIGNOFF PASS roi_lane**
-(setup +0.087 ns, hold +0.029 ns at the fast corner), and `make signoff`
-rebuilt it from an empty build folder with the same figures
-(`runs/make-signoff-03.rst`, commit 28dbb2a). The top, top-23 (commit
-bad3f21, `runs/top-21.rst`), reads **SIGNOFF PASS roi_top**, 30 checks
-(setup +0.145 ns, hold +0.063 ns at the fast corner, IR drop 0.57%, no
-antenna net); flat timing over both levels meets every limit (setup +0.087
-ns, hold +0.029 ns, insertion 4.466 ns and skew 0.427 ns at the slow
-corner). The RTL is that of fd8ca6b. One check of the project's own stays
-open: the strict antenna check of the top's GDS finds one SRAM address net
-at ratio 256.1 (limit 200), in `signoff/pending`.
+Both levels read **SIGNOFF PASS** in every mode and corner, and every
+check of the project's own passes; `signoff/pending` is empty and removed.
+The lane partition, lane-20 (`runs/lane-20.rst`), reads **SIGNOFF PASS
+roi_lane** (setup +0.087 ns, hold +0.029 ns at the fast corner), and `make
+signoff` rebuilt it from an empty build folder with the same figures
+(`runs/make-signoff-03.rst`, commit 28dbb2a). The top, top-24 (commit
+e241de7, `runs/top-21.rst`), reads **SIGNOFF PASS roi_top**, 30 checks
+(setup +0.161 ns, hold +0.060 ns at the fast corner, IR drop 0.57%, no
+antenna net), and the strict antenna check of its GDS with the lanes finds
+no marker. Flat timing over both levels meets every limit (top-24 with
+lane-20: setup +0.087 ns, hold +0.029 ns, insertion 4.456 ns and skew
+0.422 ns at the slow corner). The RTL is that of fd8ca6b.
 
 ![Routed lane partition, run lane-16](runs/lane-16-routed.png)
 
@@ -50,7 +50,7 @@ in the table below.
 
 The targets are the specification's. Figures name the run that made them.
 Sign-off figures are extracted, in functional mode at the slow corner unless
-stated. Top-15 to top-23 hold the lane of lane-20; their records (runs/make-signoff-03.rst, runs/top-16.rst, runs/top-21.rst) name their commits.
+stated. Top-15 to top-24 hold the lane of lane-20; their records (runs/make-signoff-03.rst, runs/top-16.rst, runs/top-21.rst) name their commits.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -60,7 +60,7 @@ stated. Top-15 to top-23 hold the lane of lane-20; their records (runs/make-sign
 | Mutants caught, all and control | 85%, 70% | top 100% and 85%; lane alone 90% and 100% (survivors 7, 20 and 31) | top-11, lane-19 |
 | Lane synthesized cells (bar 1.5 x 36,000) | 54,000 | 47,524 (40,294 logic) | lane-19 |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS roi_lane**, 28 checks; the same figures from an empty build folder | lane-20, make-signoff-03 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS roi_top**, 30 checks, every mode and corner | top-23 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS roi_top**, 30 checks, every mode and corner | top-24 (and top-22, top-23) |
 | Lane routing, DRC, LVS | clean | 0 violations, DRC pass, LVS pass | lane-20 |
 | Lane antennas | none | 0 nets; lane-20 adds diodes beside the three bank pins that the strict check of `tests/cases/strict_antenna.py` had marked inside banks 0 and 1 on lane-19 (211.7 to 234.3) | lane-20 |
 | Lane setup and hold WNS | 0 | +0.087 ns; +0.029 ns (fast corner), every mode | lane-20 |
@@ -68,19 +68,19 @@ stated. Top-15 to top-23 hold the lane of lane-20; their records (runs/make-sign
 | Lane static IR drop | 0.6% | 0.09% | lane-20 |
 | Lane power, heavier of full-rate workload and all-bank BIST run | no limit (figure only) | 88.0 mW, the full-rate workload; all-bank BIST run 75.4 mW (`signoff run --only power -D power_run=bist_traffic` on lane-20) | lane-20 |
 | Lane clock latency and skew, own registers | 0.6 ns skew over both levels | 1.789 ns, 0.239 ns; clock-pin slew 49.8 ps at typical | lane-20 |
-| Top setup and hold WNS | 0 | +0.145 ns; +0.063 ns at the fast corner, +0.123 ns at the slow (top-15: -0.114 ns setup) | top-23 |
-| Top static IR drop | 1.0% | 0.57% at 395.2 mW with the lanes' own runs' power | top-23 |
-| Top power, heavier of full-rate workload and all-bank BIST run | no limit (figure only) | 395.2 mW, the full-rate workload; all-bank BIST run 383.3 mW; each lane counted at its own run's 87.96 mW | top-23 |
-| Top routing, DRC, LVS of the top's own wiring | clean | 0 violations, pass (lanes as black boxes, passed in their own run; extra rules left out as at a release), pass | top-23 |
-| Top antennas | none | 0 nets (the ECO stage's own round mended the three its route left); the lanes' inputs not judged by sign-off for want of antenna values in their abstract; the strict check of the GDS finds one net, 256.1 (open) | top-23 |
-| Top slew, capacitance and fanout misses | 0 | 0, 0, 0 (top-15: 6 pins at 1.499 ns from far tie cells; top-16: fanout 9 on a clock buffer) | top-23 |
-| Top port registers off the mean clock arrival | 0.5 ns | 0.165 ns at most, all within | top-23 |
-| Top clock: mean arrival, skew, clock-pin slew (slow; slew at typical) | 5.1 ns insertion, 0.6 ns skew, 150 ps slew | 4.022 ns, 0.306 ns over the top's registers, 141.0 ps | top-23 |
-| Insertion delay and skew over both levels (flat, extracted) | 5.1 ns, 0.6 ns | 4.466 ns, 0.427 ns at the slow corner; 2.064 ns, 0.313 ns at the fast; every mode the same | top-23 with lane-20 |
-| Flat timing over both levels (extracted) | 0 | setup +0.087 ns; hold +0.029 ns at the fast corner, every mode (top-15: -0.114 ns, the top's own path) | top-23 with lane-20 |
+| Top setup and hold WNS | 0 | +0.161 ns; +0.060 ns at the fast corner, +0.120 ns at the slow (top-15: -0.114 ns setup) | top-24 |
+| Top static IR drop | 1.0% | 0.57% at 395.2 mW with the lanes' own runs' power | top-24 |
+| Top power, heavier of full-rate workload and all-bank BIST run | no limit (figure only) | 395.2 mW, the full-rate workload; all-bank BIST run 383.3 mW; each lane counted at its own run's 87.96 mW | top-24 |
+| Top routing, DRC, LVS of the top's own wiring | clean | 0 violations, pass (lanes as black boxes, passed in their own run; extra rules left out as at a release), pass | top-24 |
+| Top antennas | none | 0 nets (the ECO stage's own round mended the five its route left); the strict check of the GDS with the lanes: 0 markers (top-23: one gate at 256.1); the lanes' inputs not judged by sign-off for want of antenna values in their abstract | top-24 |
+| Top slew, capacitance and fanout misses | 0 | 0, 0, 0 (top-15: 6 pins at 1.499 ns from far tie cells; top-16: fanout 9 on a clock buffer) | top-24 |
+| Top port registers off the mean clock arrival | 0.5 ns | 0.171 ns at most, all within | top-24 |
+| Top clock: mean arrival, skew, clock-pin slew (slow; slew at typical) | 5.1 ns insertion, 0.6 ns skew, 150 ps slew | 4.016 ns, 0.316 ns over the top's registers, 141.0 ps | top-24 |
+| Insertion delay and skew over both levels (flat, extracted) | 5.1 ns, 0.6 ns | 4.456 ns, 0.422 ns at the slow corner; 2.060 ns, 0.310 ns at the fast; every mode the same | top-24 with lane-20 |
+| Flat timing over both levels (extracted) | 0 | setup +0.087 ns; hold +0.029 ns at the fast corner, every mode (top-15: -0.114 ns, the top's own path) | top-24 with lane-20 |
 | Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 896 to 897 flops (0.11%), 10 lockup latches; 4 of 759, 5 latches | lane-20, top-18 |
-| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass (top-15: chain 35 unknown, for an open clock input) | top-23 with lane-20 |
-| Hold-buffer area | under 10% of cell area | lane 0.37%, top 1.79% | lane-20, top-23 |
+| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass (top-15: chain 35 unknown, for an open clock input) | top-24 with lane-20 |
+| Hold-buffer area | under 10% of cell area | lane 0.37%, top 1.79% | lane-20, top-24 |
 | Utilization after the tree and repairs | 52% at floorplan (the starting figure) | lane 66.1% (output band 76.0%, readout 65.4%, ingest 66.3%); top regions west 65.5%, downlink 62.8%, uplink 61.1%, 17.4% of all placeable area | lane-20, top-18 |
 
 ## Status
@@ -98,18 +98,25 @@ Closed:
   every chain, four-state reset simulation, BIST through the TAP, flat timing
   across both levels, insertion delay and skew, and chain, hold-buffer and
   utilization figures, and a strict antenna check. Each was seen to fail
-  on a bad input. All ran on lane-20 with top-23 (`runs/top-21.rst`): the
+  on a bad input. All ran on lane-20 with top-24 (`runs/top-21.rst`): the
   netlist simulations and level figures on the final databases, flat timing
   and insertion on sign-off's netlists and extraction of both levels with
   every loaded net annotated, the strict antenna check on the top's GDS
-  with the lanes. All pass but the strict antenna check (open, below).
-- **The top is signed off**: top-23 reads SIGNOFF PASS roi_top, 30 checks
-  in every mode and corner (`runs/top-21.rst`), as did top-22 before it.
-  The top's ECO stage now judges antennas after its own route and puts a
-  diode beside each pin that `check_antennas` reports, up to three rounds,
-  each routing only the diodes' nets (`flow/common/eco.tcl`, commit
-  a9a21de): the hand-kept list of such pins had not converged from top-16
-  to top-20, since each route left one new net over the rule.
+  with the lanes. All pass.
+- **The top is signed off**: top-24 reads SIGNOFF PASS roi_top, 30 checks
+  in every mode and corner (`runs/top-21.rst`), as did top-22 and top-23
+  before it. The top's ECO stage now judges antennas after its own route
+  and puts a diode beside each pin that `check_antennas` reports, up to
+  three rounds, each routing only the diodes' nets (`flow/common/eco.tcl`,
+  commit a9a21de): the hand-kept list of such pins had not converged from
+  top-16 to top-20, since each route left one new net over the rule.
+- The strict antenna check passes on top-24's GDS with the lanes (0
+  markers). Top-24 puts a buf_2 beside each of the 72 address pins of the
+  frame buffer's SRAMs, so that their long address wires end on a
+  standard cell's input, which `check_antennas` judges; diodes beside the
+  pins (top-23) left one gate at 256.1, since the router joined the diode
+  above Metal3, and each earlier round of listed diodes left a new
+  address net over the limit (top-12 to top-22).
 - **The lane partition is signed off**: lane-20 reads SIGNOFF PASS roi_lane,
   28 checks in every mode and corner (`runs/lane-20.rst`, rebuilt alike by
   `runs/make-signoff-03.rst`); lane-19 before it (`runs/lane-19.rst`): setup +0.088 ns,
@@ -131,35 +138,25 @@ Closed:
   lane-16 written with the SDC's derates removed had the same values in
   all 1,567 arcs as the one written with them, so the top's derates apply
   once. The views are written one corner a session.
-- Flat timing over both levels in every mode and corner (run top-23 with
+- Flat timing over both levels in every mode and corner (run top-24 with
   lane-20): setup +0.087 ns, hold +0.029 ns at the fast corner, insertion
-  4.466 ns and skew 0.427 ns at the slow corner, 2.064 ns and 0.313 ns at
+  4.456 ns and skew 0.422 ns at the slow corner, 2.060 ns and 0.310 ns at
   the fast (limits 5.1 and 0.6 ns).
 - Setup, hold and slew at both levels' own sign-off in every mode and
-  corner (lane-20, top-23).
+  corner (lane-20, top-24).
 - OpenRCX (the flow's and sign-off's extraction) stops with signal 11 on
   some routed tops unless the wires of a few nets are removed.
   `flow/roi_top/rcx_search.py` finds those nets by removing wires in
   halves (five nets in 73 extractions on top-09; none on top-11), and the
   top's ECO stage routes them again.
 
-Open, each with its figure in `signoff/pending`:
+Open (`signoff/pending` is empty):
 
-- The strict antenna check (`tests/cases/strict_antenna.py`, a diode
-  counted only on the metal levels that join it) fails on top-23's GDS
-  with the lanes: two gates of one net inside the second half's SRAM,
-  ratio 256.1 (limit 200), traced in the macro's layout to its
-  A_BIST_ADDR[6] pin, which has a diode beside it that the router joined
-  to the net above Metal3. Top-23 puts a diode beside all 72 address pins
-  of the frame buffer's SRAMs; each earlier round of listed diodes left a
-  new address net over the limit (top-12 to top-22). Sign-off's own
-  antenna check reads no net; the kit's deck, which counts a driver that
-  only a higher metal joins, passes these gates.
 - The top's ECO stage makes one round of antenna diodes ahead of its
   edits, because a detailed route after `repair_antennas` on the ECO's own
   routes stalled in its third iteration on top-08 and top-09 (one worker on
   one core for over 40 minutes, its memory growing). The rounds after its
-  route place their own diodes and have not stalled (top-21, top-23).
+  route place their own diodes and have not stalled (top-21, top-23, top-24).
 - The tree builder clones clock gates and can leave a clone's clock input
   open (top-15); `flow/roi_top/clock_gate_clones.tcl` connects it after the
   tree. The fault lies in the tool, and the lane's flow has no such step;
@@ -181,7 +178,7 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make lane`, `make top` | A level from RTL to GDS; `make lane-views-final` writes the final lane's LEF and timing views for the top, one corner a session |
 | `make lane-eco`, `make lane-eco2`, `make lane-eco3` | First, second and third repair of the routed lane on sign-off's extraction (`eco_spef.tcl`), finished to GDS in `build/roi_lane/eco`, `eco2` and `eco3`; each routes the lane afresh; the second feeds `make lane-eco-pins`; the third was a trial (`runs/lane-17.rst`) |
 | `make lane-eco-pins` | Buffers beside the pins listed in `flow/roi_lane/pin_buffers.txt` (a far macro pin and both ends of four long nets) on the second round's lane, placed cells locked, only their nets routed again (`eco_pins.tcl`), finished to GDS in `build/roi_lane/eco_pins`: the final lane (`LANE_FINAL`), which the top, the views and sign-off take |
-| `make top-eco` | The top's own work on its routed database: the nets on which OpenRCX stops, found by `rcx_search.py`, one round of antenna diodes, net names, tap clearance, delay cells of `eco_hold.txt`, clock delay cells of `eco_clock.txt`, buffers at given places of `eco_buffers.txt`, a diode beside each address pin of the frame buffer's SRAMs and, after its route, up to three rounds of diodes beside the pins that `check_antennas` reports, finished to GDS in `build/roi_top/eco` |
+| `make top-eco` | The top's own work on its routed database: the nets on which OpenRCX stops, found by `rcx_search.py`, one round of antenna diodes, net names, tap clearance, delay cells of `eco_hold.txt`, clock delay cells of `eco_clock.txt`, buffers at given places of `eco_buffers.txt`, a buffer beside each address pin of the frame buffer's SRAMs and, after its route, up to three rounds of diodes beside the pins that `check_antennas` reports, finished to GDS in `build/roi_top/eco` |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff` on both levels (with `--record`, which writes `runs/signoff.csv`) and the project's own checks, with a pass or FAIL line and the time per step in `build/signoff/steps.txt`; once the lane's views are written, the top's build and sign-off run beside the lane's sign-off, each at half the threads, and the strict antenna check beside the other checks |
 | `make flat-timing`, `make level-checks`, `make netlist-sims`, `make strict-antenna` | The project's own checks on the final databases, GDS and sign-off outputs |
 | `python3 model/gen_vectors.py` | Regenerates the bench vectors in `tb/vectors` from the reference model |
