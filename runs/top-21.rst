@@ -149,3 +149,8 @@ corner met, setup +0.087 ns, hold +0.120 ns at the slow corner and +0.029
 ns at the fast; insertion 4.456 ns and skew 0.422 ns at the slow corner,
 2.060 ns and 0.310 ns at the fast. Netlist simulations pass (every chain,
 the four-state reset, BIST through the TAP). Level checks as top-23.
+
+``runs/top-24-routed.png`` is the flow's picture of the routed top-24,
+drawn by the ECO stage's final report and scaled down: the four lanes'
+outlines above, the top's band along the south edge with the frame
+buffer's two SRAMs in its middle.
