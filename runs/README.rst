@@ -90,5 +90,6 @@ failed, unread.
 from an empty build folder (runs/make-signoff-03.rst).
 (u) the worst over the corners, at the fast corner; runs/top-16.rst.
 (v) the worst over the corners, at the fast corner; SIGNOFF PASS roi_top;
-runs/top-21.rst.
+runs/top-21.rst. make signoff from an empty build folder rebuilt top-24
+with the same figures (runs/make-signoff-04.rst).
 Lane-01 to lane-05 and top-01 to top-03 used earlier RTL, as their records say.

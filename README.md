@@ -12,19 +12,26 @@ shared top (`roi_top`), with 18 SRAMs, full scan, memory BIST and a JTAG TAP.
 Both levels read **SIGNOFF PASS** in every mode and corner, and every
 check of the project's own passes; `signoff/pending` is empty and removed.
 The lane partition, lane-20 (`runs/lane-20.rst`), reads **SIGNOFF PASS
-roi_lane** (setup +0.087 ns, hold +0.029 ns at the fast corner), and `make
-signoff` rebuilt it from an empty build folder with the same figures
-(`runs/make-signoff-03.rst`, commit 28dbb2a). The top, top-24 (commit
-e241de7, `runs/top-21.rst`), reads **SIGNOFF PASS roi_top**, 30 checks
-(setup +0.161 ns, hold +0.060 ns at the fast corner, IR drop 0.57%, no
-antenna net), and the strict antenna check of its GDS with the lanes finds
+roi_lane** (setup +0.087 ns, hold +0.029 ns at the fast corner). The top,
+top-24 (commit e241de7, `runs/top-21.rst`), reads **SIGNOFF PASS
+roi_top**, 30 checks (setup +0.161 ns, hold +0.060 ns at the fast corner,
+IR drop 0.57%, no antenna net), and the strict antenna check of its GDS with the lanes finds
 no marker. Flat timing over both levels meets every limit (top-24 with
 lane-20: setup +0.087 ns, hold +0.029 ns, insertion 4.456 ns and skew
-0.422 ns at the slow corner). The RTL is that of fd8ca6b.
+0.422 ns at the slow corner). `make signoff THREADS=14` rebuilt both
+from an empty build folder on the flow of e241de7 in 2 hours 42 minutes,
+every step passing, with the same figures in every digit
+(`runs/make-signoff-04.rst`). The RTL is that of fd8ca6b.
+
+![Routed top, run top-24](runs/top-24-routed.png)
+
+The first picture is the routed top-24 (`runs/top-21.rst`): the four lane
+partitions' outlines above, and the top's own band along the south edge,
+with the frame buffer's two SRAMs in its middle.
 
 ![Routed lane partition, run lane-16](runs/lane-16-routed.png)
 
-The picture is one lane partition after its second repair and a fresh
+The second picture is one lane partition after its second repair and a fresh
 detailed route (run lane-16; lane-19 adds nine buffers and their nets
 and was not drawn again): the ingest band at the top, the two bank
 pairs blocked over the full width with the routing channels west and east
@@ -59,8 +66,8 @@ stated. Top-15 to top-24 hold the lane of lane-20; their records (runs/make-sign
 | Line and branch coverage | 90%, 90% | top 99.5%, 98.3%; lane 99.2%, 97.9% | top-11, lane-19 |
 | Mutants caught, all and control | 85%, 70% | top 100% and 85%; lane alone 90% and 100% (survivors 7, 20 and 31) | top-11, lane-19 |
 | Lane synthesized cells (bar 1.5 x 36,000) | 54,000 | 47,524 (40,294 logic) | lane-19 |
-| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS roi_lane**, 28 checks; the same figures from an empty build folder | lane-20, make-signoff-03 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS roi_top**, 30 checks, every mode and corner | top-24 (and top-22, top-23) |
+| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS roi_lane**, 28 checks; the same figures from an empty build folder | lane-20, make-signoff-03, make-signoff-04 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS roi_top**, 30 checks, every mode and corner; the same figures from an empty build folder | top-24 (and top-22, top-23), make-signoff-04 |
 | Lane routing, DRC, LVS | clean | 0 violations, DRC pass, LVS pass | lane-20 |
 | Lane antennas | none | 0 nets; lane-20 adds diodes beside the three bank pins that the strict check of `tests/cases/strict_antenna.py` had marked inside banks 0 and 1 on lane-19 (211.7 to 234.3) | lane-20 |
 | Lane setup and hold WNS | 0 | +0.087 ns; +0.029 ns (fast corner), every mode | lane-20 |
@@ -119,7 +126,7 @@ Closed:
   address net over the limit (top-12 to top-22).
 - **The lane partition is signed off**: lane-20 reads SIGNOFF PASS roi_lane,
   28 checks in every mode and corner (`runs/lane-20.rst`, rebuilt alike by
-  `runs/make-signoff-03.rst`); lane-19 before it (`runs/lane-19.rst`): setup +0.088 ns,
+  `runs/make-signoff-03.rst` and `runs/make-signoff-04.rst`); lane-19 before it (`runs/lane-19.rst`): setup +0.088 ns,
   hold +0.029 ns at the fast corner, no slew, capacitance or antenna miss,
   DRC and LVS pass. The stage `make lane-eco-pins` put a buf_8 beside bank
   3's far A_DIN[36] (lane-16's slew miss) and one at each end of the four
@@ -161,9 +168,17 @@ Open (`signoff/pending` is empty):
   open (top-15); `flow/roi_top/clock_gate_clones.tcl` connects it after the
   tree. The fault lies in the tool, and the lane's flow has no such step;
   lane-20's sign-off finds no undriven pin, which such a clone would be.
-- `make signoff` from an empty build folder has not yet been run with the
-  top's fixes since the third run (`runs/make-signoff-03.rst`, whose top
-  failed on faults that commits e0c4e09, 3d0d1d0 and a9a21de mend).
+- OpenRCX still stops on some routed tops unless a few nets are routed
+  again (`rcx_search.py`, five nets on top-24); the fault lies in the tool
+  and is worked around, not mended.
+- Sign-off does not judge antennas at the lanes' inputs, for want of
+  antenna values in the lane's abstract; the strict check of the top's
+  GDS with the lanes covers them and passes on top-24.
+- Left as they are, since mending them would rebuild signed-off stages:
+  the pin-position code is repeated in four flow scripts (`eco_spef.tcl`,
+  `eco_lists.tcl`, `eco_edit.tcl`, `interfaces.tcl`), and the clock
+  leaves' name prefix `clk_regs_` is written into `clock_gate_clones.tcl`
+  and `clock_tree.tcl`.
 
 ## Building and testing
 
