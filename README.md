@@ -157,7 +157,7 @@ Closed:
   halves (five nets in 73 extractions on top-09; none on top-11), and the
   top's ECO stage routes them again.
 
-Open (`signoff/pending` is empty):
+Open (`signoff/pending` is empty and removed; these are notes, not misses):
 
 - The top's ECO stage makes one round of antenna diodes ahead of its
   edits, because a detailed route after `repair_antennas` on the ECO's own
@@ -210,6 +210,6 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `tb/` | Top-level bench, SRAM simulation models with fault injection, vectors |
 | `constraints/` | SDC by level, mode and interface |
 | `flow/` | OpenROAD-flow-scripts configuration, hooks and floorplan generators per level |
-| `signoff/` | Sign-off configurations, locked limits and the pending list |
+| `signoff/` | Sign-off configurations and locked limits; a pending list stands here only while a miss is open |
 | `tests/cases/` | The project's own checks |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
