@@ -29,6 +29,28 @@ proc cell_state {inst} {
   list [[$inst getMaster] getName] {*}[$inst getLocation] $nets
 }
 
+# Placed cells are locked while new ones are legalized, and placed again
+# after it; a cell that an edit removed is skipped.
+proc eco_lock_placed {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+proc eco_unlock {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 remove_fillers
 
 # ------------------------------------------------------------------------------
@@ -89,21 +111,10 @@ if {$repair} {
 # can break the antenna rule (top-13's trial: net11760, ratio 268.6, at a
 # buffer shifted for a diode).
 if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked [$inst getName]
-    }
-  }
+  set locked [eco_lock_placed]
   source $::env(ECO_EDIT_TCL)
   detailed_placement
-  foreach name $locked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
+  eco_unlock $locked
 }
 
 # ------------------------------------------------------------------------------
@@ -240,13 +251,7 @@ while {[dict size $::touched] > 0 && $antenna_round < $antenna_rounds} {
   if {[llength $pairs] == 0} {
     break
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
+  set locked [eco_lock_placed]
   set nets [dict create]
   set index 0
   foreach pair $pairs {
@@ -266,9 +271,7 @@ while {[dict size $::touched] > 0 && $antenna_round < $antenna_rounds} {
   }
   detailed_placement
   check_placement -verbose
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  eco_unlock $locked
   dict for {id net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -133,7 +133,8 @@ if {[info exists ::env(TOP_ECO_DIODES)] && $::env(TOP_ECO_DIODES) ne ""} {
 # With a buffer at the pin, the SRAM's gate sees only the short wire from
 # the buffer, and the long wire ends on the buffer's input, whose antenna
 # values check_antennas reads, so that the rounds after the route (eco.tcl)
-# mend it. The address had 5 ns of setup to spare at the SRAMs.
+# mend it. The address had 5 ns of setup to spare at the SRAMs. The
+# buffers go in by delay_ahead, the helper of the delay cells above.
 set pins {}
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
@@ -144,22 +145,17 @@ foreach inst [$block getInsts] {
     if {[$iterm getNet] eq "NULL" || ![regexp {^[AB]_(BIST_)?ADDR\[\d+\]$} $port]} {
       continue
     }
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
+    if {![lindex [$iterm getAvgXY] 0]} {
       error "eco_edit: address pin [$inst getName]/$port has no shape"
     }
-    lappend pins [list "[string map {\\ ""} [$inst getName]]/$port" $x $y]
+    lappend pins "[string map {\\ ""} [$inst getName]]/$port"
   }
 }
 if {[llength $pins] != 72} {
   error "eco_edit: [llength $pins] address pins of the frame buffer's SRAMs found, not 72"
 }
-set dbu [$block getDefUnits]
 set index 0
-foreach pin $pins {
-  lassign $pin name x y
-  set inst [eco_buffer_at $name sg13g2_buf_2 [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-    eco_addr_buffer_$index eco_edit]
-  puts "eco_edit: sg13g2_buf_2 [$inst getName] ahead of $name"
+foreach name $pins {
+  delay_ahead $name sg13g2_buf_2 eco_addr_buffer $index SIGNAL ""
   incr index
 }
