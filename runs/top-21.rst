@@ -154,3 +154,10 @@ the four-state reset, BIST through the TAP). Level checks as top-23.
 drawn by the ECO stage's final report and scaled down: the four lanes'
 outlines above, the top's band along the south edge with the frame
 buffer's two SRAMs in its middle.
+
+Commit 4466842 rewrites the ECO scripts without a change in result:
+the address buffers go in through ``delay_ahead`` and the two
+lock-and-legalize loops of ``eco.tcl`` share two procedures. The ECO stage
+rerun on it wrote a database byte-identical to top-24's (same md5 of
+``6_1_fill.odb``), and sign-off read SIGNOFF PASS roi_top with the same
+figures.

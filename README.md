@@ -21,7 +21,10 @@ lane-20: setup +0.087 ns, hold +0.029 ns, insertion 4.456 ns and skew
 0.422 ns at the slow corner). `make signoff THREADS=14` rebuilt both
 from an empty build folder on the flow of e241de7 in 2 hours 42 minutes,
 every step passing, with the same figures in every digit
-(`runs/make-signoff-04.rst`). The RTL is that of fd8ca6b.
+(`runs/make-signoff-04.rst`). Commit 4466842 rewrites the top's ECO
+scripts without a change in result: its ECO stage wrote a database
+byte-identical to top-24's, and sign-off read the same figures. The RTL is
+that of fd8ca6b.
 
 ![Routed top, run top-24](runs/top-24-routed.png)
 
