@@ -514,6 +514,58 @@ strict-antenna: $(TOP_ECO)/results/6_final.gds
 	$(PYTHON) tests/cases/strict_antenna.py --gds $< --topcell roi_top --out $(SIGNOFF_OUT)/strict_antenna \
 	  --threads $(THREADS)
 
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+# GDS, abstract, timing views, netlists, extraction, constraints by mode and
+# scan chains of the block, with the lane's views for flat analysis. Timing
+# views are written one corner a session, constraints one mode a session.
+HANDOFF       ?= build/handoff
+HANDOFF_WORK   = $(HANDOFF)/work
+HANDOFF_MODES  = func shift capture bist tap
+SRAM_LIB       = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+HANDOFF_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(LANE_VIEWS)/roi_lane_slow.lib
+HANDOFF_LIBS_typ  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib $(LANE_VIEWS)/roi_lane_typ.lib
+HANDOFF_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib $(LANE_VIEWS)/roi_lane_fast.lib
+HANDOFF_STA    = HANDOFF_DESIGN=roi_top HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
+                 HANDOFF_NETLIST=$(HANDOFF)/roi_top.v HANDOFF_SPEF=$(HANDOFF)/roi_top.spef \
+                 HANDOFF_SDC=constraints/roi_top.sdc
+
+# One session a mode or a corner; its log is kept until the end, when any
+# warning in any of them (an unannotated net, an unmatched object) fails it.
+handoff_run = $(1) > $(HANDOFF_WORK)/$(2).log 2>&1 || { cat $(HANDOFF_WORK)/$(2).log; exit 1; };
+
+handoff: $(TOP_ECO)/results/6_final.gds $(TOP_VIEWS) $(LANE_FINAL)/results/6_final.gds $(LANE_NETLIST) $(TOP_NETLIST)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_WORK)
+	cp $(TOP_ECO)/results/6_final.gds $(HANDOFF)/roi_top.gds
+	cp $(TOP_ECO)/results/6_final.spef $(HANDOFF)/roi_top.spef
+	cp $(LANE_FINAL)/results/6_final.gds $(HANDOFF)/roi_lane.gds
+	cp $(LANE_FINAL)/results/6_final.spef $(HANDOFF)/roi_lane.spef
+	cp $(TOP_VIEWS) $(HANDOFF)
+	$(call handoff_run,HANDOFF_ODB=$(TOP_ECO)/results/6_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_LEF=1 \
+	  HANDOFF_CELL_LEFS="$(filter-out $(LANE_VIEWS)/roi_lane.lef,$(TOP_LEFS))" openroad -no_init -exit flow/common/handoff_abstract.tcl,abstract_top)
+	$(call handoff_run,HANDOFF_ODB=$(LANE_FINAL)/results/6_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_LEF=0 \
+	  openroad -no_init -exit flow/common/handoff_abstract.tcl,abstract_lane)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_run,$(HANDOFF_STA) HANDOFF_STEP=sdc HANDOFF_MODE=$(mode) \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_slow)" sta -no_init -exit flow/common/handoff_timing.tcl,sdc_$(mode)))
+	$(foreach corner,slow typ fast,$(foreach step,slews view,$(call handoff_run,$(HANDOFF_STA) HANDOFF_STEP=$(step) \
+	  HANDOFF_MODE=func HANDOFF_CORNER=$(corner) HANDOFF_LIBS="$(HANDOFF_LIBS_$(corner))" \
+	  sta -no_init -exit flow/common/handoff_timing.tcl,$(step)_$(corner))))
+	! grep -i -E "warning|error" $(HANDOFF_WORK)/*.log
+	$(PYTHON) flow/common/scan_chains.py --top $(TOP_NETLIST) --lane $(LANE_NETLIST) --out $(HANDOFF)
+	$(PYTHON) flow/common/handoff_gds.py --gds $(HANDOFF)/roi_top.gds --top roi_top --expect roi_lane=4 \
+	  --expect RM_IHPSG13_2P_512x32_c2_bm_bist=2 --expect RM_IHPSG13_1P_512x64_c2_bm_bist=16
+	$(PYTHON) flow/common/handoff_gds.py --gds $(HANDOFF)/roi_lane.gds --top roi_lane \
+	  --expect RM_IHPSG13_1P_512x64_c2_bm_bist=4
+	rm -rf $(HANDOFF_WORK)
+	git describe --always --dirty > $(HANDOFF)/COMMIT
+	cd $(HANDOFF) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
+
 # BIST through the TAP on the RTL
 bist-rtl:
 	$(PYTHON) tests/cases/bist_tap.py
@@ -589,6 +641,6 @@ top-clean:
 # 'signoff' is also a folder, so that make would take it as built without this
 .PHONY: signoff ci ci-function lane top lane-report lane-views lane-views-final lane-picture lane-gate lane-check lane-early lane-ci \
         top-report top-picture top-gate top-check top-early signoff-lane signoff-top flat-timing \
-        level-checks netlist-sims strict-antenna bist-rtl lane-clean top-clean
+        level-checks netlist-sims strict-antenna bist-rtl handoff lane-clean top-clean
 
 FORCE:

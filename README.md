@@ -154,6 +154,12 @@ Closed:
   the fast (limits 5.1 and 0.6 ns).
 - Setup, hold and slew at both levels' own sign-off in every mode and
   corner (lane-20, top-24).
+- Hand-off views: `make handoff` writes the block's views for chip
+  integration (`doc/integration.rst`), and the scan chains of both levels
+  as STIL from the final netlists (`flow/common/scan_chains.py`, whose
+  lengths equal those of the scan shift simulation). `signoff run
+  --release` passes on both levels of lane-20 and top-24
+  (`runs/release-01.rst`).
 - OpenRCX (the flow's and sign-off's extraction) stops with signal 11 on
   some routed tops unless the wires of a few nets are removed.
   `flow/roi_top/rcx_search.py` finds those nets by removing wires in
@@ -174,6 +180,9 @@ Open (`signoff/pending` is empty and removed; these are notes, not misses):
 - OpenRCX still stops on some routed tops unless a few nets are routed
   again (`rcx_search.py`, five nets on top-24); the fault lies in the tool
   and is worked around, not mended.
+- Sign-off's equivalence check of the top is not a full proof: 50 of
+  its 11,388 compare points (`u_uplink.header_part`) rest on 20,000
+  random cycles (top-24 and `runs/release-01.rst`).
 - Sign-off does not judge antennas at the lanes' inputs, for want of
   antenna values in the lane's abstract; the strict check of the top's
   GDS with the lanes covers them and passes on top-24.
@@ -198,6 +207,7 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make lane-eco-pins` | Buffers beside the pins listed in `flow/roi_lane/pin_buffers.txt` (a far macro pin and both ends of four long nets) on the second round's lane, placed cells locked, only their nets routed again (`eco_pins.tcl`), finished to GDS in `build/roi_lane/eco_pins`: the final lane (`LANE_FINAL`), which the top, the views and sign-off take |
 | `make top-eco` | The top's own work on its routed database: the nets on which OpenRCX stops, found by `rcx_search.py`, one round of antenna diodes, net names, tap clearance, delay cells of `eco_hold.txt`, clock delay cells of `eco_clock.txt`, buffers at given places of `eco_buffers.txt`, a buffer beside each address pin of the frame buffer's SRAMs and, after its route, up to three rounds of diodes beside the pins that `check_antennas` reports, finished to GDS in `build/roi_top/eco` |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff` on both levels (with `--record`, which writes `runs/signoff.csv`) and the project's own checks, with a pass or FAIL line and the time per step in `build/signoff/steps.txt`; once the lane's views are written, the top's build and sign-off run beside the lane's sign-off, each at half the threads, and the strict antenna check beside the other checks |
+| `make handoff` | The hand-off views in `build/handoff` from the final databases: the merged GDS, an abstract LEF with antenna areas, Liberty views at three corners (one corner a session), netlists with and without supply pins, parasitics, constraints of each mode and the scan chains in STIL, with the lane's views, `SHA256SUMS` and the commit (`doc/integration.rst`) |
 | `make flat-timing`, `make level-checks`, `make netlist-sims`, `make strict-antenna` | The project's own checks on the final databases, GDS and sign-off outputs |
 | `python3 model/gen_vectors.py` | Regenerates the bench vectors in `tb/vectors` from the reference model |
 
@@ -207,7 +217,7 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Path | Contents |
 |---|---|
-| `doc/` | Specification (`spec.rst`), interface (`interface.rst`), design review (`design_review.rst`) |
+| `doc/` | Specification (`spec.rst`), interface (`interface.rst`), integration notes and hand-off views (`integration.rst`), design review (`design_review.rst`) |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Reference model and vector generator |
 | `tb/` | Top-level bench, SRAM simulation models with fault injection, vectors |
