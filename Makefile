@@ -577,13 +577,13 @@ bist-rtl:
 # of the threads. The top's sign-off waits for the lane's, since its check
 # levels reads the lane's run in $(SIGNOFF_OUT)/roi_lane, which a run empties
 # at its start; flat timing follows the top's sign-off, whose netlists and
-# extraction it reads. The netlist simulations and the strict antenna check
-# of the GDS (about 40 minutes) run beside them.
+# extraction it reads. The netlist simulations, the hand-off views and the
+# strict antenna check of the GDS (about 40 minutes) run beside them.
 SIGNOFF_LANE_STEPS  = lane-gds lane-views-final
 SIGNOFF_TOP_STEPS   = top-gds top-eco
 SIGNOFF_SIDE_STEPS  = signoff-lane
 SIGNOFF_CHECK_STEPS = signoff-top flat-timing
-SIGNOFF_GDS_STEPS   = level-checks netlist-sims strict-antenna
+SIGNOFF_GDS_STEPS   = level-checks netlist-sims handoff strict-antenna
 SIDE_THREADS       ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 # $(1): steps, $(2): threads of each

@@ -206,7 +206,7 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make lane-eco`, `make lane-eco2`, `make lane-eco3` | First, second and third repair of the routed lane on sign-off's extraction (`eco_spef.tcl`), finished to GDS in `build/roi_lane/eco`, `eco2` and `eco3`; each routes the lane afresh; the second feeds `make lane-eco-pins`; the third was a trial (`runs/lane-17.rst`) |
 | `make lane-eco-pins` | Buffers beside the pins listed in `flow/roi_lane/pin_buffers.txt` (a far macro pin and both ends of four long nets) on the second round's lane, placed cells locked, only their nets routed again (`eco_pins.tcl`), finished to GDS in `build/roi_lane/eco_pins`: the final lane (`LANE_FINAL`), which the top, the views and sign-off take |
 | `make top-eco` | The top's own work on its routed database: the nets on which OpenRCX stops, found by `rcx_search.py`, one round of antenna diodes, net names, tap clearance, delay cells of `eco_hold.txt`, clock delay cells of `eco_clock.txt`, buffers at given places of `eco_buffers.txt`, a buffer beside each address pin of the frame buffer's SRAMs and, after its route, up to three rounds of diodes beside the pins that `check_antennas` reports, finished to GDS in `build/roi_top/eco` |
-| `make signoff` | Every level from a clean checkout to GDS, then `signoff` on both levels (with `--record`, which writes `runs/signoff.csv`) and the project's own checks, with a pass or FAIL line and the time per step in `build/signoff/steps.txt`; once the lane's views are written, the top's build and sign-off run beside the lane's sign-off, each at half the threads, and the strict antenna check beside the other checks |
+| `make signoff` | Every level from a clean checkout to GDS, then `signoff` on both levels (with `--record`, which writes `runs/signoff.csv`) and the project's own checks, with a pass or FAIL line and the time per step in `build/signoff/steps.txt`; once the lane's views are written, the top's build and sign-off run beside the lane's sign-off, each at half the threads, and the hand-off views and the strict antenna check beside the other checks |
 | `make handoff` | The hand-off views in `build/handoff` from the final databases: the merged GDS, an abstract LEF with antenna areas, Liberty views at three corners (one corner a session), netlists with and without supply pins, parasitics, constraints of each mode and the scan chains in STIL, with the lane's views, `SHA256SUMS` and the commit (`doc/integration.rst`) |
 | `make flat-timing`, `make level-checks`, `make netlist-sims`, `make strict-antenna` | The project's own checks on the final databases, GDS and sign-off outputs |
 | `python3 model/gen_vectors.py` | Regenerates the bench vectors in `tb/vectors` from the reference model |
