@@ -45,9 +45,12 @@ load_ff   = 10
 # Macros
 # ==============================================================
 
+# The array model serves both SRAM models and is listed once. Listed under
+# both macros, it gave the mutant check's proofs another netlist and a CPU
+# limit of 53 s instead of 70 s, and one proof no longer finished.
 [[macro]]
 name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv", "tb/models/sram_array_model.sv"]
 
 # the top's frame buffer, for the bench that tests the lane where it stands
 [[macro]]

@@ -20,7 +20,6 @@ module bist_tap_tb;
   logic        tms;
   logic        tdi;
   logic        trst_n;
-  logic        ul_ready;
   logic        scan_en;
   logic [35:0] scan_in;
   wire         tdo;
@@ -28,55 +27,7 @@ module bist_tap_tb;
   wire  [63:0] ul_data;
   wire  [35:0] scan_out;
 
-  roi_top dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .link0_valid  (1'b0),
-    .link0_data   (40'd0),
-    .link1_valid  (1'b0),
-    .link1_data   (40'd0),
-    .link2_valid  (1'b0),
-    .link2_data   (40'd0),
-    .link3_valid  (1'b0),
-    .link3_data   (40'd0),
-    .link4_valid  (1'b0),
-    .link4_data   (40'd0),
-    .link5_valid  (1'b0),
-    .link5_data   (40'd0),
-    .link6_valid  (1'b0),
-    .link6_data   (40'd0),
-    .link7_valid  (1'b0),
-    .link7_data   (40'd0),
-    .link8_valid  (1'b0),
-    .link8_data   (40'd0),
-    .link9_valid  (1'b0),
-    .link9_data   (40'd0),
-    .link10_valid (1'b0),
-    .link10_data  (40'd0),
-    .link11_valid (1'b0),
-    .link11_data  (40'd0),
-    .link12_valid (1'b0),
-    .link12_data  (40'd0),
-    .link13_valid (1'b0),
-    .link13_data  (40'd0),
-    .link14_valid (1'b0),
-    .link14_data  (40'd0),
-    .link15_valid (1'b0),
-    .link15_data  (40'd0),
-    .dl_valid     (1'b0),
-    .dl_data      (16'd0),
-    .ul_valid     (ul_valid),
-    .ul_data      (ul_data),
-    .ul_ready     (ul_ready),
-    .tck          (tck),
-    .tms          (tms),
-    .tdi          (tdi),
-    .tdo          (tdo),
-    .trst_n       (trst_n),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out)
-  );
+  roi_top_idle dut (.*);
 
   // ---------------------------------------------------------------------------
   // Clocks and watchdog
@@ -126,22 +77,7 @@ module bist_tap_tb;
     @(negedge tck);
   endtask
 
-  task load_ir(input logic [3:0] code);
-    logic       unused;
-    logic [3:0] captured;
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    for (int i = 0; i < 4; i++) begin
-      tap_step(i == 3, code[i], captured[i]);
-    end
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    if (captured !== 4'b0101) begin
-      fail($sformatf("Capture-IR gave %b on tdo, 0101 expected", captured));
-    end
-  endtask
+  `include "tap_load_ir.svh"
 
   task scan_dr(input int length, output logic [31:0] captured);
     logic unused;
@@ -174,7 +110,6 @@ module bist_tap_tb;
     trst_n   = 1'b0;
     tms      = 1'b1;
     tdi      = 1'b0;
-    ul_ready = 1'b1;
     scan_en  = 1'b0;
     scan_in  = '0;
 

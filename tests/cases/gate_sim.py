@@ -14,6 +14,8 @@ CELL_VERILOG = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 CELL_LIBERTY = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 BANK_MODEL = "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"
 BUFFER_MODEL = "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"
+# modules and tasks that the SRAM models and the benches share
+LIBRARIES = ["tb/models", "tests/cases"]
 THREADS = 3
 
 
@@ -28,6 +30,12 @@ def fail(message):
 def need_file(path):
     if not os.path.isfile(path):
         fail(f"missing file {path}")
+    return path
+
+
+def need_folder(path):
+    if not os.path.isdir(path):
+        fail(f"missing folder {path}")
     return path
 
 
@@ -140,6 +148,10 @@ def run_together(jobs, seconds, quiet_lines=()):
     return outputs
 
 
+def library_options():
+    return [option for path in LIBRARIES for option in ("-y", need_folder(path), f"-I{path}")]
+
+
 ICARUS_NOISE = ("sorry: ifnone", "sorry: constant selects")
 
 
@@ -152,7 +164,7 @@ def icarus_build(folder, top, files, name="sim"):
     if not version or int(version.group(1)) < 13:
         fail(f"Icarus 13 or later needed, found '{banner.splitlines()[0] if banner else ''}'")
     image = os.path.join(folder, f"{name}.vvp")
-    command = ["iverilog", "-g2012", "-s", top, "-o", image] + files
+    command = ["iverilog", "-g2012", "-s", top, "-o", image, "-Y", ".sv"] + library_options() + files
     run(command, os.path.join(folder, f"{name}_build.log"), 600, ICARUS_NOISE)
     return image
 
@@ -167,7 +179,7 @@ def verilator_build(folder, top, files, name="sim"):
     objects = os.path.join(folder, f"{name}_obj")
     command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "-O1", "--x-assign", "unique",
                "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
-               "--top-module", top, "-Mdir", objects] + files
+               "--top-module", top, "-Mdir", objects] + library_options() + files
     run(command, os.path.join(folder, f"{name}_build.log"), 1500)
     binary = os.path.join(objects, f"V{top}")
     need_file(binary)

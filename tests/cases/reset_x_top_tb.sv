@@ -6,14 +6,11 @@
 
 module reset_x_top_tb;
 
-  localparam real CLK_PERIOD  = 8.695;
-  localparam real TCK_PERIOD  = 50.0;
-  localparam int  RESET_HOLD  = 16;
-  localparam int  SETTLE      = 6;
-  localparam int  AFTER_RESET = 200;
+  localparam real TCK_PERIOD = 50.0;
 
-  logic        clk;
-  logic        rst_n;
+  wire         clk;
+  wire         reset;
+  wire         rst_n;
   logic        tck;
   logic        tms;
   logic        tdi;
@@ -23,81 +20,23 @@ module reset_x_top_tb;
   wire  [63:0] ul_data;
   wire  [35:0] scan_out;
 
-  roi_top dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .link0_valid  (1'b0),
-    .link0_data   (40'd0),
-    .link1_valid  (1'b0),
-    .link1_data   (40'd0),
-    .link2_valid  (1'b0),
-    .link2_data   (40'd0),
-    .link3_valid  (1'b0),
-    .link3_data   (40'd0),
-    .link4_valid  (1'b0),
-    .link4_data   (40'd0),
-    .link5_valid  (1'b0),
-    .link5_data   (40'd0),
-    .link6_valid  (1'b0),
-    .link6_data   (40'd0),
-    .link7_valid  (1'b0),
-    .link7_data   (40'd0),
-    .link8_valid  (1'b0),
-    .link8_data   (40'd0),
-    .link9_valid  (1'b0),
-    .link9_data   (40'd0),
-    .link10_valid (1'b0),
-    .link10_data  (40'd0),
-    .link11_valid (1'b0),
-    .link11_data  (40'd0),
-    .link12_valid (1'b0),
-    .link12_data  (40'd0),
-    .link13_valid (1'b0),
-    .link13_data  (40'd0),
-    .link14_valid (1'b0),
-    .link14_data  (40'd0),
-    .link15_valid (1'b0),
-    .link15_data  (40'd0),
-    .dl_valid     (1'b0),
-    .dl_data      (16'd0),
-    .ul_valid     (ul_valid),
-    .ul_data      (ul_data),
-    .ul_ready     (1'b1),
-    .tck          (tck),
-    .tms          (tms),
-    .tdi          (tdi),
-    .tdo          (tdo),
-    .trst_n       (trst_n),
-    .scan_en      (1'b0),
-    .scan_in      (36'd0),
-    .scan_out     (scan_out)
-  );
+  roi_top_idle dut (.*, .scan_en (1'b0), .scan_in (36'd0));
 
   // ---------------------------------------------------------------------------
   // Control outputs
   // ---------------------------------------------------------------------------
   // ul_data is data qualified by ul_valid, and scan_out carries chain data,
   // so they are reported but not judged.
-  int cycle;
-  int errors;
-  int checked;
-  int data_unknown;
-  bit judging;
-
-  initial begin
-    clk = 1'b0;
-    forever #(CLK_PERIOD / 2) clk = ~clk;
-  end
+  wire judging;
+  wire done;
+  int  cycle;
+  int  errors;
+  int  checked;
+  int  data_unknown;
 
   initial begin
     tck = 1'b0;
     forever #(TCK_PERIOD / 2) tck = ~tck;
-  end
-
-  initial begin
-    #(100_000);
-    $display("NETSIM FAIL watchdog at cycle %0d", cycle);
-    $finish;
   end
 
   // outputs are read just before each rising edge
@@ -132,30 +71,20 @@ module reset_x_top_tb;
   // rst_n is held low for 16 cycles with trst_n pulsed low, as after
   // power-up. The top is in reset from the third edge after rst_n is sampled
   // low, so judging starts a few cycles later and runs through the release.
+  reset_x_sequence #(.SETTLE (6)) u_sequence (.*);
+
+  assign rst_n = !reset;
+
   initial begin
-    cycle        = 0;
     errors       = 0;
     checked      = 0;
     data_unknown = 0;
-    judging      = 1'b0;
-    rst_n        = 1'b0;
     trst_n       = 1'b0;
     tms          = 1'b1;
     tdi          = 1'b0;
-    for (int i = 0; i < RESET_HOLD; i++) begin
-      @(negedge clk);
-      cycle = cycle + 1;
-      if (i == SETTLE) begin
-        judging = 1'b1;
-        trst_n  = 1'b1;
-      end
-    end
-    rst_n = 1'b1;
-    for (int i = 0; i < AFTER_RESET; i++) begin
-      @(negedge clk);
-      cycle = cycle + 1;
-    end
-    judging = 1'b0;
+    wait (judging);
+    trst_n = 1'b1;
+    wait (done);
     $display("checked %0d cycles of ul_valid and tdo, ul_data unknown in %0d of them", checked, data_unknown);
     if (errors == 0 && checked > 0) begin
       $display("NETSIM PASS");

@@ -1,0 +1,70 @@
+// =============================================================================
+// roi_top_idle.sv    Top with idle links for netlist benches
+// =============================================================================
+
+module roi_top_idle (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        tck,
+  input  logic        tms,
+  input  logic        tdi,
+  input  logic        trst_n,
+  output wire         tdo,
+  input  logic        scan_en,
+  input  logic [35:0] scan_in,
+  output wire  [35:0] scan_out,
+  output wire         ul_valid,
+  output wire  [63:0] ul_data
+);
+
+  roi_top u_top (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .link0_valid  (1'b0),
+    .link0_data   (40'd0),
+    .link1_valid  (1'b0),
+    .link1_data   (40'd0),
+    .link2_valid  (1'b0),
+    .link2_data   (40'd0),
+    .link3_valid  (1'b0),
+    .link3_data   (40'd0),
+    .link4_valid  (1'b0),
+    .link4_data   (40'd0),
+    .link5_valid  (1'b0),
+    .link5_data   (40'd0),
+    .link6_valid  (1'b0),
+    .link6_data   (40'd0),
+    .link7_valid  (1'b0),
+    .link7_data   (40'd0),
+    .link8_valid  (1'b0),
+    .link8_data   (40'd0),
+    .link9_valid  (1'b0),
+    .link9_data   (40'd0),
+    .link10_valid (1'b0),
+    .link10_data  (40'd0),
+    .link11_valid (1'b0),
+    .link11_data  (40'd0),
+    .link12_valid (1'b0),
+    .link12_data  (40'd0),
+    .link13_valid (1'b0),
+    .link13_data  (40'd0),
+    .link14_valid (1'b0),
+    .link14_data  (40'd0),
+    .link15_valid (1'b0),
+    .link15_data  (40'd0),
+    .dl_valid     (1'b0),
+    .dl_data      (16'd0),
+    .ul_valid     (ul_valid),
+    .ul_data      (ul_data),
+    .ul_ready     (1'b1),
+    .tck          (tck),
+    .tms          (tms),
+    .tdi          (tdi),
+    .tdo          (tdo),
+    .trst_n       (trst_n),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+endmodule
