@@ -487,7 +487,7 @@ level-checks:
 	$(PYTHON) tests/cases/level_checks.py --level lane --out $(LEVELS_OUT) --require-met
 	$(PYTHON) tests/cases/level_checks.py --level top --out $(LEVELS_OUT) --require-met
 
-# scan shift, four-state reset and BIST through the TAP on the final netlists
+# scan shift, four-state reset and the TAP hand-off patterns with BIST on the final netlists
 NETSIM       = build/netsim
 LANE_NETLIST = $(NETSIM)/roi_lane_final.v
 TOP_NETLIST  = $(NETSIM)/roi_top_final.v
@@ -518,8 +518,8 @@ strict-antenna: $(TOP_ECO)/results/6_final.gds
 # Hand-off views
 # ==============================================================================
 
-# GDS, abstract, timing views, netlists, extraction, constraints by mode and
-# scan chains of the block, with the lane's views for flat analysis. Timing
+# GDS, abstract, timing views, netlists, extraction, constraints by mode,
+# scan chains and TAP sequences of the block, with the lane's views for flat analysis. Timing
 # views are written one corner a session, constraints one mode a session.
 HANDOFF       ?= build/handoff
 HANDOFF_WORK   = $(HANDOFF)/work
@@ -558,6 +558,7 @@ handoff: $(TOP_ECO)/results/6_final.gds $(TOP_VIEWS) $(LANE_FINAL)/results/6_fin
 	  sta -no_init -exit flow/common/handoff_timing.tcl,$(step)_$(corner))))
 	! grep -i -E "warning|error" $(HANDOFF_WORK)/*.log
 	$(PYTHON) flow/common/scan_chains.py --top $(TOP_NETLIST) --lane $(LANE_NETLIST) --out $(HANDOFF)
+	$(PYTHON) flow/common/tap_sequences.py --out $(HANDOFF)/roi_top_tap.stil
 	$(PYTHON) flow/common/handoff_gds.py --gds $(HANDOFF)/roi_top.gds --top roi_top --expect roi_lane=4 \
 	  --expect RM_IHPSG13_2P_512x32_c2_bm_bist=2 --expect RM_IHPSG13_1P_512x64_c2_bm_bist=16
 	$(PYTHON) flow/common/handoff_gds.py --gds $(HANDOFF)/roi_lane.gds --top roi_lane \

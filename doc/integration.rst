@@ -39,6 +39,9 @@ File                            Contents
 ``roi_top_supply.v``            The same netlist with supply connections
 ``roi_top.spef``                Extracted parasitics of the top's own wiring
 ``roi_top_scan.stil``           Scan chains at the block's ports (STIL)
+``roi_top_tap.stil``            TAP sequences as patterns (STIL): TAP reset,
+                                IDCODE check, BIST start, wait and status,
+                                and scan entry
 ``roi_lane.*``                  The lane's GDS, abstract, timing views,
                                 netlists, parasitics and scan chains, for
                                 analysis through the partitions
@@ -155,6 +158,15 @@ Scan mode is entered by the scan entry sequence of the interface description
 another instruction is loaded or the TAP is reset. Memory BIST runs through
 the BIST start and BIST status sequences of the same section, with at least
 5,200 ``clk`` cycles between them.
+
+``roi_top_tap.stil`` holds these sequences as patterns on ``tck``, ``trst_n``,
+``tms``, ``tdi`` and ``tdo`` at 20 MHz, with ``clk`` free at 115 MHz, ``rst_n``
+high and ``scan_en`` low. The bist pattern waits 905 ``tck`` periods between
+start and status, which is 5,200 ``clk`` cycles at these rates, and expects
+done and pass with no failing macro. The netlist simulation of BIST
+(``tests/cases/bist_tap.py``) applies the patterns of the same generator
+(``flow/common/tap_sequences.py``) to the final netlists, once clean and once
+with stuck-at faults in five macros and their failing-macro map expected.
 
 8. Known limits
 ===============

@@ -1,18 +1,16 @@
 // =============================================================================
-// bist_tap_tb.sv    All-bank memory BIST through the TAP
+// bist_tap_tb.sv    TAP hand-off patterns applied to the top
 // =============================================================================
 
 `timescale 1ns/1ps
 
 module bist_tap_tb;
 
-  localparam real CLK_PERIOD = 8.695;
-  localparam real TCK_PERIOD = 50.0;
-  localparam int  BIST_WAIT  = 5200;
-
-  localparam logic [3:0]  IR_BIST_RUN    = 4'b1000;
-  localparam logic [3:0]  IR_BIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE         = 32'h152A1001;
+  localparam real CLK_PERIOD   = 8.695;
+  localparam real TCK_PERIOD   = 50.0;
+  localparam real INPUT_NS     = 5.0;
+  localparam real STROBE_NS    = 20.0;
+  localparam int  RESET_CYCLES = 20;
 
   logic        clk;
   logic        rst_n;
@@ -30,7 +28,7 @@ module bist_tap_tb;
   roi_top_idle dut (.*);
 
   // ---------------------------------------------------------------------------
-  // Clocks and watchdog
+  // Clock, reset and watchdog
   // ---------------------------------------------------------------------------
   int cycle;
 
@@ -40,16 +38,19 @@ module bist_tap_tb;
   end
 
   initial begin
-    tck = 1'b0;
-    forever #(TCK_PERIOD / 2) tck = ~tck;
-  end
-
-  initial begin
     cycle = 0;
     forever begin
       @(posedge clk);
       cycle = cycle + 1;
     end
+  end
+
+  initial begin
+    rst_n   = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    rst_n = 1'b1;
   end
 
   initial begin
@@ -66,91 +67,72 @@ module bist_tap_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // TAP sequences
+  // Vectors
   // ---------------------------------------------------------------------------
-  // TMS and TDI change after a falling edge, TDO is read at the rising edge
-  task tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
-    tms = tms_value;
-    tdi = tdi_value;
-    @(posedge tck);
-    tdo_value = tdo;
-    @(negedge tck);
-  endtask
-
-  `include "tap_load_ir.svh"
-
-  task scan_dr(input int length, output logic [31:0] captured);
-    logic unused;
-    captured = 'x;
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    for (int i = 0; i < length; i++) begin
-      tap_step(i == length - 1, 1'b0, captured[i]);
-    end
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Sequence
-  // ---------------------------------------------------------------------------
-  logic [31:0] idcode;
-  logic [31:0] status;
-  logic [17:0] expect_fail;
-  logic        unused;
-  int          start_cycle;
+  // One line a tck period, as the patterns' waveform table gives it: tck
+  // falls at the period's start and rises at its middle, the inputs change
+  // 5 ns in and tdo is strobed 5 ns before the rising edge. A line holds the
+  // pattern's index, then trst_n, tms, tdi and the expected tdo (L, H or X).
+  string          path;
+  int             file;
+  int             pattern;
+  int             current;
+  int             periods;
+  logic [4*8-1:0] word;
+  string          strobed;
 
   initial begin
-    errors = 0;
-    if (!$value$plusargs("expect_fail=%h", expect_fail)) begin
-      expect_fail = '0;
+    errors  = 0;
+    periods = 0;
+    current = -1;
+    strobed = "";
+    tck     = 1'b0;
+    trst_n  = 1'b0;
+    tms     = 1'b1;
+    tdi     = 1'b0;
+    if (!$value$plusargs("vectors=%s", path)) begin
+      $display("NETSIM FAIL no +vectors file");
+      $finish;
     end
-    rst_n    = 1'b0;
-    trst_n   = 1'b0;
-    tms      = 1'b1;
-    tdi      = 1'b0;
-    scan_en  = 1'b0;
-    scan_in  = '0;
-
-    // both resets, TAP to Run-Test/Idle
-    repeat (3) @(negedge tck);
-    trst_n = 1'b1;
-    repeat (20) @(posedge clk);
-    rst_n = 1'b1;
-    repeat (20) @(posedge clk);
-    @(negedge tck);
-    tap_step(1'b0, 1'b0, unused);
-
-    // IDCODE check
-    scan_dr(32, idcode);
-    $display("IDCODE %h", idcode);
-    if (idcode !== IDCODE) begin
-      fail($sformatf("IDCODE %h, %h expected", idcode, IDCODE));
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("NETSIM FAIL can't open %s", path);
+      $finish;
     end
 
-    // BIST start, wait, status
-    load_ir(IR_BIST_RUN);
-    start_cycle = cycle;
-    $display("BIST start at clk cycle %0d", start_cycle);
-    while (cycle < start_cycle + BIST_WAIT) begin
-      @(negedge tck);
+    while ($fscanf(file, "%d %s\n", pattern, word) == 2) begin
+      if (pattern != current) begin
+        if (current >= 0) begin
+          $display("TDO %0d %s", current, strobed);
+        end
+        current = pattern;
+        strobed = "";
+      end
+      tck = 1'b0;
+      #(INPUT_NS);
+      trst_n = word[31:24] == "1";
+      tms    = word[23:16] == "1";
+      tdi    = word[15:8] == "1";
+      #(STROBE_NS - INPUT_NS);
+      if (word[7:0] == "H" || word[7:0] == "L") begin
+        strobed = {strobed, tdo === 1'b1 ? "1" : tdo === 1'b0 ? "0" : "x"};
+        if (tdo !== (word[7:0] == "H")) begin
+          fail($sformatf("pattern %0d, period %0d: tdo %b, %s expected, at clk cycle %0d", pattern, periods, tdo,
+                         word[7:0], cycle));
+        end
+      end
+      #(TCK_PERIOD / 2 - STROBE_NS);
+      tck = 1'b1;
+      #(TCK_PERIOD / 2);
+      periods = periods + 1;
     end
-    load_ir(IR_BIST_STATUS);
-    scan_dr(20, status);
-    $display("BIST status done=%b pass=%b fail=%05h at clk cycle %0d", status[19], status[18], status[17:0],
-             cycle);
-    if ($isunknown(status[19:0])) begin
-      fail("BIST status holds unknown bits");
+    $fclose(file);
+    if (current >= 0) begin
+      $display("TDO %0d %s", current, strobed);
     end
-    if (status[19] !== 1'b1) begin
-      fail("BIST not done");
-    end
-    if (status[18] !== (expect_fail == '0)) begin
-      fail($sformatf("BIST pass %b, %b expected", status[18], expect_fail == '0));
-    end
-    if (status[17:0] !== expect_fail) begin
-      fail($sformatf("failing-macro map %05h, %05h expected", status[17:0], expect_fail));
+    $display("VECTORS %0d tck periods to clk cycle %0d", periods, cycle);
+    if (periods == 0) begin
+      fail($sformatf("no vector read from %s", path));
     end
 
     if (errors == 0) begin

@@ -89,7 +89,7 @@ stated. Top-15 to top-24 hold the lane of lane-20; their records (runs/make-sign
 | Insertion delay and skew over both levels (flat, extracted) | 5.1 ns, 0.6 ns | 4.456 ns, 0.422 ns at the slow corner; 2.060 ns, 0.310 ns at the fast; every mode the same | top-24 with lane-20 |
 | Flat timing over both levels (extracted) | 0 | setup +0.087 ns; hold +0.029 ns at the fast corner, every mode (top-15: -0.114 ns, the top's own path) | top-24 with lane-20 |
 | Scan chains, balance | 8 per lane and 4 at the top, within 2% | 8 of 896 to 897 flops (0.11%), 10 lockup latches; 4 of 759, 5 latches | lane-20, top-18 |
-| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass (top-15: chain 35 unknown, for an open clock input) | top-24 with lane-20 |
+| Scan shift, reset, BIST through the TAP on the final netlists | pass | pass, pass, pass (top-15: chain 35 unknown, for an open clock input); the BIST run, since the TAP hand-off patterns (`flow/common/tap_sequences.py`) drive it, passes clean and with five faulty macros on the same netlists | top-24 with lane-20 |
 | Hold-buffer area | under 10% of cell area | lane 0.37%, top 1.79% | lane-20, top-24 |
 | Utilization after the tree and repairs | 52% at floorplan (the starting figure) | lane 66.1% (output band 76.0%, readout 65.4%, ingest 66.3%); top regions west 65.5%, downlink 62.8%, uplink 61.1%, 17.4% of all placeable area | lane-20, top-18 |
 
