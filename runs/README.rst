@@ -93,3 +93,18 @@ from an empty build folder (runs/make-signoff-03.rst).
 runs/top-21.rst. make signoff from an empty build folder rebuilt top-24
 with the same figures (runs/make-signoff-04.rst).
 Lane-01 to lane-05 and top-01 to top-03 used earlier RTL, as their records say.
+
+2. Release and hand-off
+-----------------------
+
+The records of the release bars and the hand-off views are listed in the
+table below.
+
+=================== ===================================================================
+Record              Content
+=================== ===================================================================
+release-01.rst      ``signoff run --release`` on lane-20 and top-24: SIGNOFF PASS at
+                    both levels
+handoff-01.rst      ``make handoff`` on top-24 with lane-20: every view written and
+                    checked
+=================== ===================================================================
