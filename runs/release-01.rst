@@ -30,6 +30,8 @@ Notes that the release run printed and that bear on the result:
   10,000 cells, and density was not checked.
 - equiv (top): not a full proof, since 50 of 11,388 compare points (among
   them ``u_uplink.header_part[0]``) rest on 20,000 random cycles.
+- rtl (lane): not a full proof, since 121 of 22,744 compare points (among
+  them ``u_binner.write_word[0]``) rest on 20,000 random cycles.
 - antenna (top): the inputs of ``roi_lane`` are not judged, for want of
   antenna areas in the lane's abstract.
 - mutants (top): three control mutants survive (95, 96 and 99, in

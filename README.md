@@ -23,8 +23,10 @@ from an empty build folder on the flow of e241de7 in 2 hours 42 minutes,
 every step passing, with the same figures in every digit
 (`runs/make-signoff-04.rst`). Commit 4466842 rewrites the top's ECO
 scripts without a change in result: its ECO stage wrote a database
-byte-identical to top-24's, and sign-off read the same figures. The RTL is
-that of fd8ca6b.
+byte-identical to top-24's, and sign-off read the same figures. After the
+SRAM simulation models were rewritten without repeated code (commit
+91772b9), sign-off of both levels on the same build read SIGNOFF PASS
+with the same figures again. The RTL is that of fd8ca6b.
 
 ![Routed top, run top-24](runs/top-24-routed.png)
 
@@ -180,9 +182,11 @@ Open (`signoff/pending` is empty and removed; these are notes, not misses):
 - OpenRCX still stops on some routed tops unless a few nets are routed
   again (`rcx_search.py`, five nets on top-24); the fault lies in the tool
   and is worked around, not mended.
-- Sign-off's equivalence check of the top is not a full proof: 50 of
-  its 11,388 compare points (`u_uplink.header_part`) rest on 20,000
-  random cycles (top-24 and `runs/release-01.rst`).
+- Sign-off's equivalence checks are not full proofs: at the top 50 of
+  11,388 compare points (`u_uplink.header_part`), and in the lane's
+  comparison of its final netlist with the RTL 121 of 22,744
+  (`u_binner.write_word`), rest on 20,000 random cycles (top-24, lane-20,
+  `runs/release-01.rst`).
 - Sign-off does not judge antennas at the lanes' inputs, for want of
   antenna values in the lane's abstract; the strict check of the top's
   GDS with the lanes covers them and passes on top-24.
