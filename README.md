@@ -205,7 +205,7 @@ Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the RTL bench, coverage and mutants, the lane through global placement with its checks, and the early sign-off of both levels, the three parts side by side (logs in `build/ci`). `.ci/run` passed on a fresh clone of commit 47d0d2c with an empty home in 7.6 minutes at 12 threads on an otherwise idle machine |
+| `make ci` | The test command: sign-off of the RTL bench, coverage and mutants, the lane through global placement with its checks, and the early sign-off of both levels, the three parts side by side (logs in `build/ci`). `.ci/run` passed on a fresh clone of commit 6c7b3be with an empty home in 7.9 minutes at 12 threads on an otherwise idle machine |
 | `make lane`, `make top` | A level from RTL to GDS; `make lane-views-final` writes the final lane's LEF and timing views for the top, one corner a session |
 | `make lane-eco`, `make lane-eco2`, `make lane-eco3` | First, second and third repair of the routed lane on sign-off's extraction (`eco_spef.tcl`), finished to GDS in `build/roi_lane/eco`, `eco2` and `eco3`; each routes the lane afresh; the second feeds `make lane-eco-pins`; the third was a trial (`runs/lane-17.rst`) |
 | `make lane-eco-pins` | Buffers beside the pins listed in `flow/roi_lane/pin_buffers.txt` (a far macro pin and both ends of four long nets) on the second round's lane, placed cells locked, only their nets routed again (`eco_pins.tcl`), finished to GDS in `build/roi_lane/eco_pins`: the final lane (`LANE_FINAL`), which the top, the views and sign-off take |
