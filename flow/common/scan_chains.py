@@ -10,9 +10,6 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import scan_trace
 
-LANES = 4
-LANE_CHAINS = 8
-TOP_CHAINS = 4
 SHIFT_MHZ = 25
 
 HEADER = """\
@@ -124,19 +121,14 @@ def main():
         if os.path.exists(path):
             os.remove(path)
 
-    lane = scan_trace.trace_level(arguments.lane, list(range(LANE_CHAINS)))
+    lane = scan_trace.trace_level(arguments.lane, list(range(scan_trace.LANE_CHAINS)))
     if lane.name != "roi_lane":
         raise scan_trace.TraceError(f"{arguments.lane} holds {lane.name}, not roi_lane")
-    top = scan_trace.trace_level(arguments.top, list(range(LANES * LANE_CHAINS + TOP_CHAINS)), lane.chains)
+    top = scan_trace.trace_level(arguments.top, list(range(scan_trace.ALL_CHAINS)), lane.chains)
     if top.name != "roi_top":
         raise scan_trace.TraceError(f"{arguments.top} holds {top.name}, not roi_top")
 
-    # chain 8L+i is chain i of lane L, the last four are the top's own
-    for bit, chain in top.chains.items():
-        expected = [f"u_lane{bit // LANE_CHAINS} chain {bit % LANE_CHAINS}"] if bit < LANES * LANE_CHAINS else []
-        if chain.lanes != expected:
-            raise scan_trace.TraceError(f"roi_top chain {bit} passes {chain.lanes or 'no lane'}, "
-                                        f"expected {expected or 'no lane'}")
+    scan_trace.check_partitions(top)
 
     for level in (lane, top):
         for bit in sorted(level.chains):

@@ -11,6 +11,10 @@ BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_")
 INVERTER = re.compile(r"sg13g2_inv_")
 LANE_CELL = "roi_lane"
 SEPARATOR = "/"
+LANES = 4
+LANE_CHAINS = 8
+TOP_CHAINS = 4
+ALL_CHAINS = LANES * LANE_CHAINS + TOP_CHAINS
 
 
 class TraceError(Exception):
@@ -301,3 +305,12 @@ def trace_level(path, chains, lane_chains=None):
         raise TraceError(f"{path}: {len(unchained)} of {len(scan_flops)} scan flops on no chain, "
                          f"such as {unchained[:3]}")
     return Level(module, result, len(scan_flops))
+
+
+def check_partitions(top):
+    """Chain 8L+i runs through chain i of lane L alone, and the top's own chains through no lane."""
+    for bit, chain in top.chains.items():
+        expected = [f"u_lane{bit // LANE_CHAINS} chain {bit % LANE_CHAINS}"] if bit < LANES * LANE_CHAINS else []
+        if chain.lanes != expected:
+            raise TraceError(f"{top.name} chain {bit} passes {chain.lanes or 'no lane'}, "
+                             f"expected {expected or 'no lane'}")

@@ -21,8 +21,8 @@ parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--out", default="build/netsim/scan_shift")
 arguments = parser.parse_args()
 
-LANE_CHAINS = 8
-TOP_CHAINS = 4
+LANE_CHAINS = scan_trace.LANE_CHAINS
+TOP_CHAINS = scan_trace.TOP_CHAINS
 EXTRA_BITS = 160
 
 # ------------------------------------------------------------------------------
@@ -50,13 +50,12 @@ def body():
         if not arguments.lane:
             gate_sim.fail("the top needs --lane")
         lane_chains = trace_level(arguments.lane, list(range(LANE_CHAINS))).chains
-        chains = list(range(4 * LANE_CHAINS + TOP_CHAINS))
+        chains = list(range(scan_trace.ALL_CHAINS))
         traced = trace_level(arguments.netlist, chains, lane_chains)
-        for lane in range(4):
-            for index in range(LANE_CHAINS):
-                lanes = traced.chains[8 * lane + index].lanes
-                if lanes != [f"u_lane{lane} chain {index}"]:
-                    gate_sim.fail(f"chain {8 * lane + index} passes {lanes}")
+        try:
+            scan_trace.check_partitions(traced)
+        except scan_trace.TraceError as error:
+            gate_sim.fail(str(error))
         files += [gate_sim.need_file(arguments.netlist), gate_sim.need_file(arguments.lane),
                   gate_sim.need_file(gate_sim.BUFFER_MODEL)]
     else:
