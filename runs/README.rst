@@ -104,7 +104,8 @@ table below.
 Record              Content
 =================== ===================================================================
 release-01.rst      ``signoff run --release`` on lane-20 and top-24: SIGNOFF PASS at
-                    both levels
+                    both levels; sign-off again after the model rewrite of 91772b9,
+                    SIGNOFF PASS with the same figures
 handoff-01.rst      ``make handoff`` on top-24 with lane-20: every view written and
                     checked
 =================== ===================================================================

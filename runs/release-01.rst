@@ -37,3 +37,11 @@ Notes that the release run printed and that bear on the result:
 - mutants (top): three control mutants survive (95, 96 and 99, in
   ``lane_out``, ``lane_binner`` and ``march_cminus``), so 85% of the control
   mutants are caught against the bar of 70%.
+
+Sign-off after the model rewrite
+--------------------------------
+
+After the SRAM simulation models were rewritten around one shared array
+model (commit 91772b9), ``make signoff-lane`` and ``make signoff-top`` were
+run again on the same build at 7 threads. Both read SIGNOFF PASS (28 and 30
+checks) with the same figures, and ``runs/signoff.csv`` did not change.
