@@ -189,7 +189,9 @@ LANE_ECO_PINS = $(LANE_BUILD)/eco_pins
 LANE_ECO_PINS_INPUTS = flow/common/eco_pins.tcl flow/common/eco_lists.tcl flow/roi_lane/pin_buffers.txt \
                        flow/roi_lane/pin_diodes.txt
 
-$(LANE_ECO_PINS)/results/6_1_fill.odb: $(LANE_ECO2)/results/6_final.gds $(LANE_ECO_PINS_INPUTS)
+LANE_STAGE_INPUTS_ecopins   = $(LANE_ECO_PINS_INPUTS)
+
+$(LANE_ECO_PINS)/results/6_1_fill.odb: $(LANE_ECO2)/results/6_final.gds $(LANE_STAMPS)/ecopins.sha256
 	mkdir -p $(LANE_ECO_PINS)/results $(LANE_ECO_PINS)/reports $(LANE_ECO_PINS)/logs $(LANE_ECO_PINS)/objects
 	$(call lane_eco_orfs,$(LANE_ECO_PINS)) ECO_SOURCE=$(LANE_ECO2)/results ECO_RESULTS=$(LANE_ECO_PINS)/results \
 	  ECO_PIN_BUFFERS=flow/roi_lane/pin_buffers.txt ECO_PIN_DIODES=flow/roi_lane/pin_diodes.txt \
@@ -348,7 +350,9 @@ TOP_ECO_ORFS  = $(ORFS) DESIGN_CONFIG=flow/roi_top/config.mk TOP_BUILD=$(TOP_BUI
 # removing wires in halves; the ECO stage routes it again (eco_edit.tcl)
 TOP_ECO_REROUTE = $(TOP_BUILD)/objects/rcx_reroute.txt
 
-$(TOP_ECO_REROUTE): $(TOP_RESULTS)/6_final.odb flow/roi_top/rcx_search.py flow/roi_top/rcx_try.tcl
+TOP_STAGE_INPUTS_rcx = flow/roi_top/rcx_search.py flow/roi_top/rcx_try.tcl
+
+$(TOP_ECO_REROUTE): $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/rcx.sha256
 	$(PYTHON) flow/roi_top/rcx_search.py --odb $< --rules $(PLATFORM_DIR)/rcx_patterns.rules --out $@
 
 # pins that get a delay cell ahead of them (eco_edit.tcl)
@@ -375,7 +379,9 @@ TOP_ECO_ROUTE_ANTENNA_ROUNDS ?= 3
 TOP_ECO_INPUTS = flow/common/eco.tcl flow/roi_top/eco_edit.tcl $(TOP_ECO_HOLD) $(TOP_ECO_CLOCK) $(TOP_ECO_BUFFERS) $(TOP_ECO_DIODES) flow/common/eco_lists.tcl flow/common/net_names.tcl \
                  flow/roi_top/tap_clearance.tcl flow/common/clock_fanout.tcl
 
-$(TOP_ECO)/results/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_REROUTE) $(TOP_ECO_INPUTS)
+TOP_STAGE_INPUTS_eco = $(TOP_ECO_INPUTS)
+
+$(TOP_ECO)/results/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_REROUTE) $(TOP_STAMPS)/eco.sha256
 	mkdir -p $(TOP_ECO)/results $(TOP_ECO)/reports $(TOP_ECO)/logs
 	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) ECO_RESULTS=$(TOP_ECO)/results ECO_EDIT_TCL=flow/roi_top/eco_edit.tcl ECO_REPAIR=0 \
 	  TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_HOLD=$(TOP_ECO_HOLD) TOP_ECO_CLOCK=$(TOP_ECO_CLOCK) TOP_ECO_BUFFERS=$(TOP_ECO_BUFFERS) TOP_ECO_DIODES=$(TOP_ECO_DIODES) ECO_CLOCK_LAYERS=Metal4-TopMetal1 \

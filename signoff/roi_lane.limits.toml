@@ -36,3 +36,14 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# ==============================================================
+# Outline
+# ==============================================================
+
+# Fixed at RTL freeze: the lane's measured cell area at floorplan
+# (832,837 um2, every flop at its scan twin's size) over 52% of the
+# placeable area, in an outline of 1473.12 x 2007.18 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 2957000

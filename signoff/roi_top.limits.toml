@@ -114,3 +114,14 @@ min    = 1000
 [[goal]]
 figure = "bench_lost_hits"
 max    = 0
+
+# ==============================================================
+# Outline
+# ==============================================================
+
+# Fixed at RTL freeze: a 5:2 die of 6048.00 x 2419.20 um holding
+# the four lanes at 52% and the south band, whose logic regions hold
+# the top's measured cell area (329,237 um2) at 52%.
+[[goal]]
+figure = "die_area_um2"
+max    = 14632000
