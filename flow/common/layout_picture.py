@@ -1,0 +1,42 @@
+# ==============================================================================
+# layout_picture.py    Small picture of a routed GDS, for klayout -zz
+# ==============================================================================
+
+# klayout -zz -r flow/common/layout_picture.py -rd gds=X.gds -rd lyp=sg13g2.lyp -rd png=X.png -rd width=1200
+
+import pya
+
+width = int(globals().get("width", "1200"))
+hidden = ("Activ", "GatPoly", "Cont", "pSD", "nSD", "NWell", "PWell", "ThickGateOx", "Substrate", "EXTBlock",
+          "prBoundary", "Metal1", "Via1", "TopMetal", "TopVia")
+
+view = pya.LayoutView()
+view.load_layout(gds, True)
+view.load_layer_props(lyp)
+view.max_hier()
+
+# Layers
+# The device and first-metal layers of the cells, and the top metals of the
+# power grid, are left out: at this scale they hide the routing and macros.
+shown = 0
+properties = view.begin_layers()
+while not properties.at_end():
+    layer = properties.current()
+    visible = layer.source_layer >= 0 and not any(layer.name.startswith(word) for word in hidden)
+    layer.visible = visible
+    shown += 1 if visible else 0
+    view.set_layer_properties(properties, layer)
+    properties.next()
+if shown == 0:
+    raise RuntimeError(f"layout_picture.py: no layer of {lyp} shown")
+
+# Picture
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+box = view.active_cellview().cell.dbbox()
+height = max(1, round(width * box.height() / box.width()))
+view.resize(width, height)
+view.zoom_box(box)
+view.save_image(png, width, height)
+print(f"layout_picture.py: {png} {width} x {height}, {shown} layers shown")
