@@ -15,7 +15,8 @@ them by time into overlapping 512 ns slices, and when a slice is old enough to
 be complete it corrects, orders and filters the slice's hits against a table
 of ROI windows. Every slice gives one frame on a 64-bit uplink. A 16-bit
 downlink carries configuration and ROI requests. The process is IHP SG13G2,
-the clock is 115 MHz, and the size is about 84,000 placed cells and 18 SRAMs.
+the clock is 115 MHz, and the size is about 221,000 placed cells and 18 SRAMs
+(section 7.2).
 
 The design has two levels. The lane partition ``roi_lane`` is hardened once
 and placed four times (``u_lane0`` to ``u_lane3``). The top ``roi_top`` holds
@@ -515,6 +516,136 @@ Frame ring                128 words one full slot of one lane
 End queue                 4         slice ends waiting for a frame, per lane
 ========================= ========= ===================================================
 
+7.2 Size
+--------
+
+The design was planned at about 84,000 placed cells, from a first estimate of
+18,000 cells per lane and 12,000 at the top. Built with ``ROI_WINDOWS`` at 8,
+it has 220,967 placed cells of logic, buffers and clock tree, which is 2.6
+times the plan. The lane places at 2.9 times its estimate, and the top
+synthesizes to its own. The figures are those of runs lane-20 and top-24 on
+the RTL of fd8ca6b, printed by ``flow/common/unit_sizes.py`` from the
+synthesized netlists and the final databases. Areas are the Liberty cell areas
+of the typical corner.
+
+Synthesis keeps the hierarchy, so the cells of a unit are those of its module
+instance. The three SECDED instances in the binner and the readout, and the
+ROI match in the readout, are counted as units of their own. The final
+database is flat but keeps the instance paths, and its cells are given to units
+by name (``u_sorter/`` and so on). Cells that the flow inserts at the level's
+own top are counted in a row of their own.
+
+The lane's units are listed in the table below. Logic is every cell other than
+buffers and tie cells, the SRAMs are counted apart, and placed is the logic,
+buffer and clock cells of the unit in the final database.
+
+====================== ====== ====== ===== ========== ====== =========== ======
+Unit                    Cells  Logic Flops Area (um2)  Share SRAMs (um2) Placed
+====================== ====== ====== ===== ========== ====== =========== ======
+Ingest                  5,031  4,434 1,529    124,124  15.4%              5,168
+Binner                  6,819  5,361   973    116,887  14.5%              6,367
+SECDED                  1,413  1,218     0     17,407   2.2%                703
+Banks                     309    300   256     13,499   1.7% 4 (600,410)  1,166
+Readout                 4,907  4,265   738     82,647  10.3%              5,071
+ROI match and tables    9,040  7,727 1,366    146,334  18.2%              8,597
+Sorter                 18,982 16,019 1,982    278,959  34.7%             18,556
+Output                    241    221    71      5,538   0.7%                300
+BIST                      538    515    32      6,845   0.9%                567
+Pin registers             244    234   228     11,296   1.4%                234
+Inserted outside units      0      0     0          0   0.0%              4,584
+Total                  47,524 40,294 7,175    803,537 100.0% 4 (600,410) 51,313
+====================== ====== ====== ===== ========== ====== =========== ======
+
+The top's units are listed in the table below, with the four lanes as one row
+counted from the lane. Its share is of the standard-cell area of the whole
+design.
+
+========================= ======= ======= ====== ========== ====== ============== =======
+Unit                        Cells   Logic  Flops Area (um2)  Share    SRAMs (um2)  Placed
+========================= ======= ======= ====== ========== ====== ============== =======
+Reset                          12       7      5        296   0.0%                      9
+Time base                     493     449     60      7,493   0.2%                    484
+Downlink                      465     359    137     10,493   0.3%                    389
+ROI broadcast                 210     203    138      7,619   0.2%                    215
+Frame build                 6,147   5,305  1,931    159,494   4.6%                  6,159
+Frame buffer                   71      66     64      3,190   0.1%    2 (301,300)     394
+Uplink                      3,890   3,416    627     71,095   2.0%                  3,710
+TAP                           271     256     61      4,877   0.1%                    314
+BIST                          501     470     74      7,794   0.2%                    530
+Top level                       6       0      0         44   0.0%
+Inserted outside units          0       0      0          0   0.0%                  3,511
+Four lanes (4 x roi_lane) 190,096 161,176 28,700  3,214,147  92.2% 16 (2,401,638) 205,252
+Total                     202,162 171,707 31,797  3,486,542 100.0% 18 (2,702,939) 220,967
+========================= ======= ======= ====== ========== ====== ============== =======
+
+The placed instances of the final databases are listed by kind in the table
+below. The flow places no tap cells for this kit, and the fill holds no decap.
+
+============================= ======= ========== ======= ========= ============= ===================
+Kind                             Lane Lane (um2)     Top Top (um2) 4 lanes + top 4 lanes + top (um2)
+============================= ======= ========== ======= ========= ============= ===================
+Synthesized logic              39,766    826,476  10,530   306,128       169,594           3,612,033
+Repair buffers                  7,890     66,973   3,978    42,094        35,538             309,987
+ECO buffers                     1,747     33,447      73       668         7,061             134,454
+Clock tree                      1,641     66,217     660    26,951         7,224             291,817
+Hold buffers                      243      3,968     461     7,521         1,433              23,393
+Scan latches and port buffers      26        435      13       218           117               1,960
+Tie cells                       7,706     55,927   3,452    25,053        34,276             248,761
+Antenna diodes                  1,372      7,468   1,375     7,484         6,863              37,357
+Taps                                0          0       0         0             0                   0
+Decap                               0          0       0         0             0                   0
+Fill                           73,620    543,451 129,048 1,661,869       423,528           3,835,672
+SRAM macros                         4    600,410       2   301,300            18           2,702,939
+Total                         134,015  2,204,772 149,592 2,379,286       685,652          11,198,373
+============================= ======= ========== ======= ========= ============= ===================
+
+Repair buffers are inserted by the resizer at placement and after the clock
+tree, for slew, capacitance, fanout and setup. ECO buffers are those of the
+repair steps on the routed levels, as repeaters along the lane's routing
+channels and buffers beside macro pins. The clock tree holds the tree
+builder's buffers and cloned gates and the flow's own trunk, tap and delay
+cells. A tie cell is placed for every tied pin, which is the unused reset pin
+of each flop and lockup latch (the kit's scan flop always has one) or a tied
+SRAM input. None of the lane's 7,212 synthesis buffers is left in the final
+database, and the 528 logic cells of the unused SECDED halves (see below) are
+removed with them at floorplan. The top's instance count leaves out its four
+lane instances.
+
+The counts are compared with the plan in the table below.
+
+==================================== ======= ======= ============= =======
+Count                                   Lane     Top 4 lanes + top Of plan
+==================================== ======= ======= ============= =======
+Plan, first estimate                  18,000  12,000        84,000    1.00
+Synthesized, no SRAMs                 47,524  12,066       202,162    2.41
+Placed logic, buffers and clock tree  51,313  15,715       220,967    2.63
+Placed standard cells, no fill        60,391  20,542       262,106    3.12
+All placed instances                 134,015 149,592       685,652    8.16
+==================================== ======= ======= ============= =======
+
+The difference lies in the lane. The sorter and the ROI match with its tables
+hold 28,022 of the lane's 47,524 synthesized cells (59%, and 53% of its cell
+area), and the sorter alone is larger than the lane of the first estimate,
+while the sizes of section 7.1 were kept. The sorter compares each candidate
+with all 32 entries at once, for order and for duplicates, on a 36-bit key,
+and each entry bit (1,696 of its 1,982 flops) takes its next value from
+either neighbour or from the candidate, which costs about 590 cells per
+entry. The ROI match holds a pending and an active table of 8 windows of 84
+bits (1,344 of its 1,366 flops) and compares both words that the readout
+reads in a cycle with every window, 6 compares each, which is 96 compares per
+cycle. With the 12 windows first planned it would be about half as large
+again (about 4,500 more cells per lane, an estimate in proportion, not a
+synthesis run).
+
+The ingest, binner and readout hold 16,757 cells, close to the whole first
+estimate of a lane. The kit's flops have no enable, so every held register
+bit is a flop and a multiplexer (the ingest has 1,529 flops and 1,544 mux2
+cells of its 5,031). At the top, the frame build (6,147 cells) and the uplink
+(3,890) hold most of the logic, and the top synthesizes within 1% of its
+estimate. It places at 1.3 times the estimate, mostly for 3,978 repair
+buffers. Tie cells and antenna diodes add 41,139 cells to the design, and fill
+adds 423,528 instances.
+
 8. Floorplan
 ============
 
@@ -663,6 +794,35 @@ and, in the north strip, to the straps. A south tap is a 300 um finger from
 the die edge to its rail's bus; a north tap is the ends of its rail's straps
 within 300 um of the tap point. A grid of horizontal TopMetal2 pairs and
 single 10 um taps, the first plan, dropped 14.7% (run top-04).
+
+10.1 Static IR drop per rail
+----------------------------
+
+Sign-off computes a static drop for each rail and level with ideal supplies at
+the level's own supply pins: the top's at its TopMetal2 taps, with each lane
+drawing its own run's power at its TopMetal1 pins, and the lane's at those
+pins. The drop of a lane's cell is the top's drop at that lane's pins plus the
+lane's own, so the two levels' worst drops are added per rail. Because the
+analysis is linear in the load currents, the drop at 1.25 times the load is
+1.25 times the drop at the load, and the factor is applied to the sum.
+
+The full-rate workload is the heavier load at both levels (top 395.2 mW
+against 382.9 mW for the all-bank BIST run, lane 88.0 mW against 74.5 mW), and
+it also gives the larger drop on each rail. The figures are listed in the
+table below.
+
+======= ============== ============== ============ =============== ======
+Rail    Top, workload  Lane, workload Sum          Sum x 1.25      Limit
+======= ============== ============== ============ =============== ======
+VDD     0.573%         0.094%         0.668%       0.835%          2%
+VSS     0.549%         0.087%         0.636%       0.795%          2%
+======= ============== ============== ============ =============== ======
+
+The top's figures are of run top-24 and the lane's of run lane-20, both from
+``signoff run`` on the signed-off databases. The all-bank BIST run
+(``signoff run --only power,ir -D power_run=bist_traffic``) dropped 0.558% on
+VDD and 0.535% on VSS at the top, where each lane still counts at its
+workload power, and 0.092% and 0.083% in the lane.
 
 11. Test
 ========
