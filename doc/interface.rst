@@ -619,7 +619,7 @@ directed simulations that are not part of the testbench.
        counts are emptied. A frame started at D or earlier is completed with
        its trailer, later frames of old slices are never sent, and the next
        frame carries the new slice and ``restart``.
-     - ``timeset``
+     - ``timeset`` (lane 3 still holds a transfer when it flushes)
    * - A TIME_SET while a commit is pending
      - Every lane copies its pending table at D+5 and pulses ``tbl_applied``
        at D+6. The commit is complete, its slice C plays no further part, and
@@ -669,7 +669,8 @@ directed simulations that are not part of the testbench.
        low in the reset cycle in which BIST_EN falls and after it, as
        specification section 5.6 requires. Since BIST_RUN is still current,
        a new run starts when the reset ends.
-     - none
+     - ``bist_fault`` (a reset after a failing run, and a reset that cuts
+       the second run, which starts again and reports its own faults)
    * - A bank read and write in one cycle
      - Cannot occur. The readout never reads a bank whose write enable is
        high in that cycle, so the write goes first and the read takes another

@@ -465,6 +465,35 @@ def run_stall():
     return s.finish()
 
 
+# A hit eleven slices back at offset 0 to 7 of its slice, classified while the
+# lane is at offset 0 to 7, is kept in the oldest slice that is not aged, and
+# its boundary copy into the slice before, which is aged, is dropped as late.
+# The lane is otherwise quiet, so every hit is classified three cycles after
+# it is on the pins.
+def oldest_slice_hits(s, start, end, per_lane=3):
+    rng = random.Random(3131)
+    epoch = s.plan.epochs[0]
+    placed = []
+    for lane in range(LANES):
+        links = [lane * LINKS_PER_LANE + port for port in range(LINKS_PER_LANE)]
+        cycle = start
+        while sum(1 for entry in placed if entry[0] == lane) < per_lane:
+            require(cycle < end, "lateness: no cycle for an oldest-slice hit in lane %d" % lane)
+            tick, slice_number, offset, _ = s.plan.lane_time(cycle + 3)
+            quiet = all(s.link_free(other, link) for other in range(cycle - 12, cycle + 6) for link in links)
+            if offset > 7 or not quiet:
+                cycle += 1
+                continue
+            target = (slice_number - 11) % SLICE_MOD
+            le_ext = (s.plan.slice_start_tick(epoch, target) + rng.randint(0, 7)) % TICK_MOD
+            age = (tick - le_ext) % TICK_MOD
+            require(SLICE_STRIDE * 10 < age - offset <= SLICE_STRIDE * 11, "lateness: oldest-slice hit misplaced")
+            data = s.add_hit(cycle, rng.choice(links), le_ext=le_ext, row=rng.randint(0, 9))
+            placed.append((lane, cycle, target, data))
+            cycle += 20
+    return placed
+
+
 def run_lateness():
     s = Scenario("lateness", 6200, seed=303)
     s.plan_timeline()
@@ -511,8 +540,14 @@ def run_lateness():
     for cycle in range(5200, 5260):
         for port in (0, 1):
             s.add_hit(cycle, 2 * LINKS_PER_LANE + port, 4096 - s.rng.randint(1, 1500))
+    oldest = oldest_slice_hits(s, 5300, 5600)
     model = s.finish()
     require(any(frame.drops[2] > 63 for frame in frames_of(model)), "lateness: no saturated drop count")
+    for lane, cycle, slice_number, data in oldest:
+        kept = [copy for copy in model.copies.get((lane, 0, slice_number), []) if copy[3] == data]
+        require(len(kept) == 1, "lateness: hit at %d not kept in slice %d" % (cycle, slice_number))
+        require((cycle + 3, lane, (slice_number + 11) % SLICE_MOD, "late") in model.drop_log,
+                "lateness: boundary copy of the hit at %d not dropped as late" % cycle)
     early = [entry for entry in model.drop_log if entry[0] < bound_end]
     require(not early, "lateness: the model drops hits at the 4 us bound: %s" % early[:4])
     reasons = drop_reasons(model)
@@ -559,6 +594,32 @@ def run_commit():
     return model
 
 
+# Lane 3 gets 24 matching hits in the slice that ages about 40 cycles before a
+# TIME_SET is decoded, so that it still has hits to send when the top stops
+# its credit and when the lane flushes.
+def held_at_set(s, decode, hits=24):
+    rng = random.Random(5151)
+    epoch = s.plan.epochs[0]
+    index = max(index for index, aging in enumerate(epoch.aging) if aging <= decode - 40)
+    slice_number = (epoch.first_slice + index) % SLICE_MOD
+    start = s.plan.slice_start_tick(epoch, slice_number)
+    cycles = list(range(epoch.starts[index] + 60, epoch.aging[index] - 40))
+    rng.shuffle(cycles)
+    placed = 0
+    for cycle in cycles:
+        if placed == hits:
+            break
+        le_ext = (start + rng.randint(8, 55)) % TICK_MOD
+        links = [3 * LINKS_PER_LANE + port for port in range(LINKS_PER_LANE)]
+        links = [link for link in links if s.link_free(cycle, link)]
+        if (s.lane_tick(cycle) - le_ext) % TICK_MOD > 480 or not links:
+            continue
+        s.add_hit(cycle, rng.choice(links), le_ext=le_ext, row=rng.randint(0, 15))
+        placed += 1
+    require(placed == hits, "timeset: placed %d of %d held hits" % (placed, hits))
+    return slice_number
+
+
 def run_timeset():
     s = Scenario("timeset", 7000, seed=505)
     first = s.send(2500, time_set_packet(50000, 900, 20))[0]
@@ -591,8 +652,12 @@ def run_timeset():
             s.add_hit(lane_set, link, s.rng.randint(0, offset - 8))
             s.add_hit(lane_set + 30, lane * LINKS_PER_LANE + 3, offset + 40)
     s.traffic(second + 20, 6200, 0.4)
+    held = held_at_set(s, first)
     model = s.finish()
     require(len(model.epochs) == 3, "timeset: %d epochs" % len(model.epochs))
+    frame = [frame for frame in model.epochs[0].frames if frame.slice == held][0]
+    require(len(frame.lane_hits[3]) >= 24 and frame.deadline == 0, "timeset: slice %d holds %d hits in lane 3"
+            % (held, len(frame.lane_hits[3])))
     for epoch in model.epochs[1:]:
         drops = [epoch.frames[0].drops[lane] + epoch.frames[1].drops[lane] for lane in range(LANES)]
         require(drops == [1, 1, 1, 1], "timeset: drops %s" % drops)
@@ -669,12 +734,15 @@ def run_bist_fault(faults):
     reset_fall = 7700
     reset_rise = 7730
     second_start = 8100
+    second_reset_fall = 8400
+    second_reset_rise = 8430
     second_release = second_start + 6600
     third_start = 15100
     third_release = third_start + 6600
     s.bist(first_start, first_release)
     s.reset_pulse(reset_fall, reset_rise)
     s.bist(second_start, second_release)
+    s.reset_pulse(second_reset_fall, second_reset_rise)
     s.bist(third_start, third_release)
     s.plan_timeline()
     s.tap(40, TAP_RESET)
@@ -685,8 +753,14 @@ def run_bist_fault(faults):
     require(first_release < BIST_LANE_LAST_EDGE < reset_fall, "bist_fault: lane fault timing")
     require(second_release + 250 < BIST_FRAME_LAST_EDGE < third_start, "bist_fault: frame buffer fault timing")
 
+    # A reset in mid-run with BIST_RUN still loaded restarts the run, which
+    # must have its 5,200 cycles before the status is read.
+    require(second_start + IR_EFFECT[2] < second_reset_fall, "bist_fault: reset before the second run")
+    require(second_reset_rise + 5200 < second_release, "bist_fault: restarted run too short")
+
     # Results stay after a run, a reset clears them, and the next run reports
-    # only the faults that remain. The third run follows without a reset.
+    # only the faults that remain. A reset cuts the second run, which starts
+    # again when the reset ends. The third run follows without a reset.
     first_status = (0b10 << 18) | failing | BIST_LANE_MACROS | BIST_FRAME_MACROS
     s.tap(first_start, TAP_IR, IR_BIST_RUN)
     s.tap(first_release, TAP_STATUS, status=first_status)

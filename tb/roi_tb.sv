@@ -65,13 +65,22 @@ module roi_tb;
   logic clk;
   logic tck;
   int   cycle;
+  bit   clock_stopped;
 
+  // A stop holds clk low from its next falling edge, and a restart keeps the
+  // edges on the period's grid.
   initial begin
     clk = 1'b0;
+    clock_stopped = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 8.695;
     end
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clock_stopped || clk) begin
+        clk = ~clk;
+      end
+    end
   end
 
   // 20 MHz, with a phase that drifts against clk
@@ -199,6 +208,7 @@ module roi_tb;
   int          header_cycle [MAX_FRAMES];
 
   bit          tap_in_reset;
+  bit          scan_mode_loaded;
   bit          trace_uplink;
   bit          totals_mode;
   bit          expect_overflow;
@@ -372,6 +382,7 @@ module roi_tb;
     stim_index = 0;
     tap_done = 0;
     tap_in_reset = 1'b1;
+    scan_mode_loaded = 1'b0;
     trace_uplink = $test$plusargs("trace_uplink");
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -505,7 +516,11 @@ module roi_tb;
           end
           CTL_TRST_N: begin
             trst_n = argument[0];
+            if (argument[0] == 1'b0 && scan_mode_loaded) begin
+              fail("trst_n pulled with SCAN_MODE loaded and clk running");
+            end
             if (argument[0] == 1'b0) begin
+              scan_mode_loaded = 1'b0;
               tap_in_reset = 1'b1;
               if (bist_active) begin
                 bist_active = 1'b0;
@@ -826,8 +841,9 @@ module roi_tb;
       return;
     end
 
-    // epoch switches at resets and BIST
-    if (reset_fall > 0 && cycle == reset_fall + RESET_SWITCH_CYCLES) begin
+    // epoch switches at resets and BIST, where a reset during BIST adds none
+    if (reset_fall > 0 && cycle == reset_fall + RESET_SWITCH_CYCLES
+        && !(bist_active && reset_fall >= bist_start + BIST_SWITCH_CYCLES)) begin
       hard_switch("the reset");
     end
     if (bist_start > 0 && cycle == bist_start + BIST_SWITCH_CYCLES) begin
@@ -990,10 +1006,16 @@ module roi_tb;
 
   task automatic tap_reset();
     logic unused;
+    if (scan_mode_loaded) begin
+      clock_stopped = 1'b1;
+      wait (!clk);
+    end
     for (int i = 0; i < 5; i++) begin
       tap_step(1'b1, 1'b0, unused);
     end
+    scan_mode_loaded = 1'b0;
     tap_idle();
+    clock_stopped = 1'b0;
     if (bist_active) begin
       bist_active = 1'b0;
       bist_release = cycle;
@@ -1012,9 +1034,15 @@ module roi_tb;
     end
   endtask
 
+  // SCAN_MODE drives the clock gates' test enable without a synchronizer, so
+  // clk is stopped while it is loaded and while it is left.
   task automatic tap_load_ir(input logic [3:0] code, input int pause_at = -1);
     logic       unused;
     logic [3:0] captured;
+    if (code == IR_SCAN_MODE || scan_mode_loaded) begin
+      clock_stopped = 1'b1;
+      wait (!clk);
+    end
     if (tap_in_reset) begin
       tap_idle();
     end
@@ -1035,7 +1063,9 @@ module roi_tb;
       bist_active = 1'b0;
       bist_release = cycle;
     end
+    scan_mode_loaded = code == IR_SCAN_MODE;
     tap_step(1'b0, 1'b0, unused);
+    clock_stopped = 1'b0;
     if (captured[1:0] != 2'b01) begin
       fail($sformatf("IR capture %b, the standard requires 01 in its low bits", captured));
     end
@@ -1091,7 +1121,8 @@ module roi_tb;
     status = value[BIST_STATUS_W-1:0];
   endtask
 
-  // hand-off sequence: scan entry, after which scan_en and clk are driven by the tester
+  // hand-off sequence: scan entry with clk stopped, after which scan_en and clk
+  // are driven by the tester
   task automatic tap_enter_scan();
     tap_load_ir(IR_SCAN_MODE);
   endtask
