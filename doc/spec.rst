@@ -410,8 +410,10 @@ w0), down (r0, w1), down (r1, w0) and (r0), 5,120 operations per macro. A read
 that differs from the expected all-zeros or all-ones word marks its macro as
 failing. While BIST runs, every clk-domain function except the BIST engines is
 held in its synchronous reset, so all slices are discarded and the time base
-restarts at 0 when BIST ends. ``BIST_EN`` of each macro changes only with its
-``MEN`` and ``BIST_MEN`` low in the cycles before and after the change.
+restarts at 0 when BIST ends. In functional and BIST mode, ``BIST_EN`` of
+each macro changes only with its ``MEN`` and ``BIST_MEN`` low in the cycles
+before and after the change. Scan shift and capture do not keep this rule
+(section 11.1).
 
 The failing-macro map has bit 4L+b for bank b of lane L, bit 16 for the frame
 buffer's low 32 bits and bit 17 for its high 32 bits.
@@ -837,3 +839,239 @@ are the top's. TAP flops are not scanned.
 Scan mode is entered by loading SCAN_MODE in the TAP. The tester then drives
 ``scan_en`` and ``clk``. Memory BIST is started by loading BIST_RUN and read
 by loading BIST_STATUS once the run has had 5,200 clk cycles.
+
+11.1 SRAMs in shift and capture
+-------------------------------
+
+No SRAM input is held by ``scan_en`` or SCAN_MODE. Every enable, address and
+data input of the 18 macros comes from scan flops, directly or through a few
+gates, and every clock pin takes ``clk`` without a clock gate. The BIST
+engines' flops run on their clock gates, which SCAN_MODE holds open, so they
+shift with every other flop. The drivers of the bank pins in the final lane
+netlist are listed below.
+
+====================== =============================== ======================================================
+Bank pin               Source in the RTL               Driver in the netlist
+====================== =============================== ======================================================
+A_CLK, A_BIST_CLK      ``clk``                         clock tree, no gate
+A_MEN                  bank written or read            or2 of binner and readout scan flops
+A_WEN                  binner write enable             scan flop ``u_binner/wr_en[b]``
+A_REN                  bank read and not written       nor2b of scan flops
+A_ADDR                 write or read address           mux2 of binner and readout scan flops
+A_DIN                  binner write word               scan flops ``u_binner/write_word``
+A_BIST_EN              BIST engine ``bist_en``         scan flop ``u_bist/u_march/bist_en``, lane chain 7
+A_BIST_MEN             ``memory_enable`` and not rst   nor2 of a scan flop and the lane's ``rst``
+A_BIST_WEN, A_BIST_REN ``mem_write``, ``mem_read``     scan flops
+A_BIST_ADDR            ``mem_addr``                    9 scan flops
+A_BIST_DIN             ``mem_data_one``                one scan flop for all 64 bits
+A_BM, A_BIST_BM, A_DLY tied high                       tie cells
+A_DOUT                 read data register              D pins of 64 scan flops ``u_banks/rd_data``
+====================== =============================== ======================================================
+
+In the top, the lane's ``rst`` and ``bist_run`` come from the scan flops
+``u_reset/lane_rst[L]`` and ``u_bist/run_started``, and its ``test_mode``
+from the TAP's unscanned SCAN_MODE register. The frame buffer pins are driven
+as the next table shows.
+
+=============================== ============================= ======================================================
+Frame buffer pin                Source in the RTL             Driver in the netlist
+=============================== ============================= ======================================================
+A_CLK, B_CLK, BIST clocks       ``clk``                       clock tree, no gate
+A_MEN, A_WEN                    ring write enable             scan flop ``u_frame_build/write_enable``
+A_ADDR, A_DIN                   ring write address and word   scan flops
+B_MEN, B_REN                    frame read enable             nand3 of uplink scan flops
+B_ADDR                          frame read address            scan flops and mux4
+A_BIST_EN, B_BIST_EN            BIST engine ``bist_en``       scan flop ``u_bist/u_engine/bist_en`` (chain 35)
+A_BIST_MEN, A_BIST_WEN          enable and write, not rst     and2 of engine scan flops and ``u_reset/rst``
+B_BIST_MEN, B_BIST_REN          enable and read, not rst      and2 of engine scan flops and ``u_reset/rst``
+A_BIST_DIN, A_BIST_ADDR,        ``mem_data_one``,             scan flops
+B_BIST_ADDR                     ``mem_addr``
+A_REN, A_BIST_REN, B_WEN,       tied low                      tie cells
+B_BIST_WEN, B_DIN, B_BIST_DIN
+masks, A_DLY, B_DLY             tied high                     tie cells
+B_DOUT                          read data register            D pins of 32 scan flops ``u_frame_buf/read_data``
+A_DOUT                          unused                        open
+=============================== ============================= ======================================================
+
+Shift. Each shift edge moves new bits into these flops, so every macro is
+accessed on a large share of the shift edges, with arbitrary addresses and
+data, and many of those accesses are writes. ``BIST_EN`` follows the bits
+that pass through its flop, so with random patterns it changes on about half
+the shift edges while accesses go on. The rule of section 5.6, that ``BIST_EN`` changes only with
+``MEN`` and ``BIST_MEN`` low in the cycles before and after, therefore holds
+in functional and BIST mode only. The contents of every SRAM are undefined
+after a shift.
+
+Capture. The capture edge gives each macro the access that the loaded state
+selects, which can be a write, a read or a BIST access with ``BIST_EN`` high,
+and the capture edge can itself change ``BIST_EN``. The read data registers
+capture ``A_DOUT`` and ``B_DOUT``, which hold the word of the macro's last
+read in shift, so their captured values are unknown to a pattern generator.
+
+The figures below come from the scan shift simulation
+(``tests/cases/scan_shift.py``, seed 1) on the final netlists of lane-20 and
+top-24. Each run loads the chains, applies one capture edge and unloads them.
+The access counts are taken over the 1,057 unload edges, because the load
+starts from unknown flop values.
+
+=============================================== =================== ===================
+Figure                                          Lane alone          Top with four lanes
+=============================================== =================== ===================
+Shift edges, load and unload                    2,114               2,114
+Bank accesses in 1,057 unload edges             524 to 540          384 to 441
+Bank writes in 1,057 unload edges               362 to 379          264 to 331
+Frame buffer writes (A) and reads (B), unload                       306 and 132
+``BIST_EN`` changes of a lane's banks           559                 536 to 586
+``BIST_EN`` changes of the frame buffer                             629, and 1 at capture
+Macros accessed at the capture edge             1 of 4              9 of 18
+Read data flops that captured an unknown value  192 of 256          512 of 1,088
+Other flops that captured an unknown value      0                   0
+SRAM model messages on ``BIST_EN``              2,052               9,152
+=============================================== =================== ===================
+
+Each model message is accepted only from a macro whose ``BIST_EN`` is driven
+by a scan flop, at the edge after that flop changed by shift or by capture.
+The flop's values are predicted from the pattern and from the unloaded chain
+data, and any other message fails the run. In the lane run all 2,052
+messages follow a shift edge. In the top run 9,150 follow a shift edge and 2
+follow the capture edge, which changed the frame buffer's ``BIST_EN``.
+
+11.2 Surviving mutants
+----------------------
+
+Sign-off's mutant check leaves six mutants that no testbench run catches,
+three in its draw at the top and three in the lane's own draw. It counts a
+seventh, mutant 5 of the top, as equivalent only while its proof finishes
+within the check's CPU limit. The numbers are those of the check's default
+draw, which follows the RTL text. None of the seven changes an output that
+the block defines, for the reasons given below. Each is listed in the table
+below with the run that reaches the changed logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 34 16
+
+   * - Level
+     - Mutant
+     - Change
+     - Why no defined output changes
+     - Run that reaches it
+   * - top
+     - 5
+     - ``rtl/lane_bist.sv`` line 77. The fail flags of lane 2 are not
+       cleared by ``rst``.
+     - Every run clears the flags at its start, before the top can record
+       them.
+     - ``bist_fault`` (reset after a failing run, and a reset in mid-run)
+   * - top
+     - 95
+     - ``rtl/lane_out.sv`` line 58. A transfer of lane 3 may fire in the
+       flush cycle.
+     - The lane's credit is low in every flush cycle.
+     - ``timeset`` (lane 3 holds hits when the set comes)
+   * - top
+     - 96
+     - ``rtl/lane_binner.sv`` line 290. The fill counts of lane 0's current
+       slot are cleared in every cycle in which the slot is free.
+     - The counts of such a slot are never read before its next claim.
+     - ``stall`` (overflow slices)
+   * - top
+     - 99
+     - ``rtl/march_cminus.sv`` line 184. The engine of lane 0 leaves its
+       finished state while BIST_RUN is current and starts another march.
+     - The status is recorded in the one cycle in which its done flag is
+       high, and the second march writes only banks that the function does
+       not read.
+     - ``bist_traffic``, ``bist_fault``
+   * - lane
+     - 7
+     - ``rtl/lane_out.sv`` line 107. ``out_data`` also loads on a transfer
+       that carries only a slice end.
+     - ``out_data`` is defined only with ``out_hit``, and the top uses it
+       only then.
+     - every run
+   * - lane
+     - 20
+     - ``rtl/lane_readout.sv`` line 167. Bit 20 of the readout's first tick
+       is stuck at 0.
+     - Only bits 11:0 of the first tick are read.
+     - ``wrap`` (tick count near 2^27)
+   * - lane
+     - 31
+     - ``rtl/lane_binner.sv`` line 143. The slot of the boundary copy of a
+       hit eleven slices back is taken from an even slice number.
+     - That copy is always late, so the slot addresses no write.
+     - ``lateness`` (hits in the oldest slice that is not aged)
+
+Mutant 5 leaves the fail flags of lane 2 set through a reset. The top reads a
+lane's flags only when it records the status, in a cycle of a run in which
+every engine is done (section 5.6). An engine reaches its done state only from
+idle through a start, and the flags are cleared in the cycle of that start.
+A reset returns the engine to idle, so no run can end between a reset and the
+next start, and the flags that the reset left are cleared before the top can
+take them. A start while the engine is in mid-run cannot occur either. The
+engine's run level falls for at least one instruction scan between two runs,
+and the engine is idle within three cycles of its fall, or at once on a
+reset. The ``bist_fault`` run reaches the changed logic twice. A reset
+follows a run in which every bank failed, and a reset cuts the second run,
+which starts again while BIST_RUN is still loaded and reports its own faults.
+
+Mutant 95 lets a transfer of lane 3 fire in the cycle in which the lane
+flushes, D+5 of a TIME_SET. The top holds ``out_ready`` low at the lane ports
+from D+2 until X+1, with X at D+9 or later (Pantino-ROI interface, section
+3.2). The lane's registered credit is then low from D+3 to X+2, which holds
+the flush cycle, so no transfer fires with or without the flush term. In the
+``timeset`` run lane 3 gets 24 matching hits in the slice that ages about 40
+cycles before the first set, so that it still holds a transfer when it
+flushes.
+
+Mutant 96 clears the fill counts of the current slice's slot whenever that
+slot is free. After a claim the slot stays in use until its slice has been
+read, at least eleven slices later, so the slot of the current slice is free
+after its first cycle only when that slice overflowed and the readout of the
+slice sixteen before released the slot during it. An overflow slice has no
+claim, so no copy is written to the slot, and the readout finds the slot not
+owned and sends the overflow end without reading the counts. The next claim
+of the slot clears them in any case.
+
+Mutant 99 makes the engine of lane 0 return to idle from its finished state
+while BIST_RUN is current, so it starts another march at once and its done
+flag is high for one cycle only. The lane engines start two cycles after the
+frame buffer engine and run the same 5,120 operations, so that cycle is the
+first in which every engine is done, and the top records the same status in
+it, which stays until the next run. The second march writes only the banks of
+lane 0 while the function is held, and it ends with the guard cycles of an
+early end when BIST_RUN is left. The function then starts as after ``rst_n``
+and reads only words that it has written since, so the patterns left in the
+banks are never read.
+
+Mutant 7 loads ``out_data`` on every transfer, also on one that carries only a
+slice end. At the lane ports ``out_data`` is defined only with ``out_hit``
+(Pantino-ROI interface, section 6). The top stores it with every transfer,
+but it writes a stored word into the frame buffer only for a transfer with a
+hit. The register that feeds the frame buffer's data pins loads in every
+cycle, and the macro takes its value only with its write enable. No output of
+the block changes, while the lane's own ``out_data`` does, so only a bench of
+the lane alone could see this mutant. Such a bench would hold ``out_data`` to
+a value that the interface leaves free.
+
+Mutant 20 holds bit 20 of the first tick of the slice being read at 0. Only
+bits 11:0 of the first tick are used, for the offset in the slice and as the
+sorter's first tick. The upper bits feed only their own register through the
+adder, whose carries move upward, so bit 20 reaches no other logic.
+
+Mutant 31 takes the slot of the boundary copy of a hit that is eleven slices
+back from an even slice number. A slice is aged eleven slices and 8 ticks
+after its start (section 3.3), so that copy, twelve slices back, is always
+late and is never written. Its slot then forms only the write address of a
+bank that the first copy does not write, and a bank takes its write address
+only with its write enable, so the address reaches no macro pin. The
+``lateness`` run has three such hits in each lane, each kept in the oldest
+slice that is not aged, with its boundary copy dropped as late.
+
+Each of the seven mutants was also simulated in the twelve testbench runs,
+on sign-off's mutated netlists, with every output of the block compared cycle
+by cycle with the design without a mutant (``ul_valid``, ``ul_data`` in every
+cycle, ``scan_out`` and ``tdo``). No output differed, while a caught mutant
+used as a control did. These comparisons were run once and are not part of
+the testbench.

@@ -43,6 +43,7 @@ def write_vectors(folder, name, expect_fail):
         gate_sim.fail(f"{GENERATOR}: {result.stdout.strip()} {result.stderr.strip()}")
     names = []
     lines = []
+    stopped = []
     inside = False
     for number, line in enumerate(open(stil), 1):
         text = line.strip()
@@ -58,6 +59,9 @@ def write_vectors(folder, name, expect_fail):
             continue
         if text == 'W "tap";':
             continue
+        if text == "Ann {* clk stopped low *}":
+            stopped.append(len(names) - 1)
+            continue
         loop = re.fullmatch(r"Loop (\d+) \{ (.*) \}", text)
         count, body = (int(loop.group(1)), loop.group(2)) if loop else (1, text)
         vector = VECTOR.fullmatch(body)
@@ -69,7 +73,9 @@ def write_vectors(folder, name, expect_fail):
     path = os.path.join(folder, f"{name}.vectors")
     with open(path, "w") as handle:
         handle.writelines(lines)
-    return names, os.path.abspath(path)
+    if len(stopped) > 1:
+        gate_sim.fail(f"{stil}: clk stopped in {len(stopped)} patterns, the bench stops it in one")
+    return names, os.path.abspath(path), stopped[0] if stopped else -1
 
 
 def strobed(output, names):
@@ -103,9 +109,12 @@ def body():
         print(f"bist_tap: RTL of design.json, {simulator}")
     files = cells + design + models + [bench]
 
-    names, clean_vectors = write_vectors(folder, "clean", "00000")
-    _, fault_vectors = write_vectors(folder, "faults", FAULT_MAP)
-    runs = [("clean", [f"+vectors={clean_vectors}"]), ("faults", [f"+sram_stuck={FAULTS}", f"+vectors={fault_vectors}"])]
+    names, clean_vectors, stop = write_vectors(folder, "clean", "00000")
+    _, fault_vectors, _ = write_vectors(folder, "faults", FAULT_MAP)
+    if stop >= 0:
+        print(f"  clk stopped low in pattern {names[stop]}")
+    runs = [("clean", [f"+vectors={clean_vectors}", f"+clk_stop={stop}"]),
+            ("faults", [f"+sram_stuck={FAULTS}", f"+vectors={fault_vectors}", f"+clk_stop={stop}"])]
     if simulator == "icarus":
         image = gate_sim.icarus_build(folder, "bist_tap_tb", files)
         clean, faulty = gate_sim.icarus_runs(folder, image, runs, 1500)

@@ -32,9 +32,18 @@ module bist_tap_tb;
   // ---------------------------------------------------------------------------
   int cycle;
 
+  // clk stops low in the pattern that +clk_stop names
+  logic clk_stopped;
+
   initial begin
-    clk = 1'b0;
-    forever #(CLK_PERIOD / 2) clk = ~clk;
+    clk         = 1'b0;
+    clk_stopped = 1'b0;
+    forever begin
+      #(CLK_PERIOD / 2);
+      if (clk || !clk_stopped) begin
+        clk = ~clk;
+      end
+    end
   end
 
   initial begin
@@ -75,6 +84,8 @@ module bist_tap_tb;
   // pattern's index, then trst_n, tms, tdi and the expected tdo (L, H or X).
   string          path;
   int             file;
+  int             stop_pattern;
+  int             stop_cycle;
   int             pattern;
   int             current;
   int             periods;
@@ -94,6 +105,10 @@ module bist_tap_tb;
       $display("NETSIM FAIL no +vectors file");
       $finish;
     end
+    if (!$value$plusargs("clk_stop=%d", stop_pattern)) begin
+      $display("NETSIM FAIL no +clk_stop pattern");
+      $finish;
+    end
     file = $fopen(path, "r");
     if (file == 0) begin
       $display("NETSIM FAIL can't open %s", path);
@@ -105,8 +120,16 @@ module bist_tap_tb;
         if (current >= 0) begin
           $display("TDO %0d %s", current, strobed);
         end
+        if (clk_stopped && cycle != stop_cycle) begin
+          fail($sformatf("pattern %0d: %0d clk cycles with clk stopped", current, cycle - stop_cycle));
+        end
         current = pattern;
         strobed = "";
+        clk_stopped = pattern == stop_pattern;
+        if (clk_stopped) begin
+          #(2 * CLK_PERIOD);
+          stop_cycle = cycle;
+        end
       end
       tck = 1'b0;
       #(INPUT_NS);
@@ -129,6 +152,9 @@ module bist_tap_tb;
     $fclose(file);
     if (current >= 0) begin
       $display("TDO %0d %s", current, strobed);
+    end
+    if (clk_stopped && cycle != stop_cycle) begin
+      fail($sformatf("pattern %0d: %0d clk cycles with clk stopped", current, cycle - stop_cycle));
     end
     $display("VECTORS %0d tck periods to clk cycle %0d", periods, cycle);
     if (periods == 0) begin

@@ -14,8 +14,9 @@ CELL_VERILOG = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 CELL_LIBERTY = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 BANK_MODEL = "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"
 BUFFER_MODEL = "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"
+MODELS = "tb/models"
 # modules and tasks that the SRAM models and the benches share
-LIBRARIES = ["tb/models", "tests/cases"]
+LIBRARIES = [MODELS, "tests/cases"]
 THREADS = 3
 
 
@@ -192,15 +193,42 @@ def verilator_runs(folder, binary, runs, seconds, seed=1):
     return run_together(jobs, seconds)
 
 
-# A run passes only on its own pass line and without any failure line.
+# ------------------------------------------------------------------------------
+# Verdicts
+# ------------------------------------------------------------------------------
+
+# $error, $warning and $fatal lines as Icarus ("ERROR: file:line: text") and
+# Verilator ("[time] %Error: file:line: text") print them
+MESSAGE = re.compile(r"^(\[\d+\] )?(ERROR|WARNING|FATAL|%Error|%Warning|%Fatal)\b")
+
+
+def messages(output):
+    return [line for line in output.splitlines() if MESSAGE.match(line)]
+
+
+# Messages of the SRAM models, which report a broken pin rule and go on.
+def model_messages(output):
+    models = [name for name in os.listdir(need_folder(MODELS)) if name.endswith(".sv")]
+    if not models:
+        fail(f"no SRAM model in {MODELS}")
+    return [line for line in messages(output) if any(name in line for name in models)]
+
+
+# A run passes only on its own pass line, without any failure line and
+# without any SRAM model message.
 def judge(output, name):
     lines = output.splitlines()
+    sram = model_messages(output)
+    if sram:
+        more = f"\n  ... {len(sram) - 5} more" if len(sram) > 5 else ""
+        fail(f"{name}: {len(sram)} SRAM model messages\n  " + "\n  ".join(sram[:5]) + more)
     failures = [line for line in lines if "NETSIM FAIL" in line or "%Error" in line or "ERROR:" in line]
     if failures:
         more = f"\n  ... {len(failures) - 5} more" if len(failures) > 5 else ""
         fail(f"{name}: " + "\n  ".join(failures[:5]) + more)
     if not any(line.startswith("NETSIM PASS") for line in lines):
         fail(f"{name}: no pass line")
+    print(f"  {name}: no SRAM model message")
 
 
 def main(body):

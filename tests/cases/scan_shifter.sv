@@ -11,15 +11,19 @@ module scan_shifter #(
 ) (
   input  logic              start,
   output logic              clk,
+  output logic              scan_en,
   output logic [CHAINS-1:0] scan_in,
   input  logic [CHAINS-1:0] scan_out
 );
 
-  // scan_in changes in the low phase, and scan_out is read late in the low
-  // phase, while the chain's last lockup latch is open.
+  // scan_in and scan_en change in the low phase, and scan_out is read late in
+  // the low phase, while the chain's last lockup latch is open. With
+  // +capture=N, edge N is a capture edge with scan_en low, and every other
+  // edge shifts.
   logic [CHAINS-1:0] pattern [MAX_CYCLES];
   string             pattern_file;
   int                cycles;
+  int                capture;
 
   initial begin
     if (!$value$plusargs("pattern=%s", pattern_file) || !$value$plusargs("cycles=%d", cycles)
@@ -27,13 +31,21 @@ module scan_shifter #(
       $display("NETSIM FAIL needs +pattern=FILE and +cycles=N up to %0d", MAX_CYCLES);
       $finish;
     end
+    if (!$value$plusargs("capture=%d", capture)) begin
+      capture = -1;
+    end
     $readmemb(pattern_file, pattern, 0, cycles - 1);
     clk     = 1'b0;
+    scan_en = 1'b0;
     scan_in = '0;
     wait (start);
 
     for (int k = 0; k < cycles; k++) begin
       scan_in = pattern[k];
+      scan_en = k != capture;
+      if (k == capture) begin
+        $display("CAPTURE %0d", k);
+      end
       #(PERIOD / 4);
       clk = 1'b1;
       #(PERIOD / 2);
