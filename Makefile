@@ -45,7 +45,7 @@ STAMP         = $(PYTHON) flow/common/stamp.py
 # command-line settings that change no stage's result
 NOT_STAGE_SETTINGS = THREADS=% SIDE_THREADS=% PYTHON=% SIGNOFF=% LANE_VIEW_SOURCE=% TOP_ROUTE=% TOP_REPORT_MODE=% \
                      SIGNOFF_OUT=% SIGNOFF_RECORD=% FLAT_OUT=% LEVELS_OUT=% CI_OUT=% TOP_ECO_ANTENNA_ROUNDS=% TOP_ECO_ROUTE_ANTENNA_ROUNDS=% \
-                     TOP_ECO_THREADS=%
+                     TOP_ECO_THREADS=% HANDOFF=%
 
 $(LANE_STAMPS)/%.sha256: FORCE
 	$(STAMP) $@ $(LANE_STAGE_INPUTS_$*) -- $* "$(TOOLS)" "$(LANE_RTL)" "$(filter-out $(NOT_STAGE_SETTINGS),$(MAKEOVERRIDES))"
@@ -492,6 +492,11 @@ flat-timing:
 level-checks:
 	$(PYTHON) tests/cases/level_checks.py --level lane --out $(LEVELS_OUT) --require-met
 	$(PYTHON) tests/cases/level_checks.py --level top --out $(LEVELS_OUT) --require-met
+	$(PYTHON) flow/common/unit_sizes.py --lane-netlist $(LANE_RESULTS)/1_2_yosys.v --top-netlist $(TOP_RESULTS)/1_2_yosys.v \
+	  --lane-db $(LANE_FINAL)/results/6_final.odb --top-db $(TOP_ECO)/results/6_final.odb \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --macro-liberty $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+	  $(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 
 # scan shift, four-state reset and the TAP hand-off patterns with BIST on the final netlists
 NETSIM       = build/netsim
@@ -526,10 +531,16 @@ strict-antenna: $(TOP_ECO)/results/6_final.gds
 
 # GDS, abstract, timing views, netlists, extraction, constraints by mode,
 # scan chains and TAP sequences of the block, with the lane's views for flat analysis. Timing
-# views are written one corner a session, constraints one mode a session.
+# views are written one mode and corner a session, constraints one mode a session.
 HANDOFF       ?= build/handoff
 HANDOFF_WORK   = $(HANDOFF)/work
 HANDOFF_MODES  = func shift capture bist tap
+# timing views as mode:corner
+HANDOFF_VIEWS  = func:slow func:typ func:fast shift:slow shift:fast capture:slow capture:fast
+# sign-off's capacitance scaling of the nominal extraction
+HANDOFF_CAP_slow = 1.12
+HANDOFF_CAP_typ  = 1
+HANDOFF_CAP_fast = 0.88
 SRAM_LIB       = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 HANDOFF_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(LANE_VIEWS)/roi_lane_slow.lib
@@ -545,6 +556,11 @@ HANDOFF_STA    = HANDOFF_DESIGN=roi_top HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HA
 # warning in any of them (an unannotated net, an unmatched object) fails it.
 handoff_run = $(1) > $(HANDOFF_WORK)/$(2).log 2>&1 || { cat $(HANDOFF_WORK)/$(2).log; exit 1; };
 
+# $(1): step, $(2): mode and corner
+handoff_view = $(call handoff_run,$(HANDOFF_STA) HANDOFF_STEP=$(1) HANDOFF_MODE=$(word 1,$(2)) \
+  HANDOFF_CORNER=$(word 2,$(2)) HANDOFF_CAP_SCALE=$(HANDOFF_CAP_$(word 2,$(2))) \
+  HANDOFF_LIBS="$(HANDOFF_LIBS_$(word 2,$(2)))" sta -no_init -exit flow/common/handoff_timing.tcl,$(1)_$(word 1,$(2))_$(word 2,$(2)))
+
 handoff: $(TOP_ECO)/results/6_final.gds $(TOP_VIEWS) $(LANE_FINAL)/results/6_final.gds $(LANE_NETLIST) $(TOP_NETLIST)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_WORK)
@@ -558,11 +574,11 @@ handoff: $(TOP_ECO)/results/6_final.gds $(TOP_VIEWS) $(LANE_FINAL)/results/6_fin
 	$(call handoff_run,HANDOFF_ODB=$(LANE_FINAL)/results/6_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_LEF=0 \
 	  openroad -no_init -exit flow/common/handoff_abstract.tcl,abstract_lane)
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_run,$(HANDOFF_STA) HANDOFF_STEP=sdc HANDOFF_MODE=$(mode) \
-	  HANDOFF_LIBS="$(HANDOFF_LIBS_slow)" sta -no_init -exit flow/common/handoff_timing.tcl,sdc_$(mode)))
-	$(foreach corner,slow typ fast,$(foreach step,slews view,$(call handoff_run,$(HANDOFF_STA) HANDOFF_STEP=$(step) \
-	  HANDOFF_MODE=func HANDOFF_CORNER=$(corner) HANDOFF_LIBS="$(HANDOFF_LIBS_$(corner))" \
-	  sta -no_init -exit flow/common/handoff_timing.tcl,$(step)_$(corner))))
+	  HANDOFF_CORNER=slow HANDOFF_CAP_SCALE=$(HANDOFF_CAP_slow) HANDOFF_LIBS="$(HANDOFF_LIBS_slow)" \
+	  sta -no_init -exit flow/common/handoff_timing.tcl,sdc_$(mode)))
+	$(foreach view,$(HANDOFF_VIEWS),$(foreach step,slews view,$(call handoff_view,$(step),$(subst :, ,$(view)))))
 	! grep -i -E "warning|error" $(HANDOFF_WORK)/*.log
+	$(PYTHON) flow/common/handoff_views.py --dir $(HANDOFF) --work $(HANDOFF_WORK)/check --views $(HANDOFF_VIEWS)
 	$(PYTHON) flow/common/scan_chains.py --top $(TOP_NETLIST) --lane $(LANE_NETLIST) --out $(HANDOFF)
 	$(PYTHON) flow/common/tap_sequences.py --out $(HANDOFF)/roi_top_tap.stil
 	$(PYTHON) flow/common/handoff_gds.py --gds $(HANDOFF)/roi_top.gds --top roi_top --expect roi_lane=4 \
@@ -572,6 +588,12 @@ handoff: $(TOP_ECO)/results/6_final.gds $(TOP_VIEWS) $(LANE_FINAL)/results/6_fin
 	rm -rf $(HANDOFF_WORK)
 	git describe --always --dirty > $(HANDOFF)/COMMIT
 	cd $(HANDOFF) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
+
+# The views against the top's sign-off reports of the same databases, once
+# that sign-off has run. Its sessions go to a folder beside the views.
+handoff-check:
+	$(PYTHON) flow/common/handoff_views.py --dir $(HANDOFF) --work $(HANDOFF)-check --views $(HANDOFF_VIEWS) \
+	  --signoff $(SIGNOFF_OUT)/roi_top --cells $(foreach corner,slow typ fast,$(corner)=$(word 1,$(HANDOFF_LIBS_$(corner))))
 
 # BIST through the TAP on the RTL
 bist-rtl:
@@ -648,6 +670,6 @@ top-clean:
 # 'signoff' is also a folder, so that make would take it as built without this
 .PHONY: signoff ci ci-function lane top lane-report lane-views lane-views-final lane-picture lane-gate lane-check lane-early lane-ci \
         top-report top-picture top-gate top-check top-early signoff-lane signoff-top flat-timing \
-        level-checks netlist-sims strict-antenna bist-rtl handoff lane-clean top-clean
+        level-checks netlist-sims strict-antenna bist-rtl handoff handoff-check lane-clean top-clean
 
 FORCE:

@@ -108,4 +108,10 @@ release-01.rst      ``signoff run --release`` on lane-20 and top-24: SIGNOFF PAS
                     SIGNOFF PASS with the same figures
 handoff-01.rst      ``make handoff`` on top-24 with lane-20: every view written and
                     checked
+handoff-02.rst      ``make handoff`` with shift and capture views, read back; the
+                    views against sign-off (``make handoff-check``) fail at
+                    ``ul_valid`` hold, which the views overstate
+closure-01.rst      sign-off of lane-20 and top-24 with the outline in the locked
+                    limits, static IR drop per rail, and the worst endpoints of
+                    every mode
 =================== ===================================================================
