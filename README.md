@@ -54,7 +54,10 @@ Closed:
   removed.
 - The RTL is frozen at fd8ca6b. Scripts for every stage from synthesis to
   the ECOs rebuild both levels with `make signoff`.
-- Hand-off views for chip integration (`make handoff`, `doc/integration.rst`).
+- Hand-off views for chip integration (`make handoff`, `doc/integration.rst`):
+  GDS, abstract, Liberty views of the functional mode at three corners and
+  of shift and capture at the slow and fast, netlists, SPEF, constraints of
+  every mode, the scan chains and the TAP sequences in STIL.
 
 Open (notes, not misses):
 
@@ -66,9 +69,20 @@ Open (notes, not misses):
   antenna values in the lane's abstract. The strict check of the top's GDS
   with the lanes (`tests/cases/strict_antenna.py`) covers them and passes.
 - Control mutants 95, 96 and 99 survive at the top (85% against 70%), and
-  mutants 7, 20 and 31 in the lane alone.
-- Top mutant 5 (`rtl/lane_bist.sv:77`, `rst` stuck at 0) counts as
-  equivalent only because sign-off's proof ends within its CPU budget.
+  mutant 7 in the lane alone; top mutant 5 counts as equivalent only while
+  sign-off's proof ends within its CPU budget, and lane mutants 20 and 31
+  only while its proof and set-aside analysis finish in time. New bench
+  phases reach the logic of each, and none changes an output that the
+  block defines (specification, section 11.2), so no test can catch them.
+- The hand-off views keep one arc per output, the latest, so they overstate
+  the hold slack at `ul_valid` (two paths, through `output_valid` and the
+  reset) by up to 0.83 ns; `make handoff-check` fails on it. Sign-off meets
+  hold there with 0.994 ns at the slow corner and 0.344 ns at the fast
+  (`doc/integration.rst`, section 9).
+- No SRAM input is held in scan mode, so the macros are written during shift
+  and their outputs are unknown in capture (specification, section 11.1).
+  The 44 cells a lane and 7 at the top that drive only functional SRAM
+  inputs are tested neither by scan nor by BIST.
 - OpenRCX stops with signal 11 on some routed tops unless a few nets are
   routed again (`flow/roi_top/rcx_search.py`); the tree builder can leave a
   cloned clock gate's clock input open (`flow/roi_top/clock_gate_clones.tcl`
@@ -96,7 +110,7 @@ a link to a folder under `/var/cache` and is not committed.
 | `make top-eco` | The top's own work on its routed database, finished to GDS in `build/roi_top/eco` |
 | `make signoff-lane`, `make signoff-top` | `signoff run` on the final database of a level |
 | `make flat-timing`, `make level-checks`, `make netlist-sims`, `make strict-antenna` | The project's own checks on the final databases, GDS and sign-off outputs |
-| `make handoff` | The hand-off views in `build/handoff` (`doc/integration.rst`) |
+| `make handoff`, `make handoff-check` | The hand-off views in `build/handoff` (`doc/integration.rst`), read back; their arcs against the top's sign-off reports |
 | `python3 model/gen_vectors.py` | Regenerates the bench vectors in `tb/vectors` from the reference model |
 
 ## Contents
