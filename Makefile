@@ -488,6 +488,10 @@ flat-timing:
 	$(PYTHON) tests/cases/flat_timing.py --out $(FLAT_OUT) --require-met
 	$(PYTHON) tests/cases/clock_insertion.py --out $(FLAT_OUT) --reuse --require-met
 
+# five worst setup and hold endpoints of every mode, on sign-off's outputs
+worst-paths:
+	$(PYTHON) tests/cases/worst_paths.py --signoff $(SIGNOFF_OUT) --out build/worst_paths
+
 # chains, hold buffers and utilization of each level's final database
 level-checks:
 	$(PYTHON) tests/cases/level_checks.py --level lane --out $(LEVELS_OUT) --require-met
@@ -670,6 +674,6 @@ top-clean:
 # 'signoff' is also a folder, so that make would take it as built without this
 .PHONY: signoff ci ci-function lane top lane-report lane-views lane-views-final lane-picture lane-gate lane-check lane-early lane-ci \
         top-report top-picture top-gate top-check top-early signoff-lane signoff-top flat-timing \
-        level-checks netlist-sims strict-antenna bist-rtl handoff handoff-check lane-clean top-clean
+        level-checks worst-paths netlist-sims strict-antenna bist-rtl handoff handoff-check lane-clean top-clean
 
 FORCE:

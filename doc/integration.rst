@@ -113,12 +113,14 @@ VSS     south   1013.0 to 1313.0, 3029.0 to 3329.0, 5045.0 to 5345.0
 VSS     north   781.2 to 1256.8, 2747.7 to 3299.9, 4790.8 to 5266.4
 ======= ======= ================================================
 
-The block draws 395.2 mW in the full-rate workload and 383.3 mW in an
+The block draws 395.2 mW in the full-rate workload and 382.9 mW in an
 all-bank BIST run at the typical corner (top-24), which is about 330 mA at
 1.2 V in each rail, or 55 mA a tap if a rail's six taps share it equally (an
-estimate). The block's own static drop is 0.57% at the top and 0.09% in a
-lane (top-24, lane-20), against the specification's share of 1.0% and 0.6%.
-The chip's drop up to the taps comes on top.
+estimate). The block's own static drop is 0.57% on VDD and 0.55% on VSS at
+the top, and 0.09% on each rail in a lane (top-24, lane-20), against the
+specification's shares of 1.0% and 0.6%. Added over both levels at 1.25
+times the workload it is 0.835% on VDD and 0.795% on VSS (specification,
+section 10.1). The chip's drop up to the taps comes on top.
 
 5. Clocks
 =========

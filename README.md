@@ -110,6 +110,7 @@ a link to a folder under `/var/cache` and is not committed.
 | `make top-eco` | The top's own work on its routed database, finished to GDS in `build/roi_top/eco` |
 | `make signoff-lane`, `make signoff-top` | `signoff run` on the final database of a level |
 | `make flat-timing`, `make level-checks`, `make netlist-sims`, `make strict-antenna` | The project's own checks on the final databases, GDS and sign-off outputs |
+| `make worst-paths` | The five worst setup and hold endpoints of every mode of both levels (`runs/closure-01.rst`) |
 | `make handoff`, `make handoff-check` | The hand-off views in `build/handoff` (`doc/integration.rst`), read back; their arcs against the top's sign-off reports |
 | `python3 model/gen_vectors.py` | Regenerates the bench vectors in `tb/vectors` from the reference model |
 
