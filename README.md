@@ -27,15 +27,15 @@ sign-off run recorded in `runs/closure-01.rst` (commit a069505).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clocks | `clk` 115 MHz (8.695 ns), 25 MHz in shift; `tck` 20 MHz | constrained as such in every mode at both levels | lane-20, top-24 |
-| Setup, slow corner, every mode | 0 ns | lane +0.087 ns (func, capture, bist), +16.17 ns (shift); top +0.161 ns (func, capture, bist, tap), +4.09 ns (shift) | lane-20, top-24 |
-| Hold, slow and fast corners, every mode | 0 ns | lane +0.167 ns slow, +0.029 ns fast; top +0.120 ns slow, +0.060 ns fast | lane-20, top-24 |
+| Setup, every mode, at the slow, typical and fast corners | 0 ns (the target is the slow corner) | lane +0.087, +0.763, +0.901 ns (func, capture and bist alike; shift +16.17 ns at slow); top +0.161, +2.102, +2.717 ns (func, capture, bist and tap alike; shift +4.09 ns at slow) | lane-20, top-24 |
+| Hold, every mode, at the slow, typical and fast corners | 0 ns | lane +0.167, +0.090, +0.029 ns; top +0.120, +0.085, +0.060 ns; shift the same within 0.1 ps | lane-20, top-24 |
 | Uncertainty and OCV | setup 0.26 ns, hold 0.05 ns, 5% OCV | applied in every mode and corner | lane-20, top-24 |
 | Port budgets | links 3.1 ns in; downlink and uplink 4.3 ns in and out; TAP 40% of `tck` | met in every mode; port registers within 0.171 ns of the mean clock arrival (limit 0.5 ns) | top-24 |
 | Insertion delay and skew over both levels, every mode | 5.1 ns, 0.6 ns | 4.456 ns, 0.422 ns at the slow corner; 2.060 ns, 0.310 ns at the fast | top-24 with lane-20, `make flat-timing` |
 | Flat timing over both levels | 0 ns | setup +0.087 ns; hold +0.029 ns at the fast corner, every mode | top-24 with lane-20 |
 | Chain balance | within 2% at each level | lane 8 chains of 896 to 897 flops (0.11%); top 4 of 759 (0%) | lane-20, top-24 |
 | Hold-buffer area | under 10% of cell area | lane 0.37%, top 1.81% | lane-20, top-24 |
-| Static IR drop per rail at 1.25 times the heavier load, both levels added | 2% | VDD 0.835%, VSS 0.795% (workload, the heavier; spec section 10.1) | top-24 with lane-20 |
+| Static IR drop per rail at 1.25 times the heavier load, both levels added | 2% per rail | top VDD 0.573%, VSS 0.549%; lane VDD 0.094%, VSS 0.087% (full-rate workload, the heavier at both levels); sum times 1.25: VDD 0.835%, VSS 0.795%, the static drop scaled linearly (spec section 10.1) | top-24, lane-20 |
 | Throughput | 1 hit per cycle per lane | 1,000 hits per kcycle per lane, 0 lost | bench `workload`, top-24 |
 | Placed cells against the plan | about 84,000 | 220,967 logic, buffer and clock cells (2.63 times; 262,106 with ties and diodes); spec section 7.2 | lane-20, top-24 |
 | Outline | 5:2, fixed at RTL freeze: top 14,632,000 um2, lane 2,957,000 um2 | top 6048.00 x 2419.20 um (14,631,322 um2); lane 1473.12 x 2007.18 um (2,956,817 um2) | top-24, lane-20 |
