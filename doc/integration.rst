@@ -334,7 +334,9 @@ Bits    Field       Meaning
 
 ``roi_top_tap.stil`` holds the TAP sequences as patterns on ``tck``,
 ``trst_n``, ``tms``, ``tdi`` and ``tdo`` at 20 MHz, with ``clk`` free at
-115 MHz, ``rst_n`` high and ``scan_en`` low. The bist pattern waits 905
+115 MHz, ``rst_n`` high and ``scan_en`` low. The scan_entry pattern is
+annotated ``clk stopped low``, because SCAN_MODE is loaded with ``clk``
+stopped, and the netlist simulation stops it there. The bist pattern waits 905
 ``tck`` periods between start and status, which is 5,200 ``clk`` cycles at
 these rates, and expects done and pass with no failing macro. The netlist
 simulation of BIST (``tests/cases/bist_tap.py``) applies the patterns of the
