@@ -111,6 +111,9 @@ handoff-01.rst      ``make handoff`` on top-24 with lane-20: every view written 
 handoff-02.rst      ``make handoff`` with shift and capture views, read back; the
                     views against sign-off (``make handoff-check``) fail at
                     ``ul_valid`` hold, which the views overstate
+release-02.rst      release 1.0 (9433d81): ``make signoff`` from a fresh clone, every
+                    step passing with the same databases, and ``signoff run
+                    --release`` passing on both levels
 closure-01.rst      sign-off of lane-20 and top-24 with the outline in the locked
                     limits, static IR drop per rail, and the worst endpoints of
                     every mode

@@ -21,8 +21,10 @@ SRAMs in its middle. `runs/lane-20-routed.png` shows one lane alone.
 
 The targets are the specification's. Sign-off figures are extracted, with 5%
 OCV, at the slow corner for setup and the fast corner for hold unless stated.
-Lane figures are of run lane-20 and top figures of run top-24, from the
-sign-off run recorded in `runs/closure-01.rst` (commit a069505).
+Lane figures are of run lane-20 and top figures of run top-24, as release 1.0
+(commit 9433d81) rebuilt them with `make signoff` from a fresh clone into an
+empty build folder, with the same databases and figures
+(`runs/release-02.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,8 +44,18 @@ sign-off run recorded in `runs/closure-01.rst` (commit a069505).
 | Utilization | 52% at floorplan | lane 51.9%, top regions 52.0% at floorplan; after the tree and repairs lane 66.1% (bands 65.4% to 76.0%), top regions 61.1% to 65.5% | lane-20, top-24, `make level-checks` |
 | Channels between partitions | at most 40 um | 39.84 um between each pair of lanes | top-24 |
 | Scan shift, reset and BIST simulations on the final netlists | pass | every chain shifts at both levels; no control output unknown after reset; BIST through the TAP passes clean and finds five faulty macros | top-24 with lane-20, `make netlist-sims` |
-| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of mutants, 70% of control mutants | 12 of 12 runs; top 99.5% and 98.3%, lane 99.2% and 97.9%; top 100% and 85%, lane 90% and 100% | top-24, lane-20 |
-| Sign-off | SIGNOFF PASS at each level | **SIGNOFF PASS roi_lane** (29 checks), **SIGNOFF PASS roi_top** (30 checks) | lane-20, top-24 |
+| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of mutants, 70% of control mutants | 12 of 12 runs; top 99.5% and 98.3%, lane 99.2% and 97.9%; top 100% and 85%, lane 90% to 96.7% (with the load, section 3 of `runs/release-02.rst`) and 100% | top-24, lane-20 |
+| Sign-off | SIGNOFF PASS at each level | **SIGNOFF PASS roi_lane** (29 checks; 30 at the release bars), **SIGNOFF PASS roi_top** (30 checks; 31 at the release bars) | lane-20, top-24, release 1.0 |
+
+## Release
+
+Release 1.0 is commit 9433d81. A fresh clone of it rebuilt both levels with
+`make signoff THREADS=14` in 2 hours 34 minutes, every step passing, and
+`signoff run --release` passed on both levels of that build
+(`runs/release-02.rst`). CI passed on a fresh clone of 9433d81 with an empty
+home in 9.1 minutes. Later commits change only documents, run records, and
+`tests/cases/worst_paths.py` with its target `make worst-paths`, which `make
+signoff` does not run.
 
 ## Status
 
