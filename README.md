@@ -43,7 +43,7 @@ empty build folder, with the same databases and figures
 | Outline | 5:2, fixed at RTL freeze: top 14,632,000 um2, lane 2,957,000 um2 | top 6048.00 x 2419.20 um (14,631,322 um2); lane 1473.12 x 2007.18 um (2,956,817 um2) | top-24, lane-20 |
 | Utilization | 52% at floorplan | lane 51.9%, top regions 52.0% at floorplan; after the tree and repairs lane 66.1% (bands 65.4% to 76.0%), top regions 61.1% to 65.5% | lane-20, top-24, `make level-checks` |
 | Channels between partitions | at most 40 um | 39.84 um between each pair of lanes | top-24 |
-| Scan shift, reset and BIST simulations on the final netlists | pass | every chain shifts at both levels; no control output unknown after reset; BIST through the TAP passes clean and finds five faulty macros | top-24 with lane-20, `make netlist-sims` |
+| Scan shift, reset and BIST simulations on the final netlists | pass | every chain shifts, captures and unloads at both levels, each SRAM model message with its reason (2,052 lane, 9,152 top); no control output unknown after reset; BIST through the TAP passes clean and finds five faulty macros | top-24 with lane-20, `make netlist-sims` |
 | Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of mutants, 70% of control mutants | 12 of 12 runs; top 99.5% and 98.3%, lane 99.2% and 97.9%; top 100% and 85%, lane 90% to 96.7% (with the load, section 3 of `runs/release-02.rst`) and 100% | top-24, lane-20 |
 | Sign-off | SIGNOFF PASS at each level | **SIGNOFF PASS roi_lane** (29 checks; 30 at the release bars), **SIGNOFF PASS roi_top** (30 checks; 31 at the release bars) | lane-20, top-24, release 1.0 |
 
