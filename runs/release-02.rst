@@ -56,8 +56,10 @@ CI (``.ci/run`` with an empty home) passed on a fresh clone of 9433d81 in
 2. Figures against the README
 -----------------------------
 
-Every figure of the README's target table was read again from this run, and
-none moved. The main ones are listed in the table below.
+The figures in the table below were read again from this run, and none
+moved. The README's other figures (the typical corner's slacks, the port
+registers' spread, utilization by band and region, the channels and the
+placed cells) were not read again from it.
 
 =============================================== ====================== ======================
 Figure                                          Release run            README (lane-20,
@@ -105,4 +107,5 @@ random cycles); and the lanes' inputs are not judged for antennas, for want
 of antenna areas in the lane's abstract.
 
 ``make handoff-check`` was not part of the run, and fails on the views'
-hold at ``ul_valid`` as in handoff-02.
+hold at ``ul_valid`` as in handoff-02. It stands in ``signoff/pending`` as
+``handoff_check``, a row added after the release run.

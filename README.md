@@ -62,8 +62,10 @@ signoff` does not run.
 Closed:
 
 - Both levels are signed off within the frozen outline, and every check of
-  the project's own passes. `signoff/pending` and `tb/pending` are empty and
-  removed.
+  the project's own that `make signoff` runs passes. `tb/pending` is empty
+  and removed. `signoff/pending` holds one row, `handoff_check`: the
+  hand-off views against sign-off, which `make signoff` does not run (see
+  Open).
 - The RTL is frozen at fd8ca6b. Scripts for every stage from synthesis to
   the ECOs rebuild both levels with `make signoff`.
 - Hand-off views for chip integration (`make handoff`, `doc/integration.rst`):
