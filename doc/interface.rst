@@ -140,7 +140,7 @@ Port          Dir  Width Clock    Function
 ``tck``       in   1     (clock)  20 MHz test clock, asynchronous to ``clk``
 ``tms``       in   1     tck rise mode select
 ``tdi``       in   1     tck rise data in
-``tdo``       out  1     tck fall data out, low after ``trst_n``
+``tdo``       out  1     tck fall data out, low from the assertion of ``trst_n``
 ``trst_n``    in   1     async    TAP reset, active low
 ============= ==== ===== ======== =============================================
 
@@ -307,7 +307,9 @@ copied or a TIME_SET or reset ends it.
 
 The instruction register is 4 bits wide and captures 0101 in Capture-IR,
 shifted out bit 0 first. Test-Logic-Reset, entered by ``trst_n`` or by five
-rising ``tck`` edges with TMS high, selects IDCODE. A new instruction takes
+rising ``tck`` edges with TMS high, selects IDCODE at once on ``trst_n``, and
+at the falling ``tck`` edge in Test-Logic-Reset when it is entered by TMS. A
+new instruction takes
 effect on the falling ``tck`` edge in Update-IR. The codes are listed in the
 table below, and every other code selects BYPASS.
 
@@ -427,7 +429,8 @@ Run-Test/Idle.
 Let B be the cycle in which the ``clk`` domain first samples the BIST_RUN
 level high, which is the cycle of the Update-IR falling edge or the next one.
 The top holds its function in reset from B+3 and the lanes from B+5, as for
-``rst_n``, and the links and the downlink ignore their words. The engines run
+``rst_n``, and the links and the downlink ignore their words. A run that
+starts when ``rst_n`` ends has B = F'+1. The engines run
 the 5,120 operations of every macro in parallel, and done is set in B+5,134.
 It reaches the TAP two rising ``tck`` edges later, about 12 ``clk`` cycles,
 so the wait of 5,200 ``clk`` cycles before BIST_STATUS (specification section
@@ -717,7 +720,10 @@ directed simulations that are not part of the testbench.
        forever. Frames resume in slice order when ``ul_ready`` returns.
      - ``stall`` (1,150 cycles low, end queues full)
    * - A drop counted in the cycle its count is cleared
-     - The cleared count restarts at the drops of that cycle, which are
-       reported with the next slice of that ring position (specification
-       section 4.3).
+     - The cleared count restarts at the drops that enter it in that cycle,
+       which are reported with the next slice of that ring position. A drop
+       enters the count in the FIFO write for a full FIFO and two cycles
+       after its classification otherwise, so a drop decided one or two
+       cycles before the clear is reported with the next slice of that ring
+       position (specification section 4.3).
      - ``stall`` (lanes 1 and 2), checked through the drop totals

@@ -114,9 +114,11 @@ Bits      Field           Meaning
 33        restart         first frame after a time-base set
 32        downlink_error  a packet was dropped or a table command rejected
                           since the previous header
-31:28     overflow        per lane: the slice found its slot in use, and all
-                          its hits in that lane were dropped
-27:24     uncorrectable   per lane: a double error dropped a stored word
+31:28     overflow        per lane, lane L at bit 28+L: the slice found its
+                          slot in use, and all its hits in that lane were
+                          dropped
+27:24     uncorrectable   per lane, lane L at bit 24+L: a double error dropped
+                          a stored word
 23:0      drops           per lane, 6 bits each (lane L at 6L+5:6L): hits
                           dropped by that lane while its time base was in this
                           slice, saturating at 63
@@ -228,9 +230,11 @@ length), which leaves 4 of the 16 slots for readout and uplink backlog.
 
 Each link is registered at the lane's pins. A link whose enable bit is clear
 is ignored. In the next cycle the word is written into its link's 8-word
-FIFO. A word that finds its FIFO holding 8 words is dropped and counted. In
-every cycle the merge takes one word from a non-empty FIFO, searching in link
-order from the link after the one last served (link 0 first after reset). A
+FIFO. A word that finds its FIFO holding 8 words is dropped and counted, even
+when the merge takes a word from that FIFO in the same cycle. In every cycle
+the merge takes one word from a non-empty FIFO, searching in link order from
+the link after the one last served (link 0 first after reset and after a
+time-base set). A
 word can be merged in the cycle after it was written. The merged word is
 classified in the cycle after the merge.
 
@@ -260,11 +264,14 @@ count in the bank before the write.
 ---------------
 
 Every dropped hit or copy (FIFO full, early, late, overflow slice, no bank)
-adds one to a 6-bit saturating count chosen by ``K mod 16``, where K is the
-lane's slice number in the cycle of the drop. The count is read and cleared
-when the end of a slice with the same ring position is sent, and reported in
-that slice's frame. A drop in the same cycle as the clear is kept in the new
-count. Words removed by the sorter as duplicates are not drops.
+adds one to a 6-bit saturating count chosen by ``K mod 16``. K is the lane's
+slice number in the cycle in which the drop is decided, which is the FIFO
+write for a full FIFO and the hit's classification otherwise. A full-FIFO drop
+enters the count in that cycle and any other drop two cycles after its
+classification. The count is read and cleared when the end of a slice with
+the same ring position is sent, and reported in that slice's frame. A drop
+that enters the count in the cycle of the clear is kept in the new count.
+Words removed by the sorter as duplicates are not drops.
 
 4.4 Banks
 ---------
@@ -278,8 +285,9 @@ registered next to the macro with no logic in between.
 -----------
 
 Slices are read strictly in order from the first slice after reset or a
-time-base set. The readout starts slice r once it is aged, no earlier slice is
-still being inserted into the sorter, and at most one earlier slice is still
+time-base set. The readout starts slice r once it is aged, no earlier than the
+cycle after the lane's time base first shows it aged, when no earlier slice is
+still being inserted into the sorter and at most one earlier slice is still
 draining. If slot r mod 16 is owned by slice r, the readout reads every word
 of the slot in the four banks, two words a cycle at most. Each word is
 corrected (section 2.2), its leading-edge offset in the slice is computed as
