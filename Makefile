@@ -55,9 +55,10 @@ LANE_STAGE_INPUTS_synth     = $(LANE_RTL) designs/roi_lane.json $(LANE_SDC) $(LA
 LANE_STAGE_INPUTS_plan      = flow/roi_lane/floorplan.py
 LANE_STAGE_INPUTS_floorplan = flow/roi_lane/floorplan.tcl flow/roi_lane/keepout.tcl flow/roi_lane/pdn.tcl \
                               flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
-LANE_STAGE_INPUTS_gp        = flow/common/post_global_place.tcl flow/common/scan_stitch.tcl
+LANE_STAGE_INPUTS_gp        = flow/common/post_global_place.tcl flow/common/scan_stitch.tcl flow/common/lockup.tcl
 LANE_STAGE_INPUTS_cts       = flow/common/post_cts.tcl flow/roi_lane/pre_cts.tcl flow/roi_lane/post_cts.tcl \
-                              flow/roi_lane/clock_balance.tcl flow/roi_lane/clock_tree.tcl flow/common/clock_stage.tcl
+                              flow/roi_lane/clock_balance.tcl flow/roi_lane/clock_tree.tcl flow/common/clock_stage.tcl \
+                              flow/common/scan_lockups.tcl flow/common/lockup.tcl
 LANE_STAGE_INPUTS_route     = flow/common/edge_diodes.tcl flow/roi_lane/pre_route.tcl flow/roi_lane/post_grt.tcl \
                               flow/roi_lane/clock_balance.tcl flow/common/clock_stage.tcl
 
@@ -290,10 +291,12 @@ TOP_STAGE_INPUTS_synth     = $(TOP_RTL) design.json $(TOP_SDC) $(TOP_SETTINGS) $
 TOP_STAGE_INPUTS_floorplan = flow/roi_top/floorplan.py flow/roi_top/floorplan.tcl flow/roi_top/rows.tcl \
                              flow/roi_top/pdn.tcl flow/roi_top/topmetal2.tcl flow/roi_top/taps.tcl \
                              flow/common/tracks.tcl flow/common/fastroute.tcl
-TOP_STAGE_INPUTS_gp        = flow/roi_top/interfaces.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+TOP_STAGE_INPUTS_gp        = flow/roi_top/interfaces.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
+                             flow/common/lockup.tcl flow/roi_top/scan_branches.tcl flow/roi_top/cluster_sides.tcl
 TOP_STAGE_INPUTS_cts       = flow/common/post_cts.tcl flow/roi_top/pre_cts.tcl flow/roi_top/open_band.tcl \
                              flow/roi_top/clock_tree.tcl flow/roi_top/clock_balance.tcl flow/roi_top/post_cts.tcl \
-                             flow/common/clock_fanout.tcl flow/common/clock_stage.tcl flow/roi_top/clock_gate_clones.tcl
+                             flow/common/clock_fanout.tcl flow/common/clock_stage.tcl flow/roi_top/clock_gate_clones.tcl \
+                             flow/roi_top/cluster_sides.tcl flow/common/scan_lockups.tcl flow/common/lockup.tcl
 TOP_STAGE_INPUTS_route     = flow/common/edge_diodes.tcl flow/roi_top/pre_route.tcl flow/roi_top/post_grt.tcl
 TOP_STAGE_INPUTS_early     = $(TOP_RTL) rtl/roi_lane.sv design.json $(TOP_SDC) $(TOP_SETTINGS) \
                              flow/common/design_files.py flow/roi_top/lane_ports.py
@@ -491,6 +494,7 @@ flat-timing:
 # five worst setup and hold endpoints of every mode, on sign-off's outputs
 worst-paths:
 	$(PYTHON) tests/cases/worst_paths.py --signoff $(SIGNOFF_OUT) --out build/worst_paths
+	$(PYTHON) tests/cases/worst_paths.py --signoff $(SIGNOFF_OUT) --modes shift --from scan_en --out build/worst_paths/scan_en
 
 # chains, hold buffers and utilization of each level's final database
 level-checks:

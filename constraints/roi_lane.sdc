@@ -28,8 +28,9 @@ switch $roi_mode {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
   }
   shift {
-    # chains shifting at the tester's rate, clock gates open
-    set_case_analysis 1 [get_ports {scan_en test_mode}]
+    # chains shifting at the tester's rate, clock gates open. scan_en is
+    # left free and timed as data at the shift period.
+    set_case_analysis 1 [get_ports test_mode]
   }
   capture {
     # functional paths at speed
@@ -103,8 +104,11 @@ set_input_delay {*}$outside -min $boundary_input_min $boundary_inputs
 set_output_delay {*}$outside -max $boundary_output_max $boundary_outputs
 set_output_delay {*}$outside -min $boundary_output_min $boundary_outputs
 
-# scan and test controls
+# scan and test controls. In shift, scan_en comes from the tester through
+# the top: the top's 40% of the period plus 10% for its wire to the lane.
+set scan_enable_max         [expr {$roi_mode eq "shift" ? 0.50 * $clk_period : $boundary_input_max}]
 set_input_delay  {*}$outside -max $boundary_input_max $test_inputs
+set_input_delay  {*}$outside -max $scan_enable_max    [get_ports scan_en]
 set_input_delay  {*}$outside -min $boundary_input_min $test_inputs
 set_output_delay {*}$outside -max $scan_output_max    $test_outputs
 set_output_delay {*}$outside -min $scan_output_min    $test_outputs

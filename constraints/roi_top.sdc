@@ -42,8 +42,10 @@ switch $roi_mode {
     set_case_analysis 0 $test_mode_pin
   }
   shift {
-    # chains shifting at the tester's rate
-    set_case_analysis 1 [get_ports scan_en]
+    # chains shifting at the tester's rate. scan_en is left free and timed
+    # as data at the shift period: the tester changes it after a shift or
+    # capture edge, and it reaches every scan enable, in the lanes too,
+    # before the next edge.
     # SCAN_MODE loaded, clock gates open
     set_case_analysis 1 $test_mode_pin
   }

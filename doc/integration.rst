@@ -162,8 +162,9 @@ Each view holds the arcs of one mode at one corner, written by
 the final netlist and the top's extraction with the lanes as their views.
 With several corners loaded, the fast view takes the slow corner's
 clock-to-output times. The functional views hold ``scan_en`` and SCAN_MODE
-low. The shift views hold both high and add setup and hold arcs at every
-``scan_in`` port. The capture views hold SCAN_MODE high and ``scan_en`` low.
+low. The shift views hold SCAN_MODE high and time ``scan_en`` as data, so
+they add setup and hold arcs at ``scan_en`` and every ``scan_in`` port. The
+capture views hold SCAN_MODE high and ``scan_en`` low.
 SCAN_MODE only forces the clock gates on, so their arcs equal the functional
 ones. A test-mode view is a library of its own (``roi_top_shift_slow`` and
 so on) with the cell ``roi_top``, so a chip session can load it beside the
@@ -201,7 +202,8 @@ The constraints give each input a driving cell (``sg13g2_buf_4``,
 cell's delay into every arc, so the views are written without it, and each
 input instead gets the transition that the cell gave it at that corner. The
 func, bist and tap constraints are identical. Shift mode clocks ``clk`` at
-40 ns, and capture mode holds SCAN_MODE high with ``scan_en`` low. Each
+40 ns and times ``scan_en`` as data, and capture mode holds SCAN_MODE high
+with ``scan_en`` low. Each
 external delay of the constraints names a register at the mean ``clk``
 arrival as its ``-reference_pin``, so the budgets count from that arrival at
 every corner, as in sign-off.
@@ -441,4 +443,3 @@ a word written in shift.
   (``runs/handoff-02.rst``).
 - The views and the parasitics rest on the kit's nominal extraction rules,
   with sign-off's capacitance scaling as the only corner spread.
-- No mode times ``scan_en`` as data (section 7).

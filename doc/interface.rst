@@ -54,7 +54,7 @@ F+3         The top is in reset and ignores downlink words. ``ul_valid`` is
             low.
 F+5         The lanes are in reset and ignore link words.
 F'+3        The top leaves reset with the time base at 0 and takes downlink
-            words from this cycle.
+            words from this cycle. It takes lane transfers from F'+5.
 F'+5        The lanes leave reset and take link words from this cycle.
 =========== ===================================================================
 
@@ -158,7 +158,7 @@ The scan ports are listed in the table below.
 ============= ==== ===== ======= ==============================================
 Port          Dir  Width Clock   Function
 ============= ==== ===== ======= ==============================================
-``scan_en``   in   1     clk     shift when high, capture when low
+``scan_en``   in   1     clk     shift when high, capture when low, changed 0 to 16 ns after a ``clk`` edge
 ``scan_in``   in   36    clk     chain inputs
 ``scan_out``  out  36    clk     chain outputs
 ============= ==== ===== ======= ==============================================
@@ -166,6 +166,8 @@ Port          Dir  Width Clock   Function
 Chain 8L+i is chain i of lane L, and chains 32 to 35 are the top's
 (specification section 11). Shift and capture need SCAN_MODE as the TAP
 instruction (section 4.3), and ``scan_en`` must be low outside scan shift.
+The next ``clk`` edge, of shift or capture, must come at least 40 ns after
+the edge before a change of ``scan_en``.
 The chains are stitched at scan insertion. In the RTL ``scan_out`` is tied
 low.
 
@@ -343,8 +345,10 @@ Bits    Field                  Value
 
 BIST_STATUS holds the bits given in the table below, bit 0 shifted out first.
 It captures zeros until the BIST done flag has passed the TAP's two-flop
-``tck`` synchronizer. Pass and the failing-macro map are stable once done is
-set, so they need no synchronizer of their own.
+``tck`` synchronizer. Pass and the failing-macro map hold while the
+synchronized done is high, so they need no synchronizer of their own. A new
+run clears them with done, and ``rst_n`` clears done alone, so a capture that
+meets a reset reads the finished status or zeros.
 
 ======= =========== ===========================================================
 Bits    Field       Meaning
@@ -357,7 +361,8 @@ Bits    Field       Meaning
 ======= =========== ===========================================================
 
 The status clears when a run starts and stays after the run ends, until the
-next run or ``rst_n``. A run that ended early leaves all zeros.
+next run or ``rst_n``. After ``rst_n`` it reads zeros until the next run is
+done. A run that ended early leaves all zeros.
 
 4.3 Sequences
 -------------
@@ -698,6 +703,18 @@ directed simulations that are not part of the testbench.
        cycle in which the top is in reset.
      - ``resets`` (between frames at the port), and the BIST start of the
        same run, where the functional reset cuts a frame.
+   * - A lane transfer in flight at a short reset or BIST hold
+     - A lane's reset follows the top's by two cycles, so a lane can still
+       send a transfer on a credit from before the reset or hold. The top
+       takes no lane transfer until two cycles after its own reset or hold
+       ends (F'+5, B'+5), so frames after it carry only later hits.
+     - ``resets`` (two-cycle ``rst_n`` pulses, and BIST_RUN ended by
+       ``trst_n`` 1 to 4 cycles after its Update-IR, each behind a stalled
+       uplink)
+   * - BIST_STATUS captured while ``rst_n`` clears the status
+     - ``rst_n`` clears done alone, so the capture reads the finished status
+       or zeros, never done without pass.
+     - ``resets`` (captures 9 to 14 cycles after ``rst_n`` falls)
    * - ``trst_n`` during traffic
      - Only the TAP is reset. Traffic continues unless BIST was running, which
        then ends as above.

@@ -369,7 +369,11 @@ cycle and later are kept.
 ``rst_n`` is synchronized by a two-flop synchronizer and registered once more
 to give the top's synchronous reset. A further register gives each lane's
 reset, so the lanes leave reset two cycles after the top, in step with the
-time base that they see.
+time base that they see. The lanes' functional reset follows the top's reset
+and BIST hold two cycles late, so until it acts a lane can still launch a
+transfer on a credit given before them. The top therefore takes no lane
+transfer and no table-applied flag until two cycles after its own reset or
+hold ends.
 
 5.2 Table and configuration broadcast
 -------------------------------------
@@ -446,7 +450,11 @@ BYPASS         1111   1 bit
 The IDCODE is 0x152A1001 (version 1, part number 0x52A1, with the manufacturer
 field left at zero for the chip to assign). BIST_STATUS captures
 ``{done, pass, fail[17:0]}`` with bit 0 shifted out first, and captures zeros
-until the done flag has passed its synchronizer. Loading BIST_RUN starts a new
+until the done flag has passed its synchronizer. The synchronizer still shows
+done for up to two ``tck`` edges after it falls, and pass and the
+failing-macro map must not change then. A new run clears them together with
+done, since BIST_STATUS can be captured only after a later instruction scan,
+while ``rst_n`` clears done alone. Loading BIST_RUN starts a new
 run, and to run again it must first be replaced by another instruction.
 Loading another instruction, or a TAP reset, ends the run and releases the
 functional logic, whether or not the run had finished, and the status stays
@@ -465,7 +473,9 @@ Reset          Effect
 ============== ==================================================================
 ``rst_n``      Every clk-domain register returns to its reset value: time base,
                rings, FIFOs, tables, configuration, frame buffer pointers and
-               BIST results. The TAP is unaffected. The reset acts from the
+               the BIST done flag, so BIST_STATUS then captures zeros. Pass
+               and the failing-macro map are kept, unseen, until the next run
+               clears them (section 5.7). The TAP is unaffected. The reset acts from the
                third clock edge after ``rst_n`` falls, through its
                synchronizer, and from then until it is released no link word
                or downlink word is taken and ``ul_valid`` is low.
@@ -839,14 +849,22 @@ workload power, and 0.092% and 0.083% in the lane.
 
 Scan is full scan with synchronous resets: eight chains per lane and four at
 the top, balanced within 2% of each other at each level. Chains never cross a
-partition. Each chain is stitched in placement order within a clock-gate
-branch, with a lockup latch (``sg13g2_dllrq_1``) where it moves to another
-branch and at its end. Chain 8L+i is chain i of lane L, and chains 32 to 35
-are the top's. TAP flops are not scanned.
+partition. Each chain is stitched in placement order, and a lockup latch
+(``sg13g2_dllrq_1``) stands wherever it passes from one clock branch to
+another and at its end. The branches are the clock gates' outputs, the three
+band taps of a lane and the five register clusters of the top. A lockup latch
+is clocked by the branch of the flop before it and is open while that clock
+is low. The top's chains are stitched cluster by cluster. Chain 8L+i is chain
+i of lane L, and chains 32 to 35 are the top's. TAP flops are not scanned.
 
 Scan mode is entered by loading SCAN_MODE in the TAP. The tester then drives
-``scan_en`` and ``clk``. Memory BIST is started by loading BIST_RUN and read
-by loading BIST_STATUS once the run has had 5,200 clk cycles.
+``scan_en`` and ``clk``. ``scan_en`` changes no earlier than a ``clk`` edge
+and at most 16 ns (40% of the shift period) after it, and the next edge, of
+shift or capture, comes at least one shift period (40 ns) after the edge
+before the change. Shift mode times ``scan_en`` as data within this budget,
+from the port to the scan enable of every scan flop in the top and the
+lanes. Memory BIST is started by loading BIST_RUN and read by loading
+BIST_STATUS once the run has had 5,200 clk cycles.
 
 11.1 SRAMs in shift and capture
 -------------------------------

@@ -43,6 +43,7 @@ TAP_BYPASS = 3
 TAP_STATUS = 4
 TAP_PAUSE = 5
 TAP_THROUGH = 6
+TAP_RACE = 7
 
 IR_IDCODE = 0x1
 IR_SCAN_MODE = 0x4
@@ -69,6 +70,14 @@ FAULT_FOREVER = 0x7FFFFFFF
 IR_EFFECT = (45, 66, 100)
 TRST_EFFECT = (0, 6, 30)
 RESET_RISE = 20
+
+# The bench's clk half period of 4.3475 ns is rounded to 4.348 ns at its 1 ps
+# precision, so cycle c begins at 4,348 + 8,696c ps. tck rises first at 28.7 ns.
+CLK_HALF_PS = 4348
+CLK_PERIOD_PS = 2 * CLK_HALF_PS
+TCK_RISE_PS = 28700
+TCK_PERIOD_PS = 50000
+EDGE_MARGIN_PS = 500
 
 
 # -----------------------------------------------------------------------------
@@ -121,8 +130,8 @@ class Scenario:
         self.ready[cycle] = level
         self.control(cycle, CTL_UL_READY, level)
 
-    def tap(self, cycle, action, instruction=0, status=0):
-        self.control(cycle, CTL_TAP, action | instruction << 4 | status << 8)
+    def tap(self, cycle, action, instruction=0, status=0, gap=0):
+        self.control(cycle, CTL_TAP, action | instruction << 4 | status << 8 | gap << 28)
 
     def reset_pulse(self, fall, rise):
         self.stimulus.reset_level(fall, 0)
@@ -138,6 +147,11 @@ class Scenario:
         self.releases.append((release + effect[0], release + effect[1], release + effect[2]))
         self.stimulus.bist_reset(model_start, release + effect[1])
         return release + effect[2]
+
+    # a hold whose first and last cycles at the top are known exactly
+    def bist_hold(self, first, last):
+        self.releases.append((last + 1,) * 3)
+        self.stimulus.bist_reset(first, last + 1)
 
     def send(self, cycle, words, gap=0):
         for word in words:
@@ -374,6 +388,30 @@ class Scenario:
             for frame in epoch.frames:
                 total += frame.drops[lane]
         return total
+
+
+# -----------------------------------------------------------------------------
+# Bench clock grid
+# -----------------------------------------------------------------------------
+def cycle_begin(cycle):
+    return CLK_HALF_PS + CLK_PERIOD_PS * cycle
+
+
+def cycle_at(time):
+    return (time - CLK_HALF_PS - 1) // CLK_PERIOD_PS
+
+
+def clear_of_clk(time):
+    phase = (time - CLK_HALF_PS) % CLK_PERIOD_PS
+    return EDGE_MARGIN_PS <= phase <= CLK_PERIOD_PS - EDGE_MARGIN_PS
+
+
+# first tck falling edge of a TAP action stamped in this cycle
+def tap_first_fall(stamp):
+    begin = cycle_begin(stamp + 1)
+    first = TCK_RISE_PS + TCK_PERIOD_PS // 2
+    fall = first + ((begin - first) // TCK_PERIOD_PS + 1) * TCK_PERIOD_PS
+    return fall if fall - begin >= EDGE_MARGIN_PS else None
 
 
 # -----------------------------------------------------------------------------
@@ -924,8 +962,81 @@ def run_downlink():
     return model
 
 
+# A lane transfer launched while the top is already in reset must not be
+# taken once the top is out of it, also when the reset or BIST hold lasts only
+# a few cycles. Twelve slices of bypassed traffic are held behind a stalled
+# uplink, so that the lanes still have transfers to send when the short reset
+# or hold comes. No word follows it, so the frames after it are empty.
+SHORT_TRAFFIC = 618
+SHORT_QUIET = 700
+
+
+def stalled_traffic(s, start, stall):
+    s.plan_timeline()
+    s.send(start, config_packet(0xFFFF, 1))
+    stop = start + 10 + SHORT_TRAFFIC
+    s.traffic(start + 10, stop, 0.5, age=(5, 300))
+    s.set_ready(stop, 0)
+    return stop + stall
+
+
+def short_reset_round(s, start, stall):
+    fall = stalled_traffic(s, start, stall)
+    s.reset_pulse(fall, fall + 2)
+    s.set_ready(fall + 4, 1)
+    return fall + 2 + SHORT_QUIET
+
+
+# BIST_RUN is loaded and trst_n falls in the cycle offset after the one in
+# which the instruction updates, so that the clk domain samples BIST_RUN high
+# in exactly that many cycles.
+def short_hold_round(s, start, stall, offset, tap_reset):
+    hold = stalled_traffic(s, start, stall)
+    steps = 10 if tap_reset else 9
+    stamp = hold - 62
+    while True:
+        fall = tap_first_fall(stamp)
+        if fall is not None and clear_of_clk(fall + steps * TCK_PERIOD_PS):
+            break
+        stamp += 1
+    update = cycle_at(fall + steps * TCK_PERIOD_PS)
+    trst = update + offset
+    s.tap(stamp, TAP_IR, IR_BIST_RUN)
+    s.control(trst, CTL_TRST_N, offset << 8)
+    s.control(trst + 20, CTL_TRST_N, 1)
+    s.bist_hold(update + 3, trst + 2)
+    s.set_ready(trst + 2, 1)
+    return trst + SHORT_QUIET
+
+
+# After a passing run, a BIST_STATUS scan captures gap cycles after rst_n is
+# first sampled low, while the reset clears the status. The capture is the
+# rising tck edge in Capture-DR, the third of the scan.
+PASS_STATUS = 0b11 << 18
+
+
+def status_race(s, start, gap):
+    release = start + 5300
+    s.bist(start, release)
+    s.tap(start, TAP_IR, IR_BIST_RUN)
+    s.tap(release, TAP_STATUS, status=PASS_STATUS)
+    stamp = release + 300
+    while True:
+        fall = tap_first_fall(stamp)
+        if fall is not None and clear_of_clk(fall + 5 * TCK_PERIOD_PS // 2):
+            break
+        stamp += 1
+    capture = cycle_at(fall + 5 * TCK_PERIOD_PS // 2)
+    s.tap(stamp, TAP_RACE, status=PASS_STATUS, gap=gap)
+    s.reset_pulse(capture - gap, capture - gap + 4)
+    s.tap(stamp + 300, TAP_STATUS, status=0)
+    return stamp + 600
+
+
 def run_resets():
-    s = Scenario("resets", 8200, seed=1111)
+    # the run's end is set once the rounds are placed
+    s = Scenario("resets", 60000, seed=1111)
+    first_end = 8200
     trst_low = 900
     reset_fall = 2100
     reset_rise = 2130
@@ -966,11 +1077,40 @@ def run_resets():
     s.tap(trst_bist + 300, TAP_STATUS, status=0)
     bist_release = s.releases[0]
     s.send(bist_release[2] + 10, config_packet(0xFFFF, 1))
-    robust_traffic(s, bist_release[2] + 5, s.end - 600, 0.12, bist_release)
+    robust_traffic(s, bist_release[2] + 5, first_end - 600, 0.12, bist_release)
+
+    # BIST_STATUS captured while rst_n clears it
+    races = (9, 11, 12, 14)
+    cycle = first_end
+    for gap in races:
+        cycle = status_race(s, cycle, gap)
+
+    # Two-cycle rst_n pulses and BIST holds of one to four cycles follow a
+    # reset, so that their traffic does not depend on when BIST ended. Whether
+    # a lane has a transfer on its way when the top enters reset depends on the
+    # phase of the credit, so each case runs twice. The last rst_n round comes
+    # with the frame rings full.
+    rng = random.Random(2113)
+    offsets = (1, 2, 3, 4) * 2
+    stalls = [rng.randint(50, 150) for _ in range(2)] + [rng.randint(1000, 1500)]
+    for stall in stalls:
+        cycle = short_reset_round(s, cycle, stall)
+    for index, offset in enumerate(offsets):
+        cycle = short_hold_round(s, cycle, rng.randint(50, 150), offset, tap_reset=index > 0)
+    s.end = s.stimulus.end_cycle = cycle
     model = s.finish()
-    require(len(model.epochs) == 3, "resets: %d epochs" % len(model.epochs))
+
+    short_first = 3 + 2 * len(races)
+    short_count = len(stalls) + len(offsets)
+    require(len(model.epochs) == short_first + short_count, "resets: %d epochs" % len(model.epochs))
     first_frame = model.epochs[1].frames[0]
     require(first_frame.drops == [1, 1, 1, 1], "resets: first-cycle words give %s" % first_frame.drops)
+    for epoch in model.epochs[short_first - 1:short_first - 1 + short_count]:
+        held = [frame for frame in epoch.frames if frame.deadline == 0 and any(frame.lane_hits)]
+        require(held, "resets: no hits held at the short reset ending epoch %d" % epoch.index)
+    for epoch in model.epochs[short_first:]:
+        require(len(epoch.frames) >= 2 and not any(any(frame.lane_hits) for frame in epoch.frames[:2]),
+                "resets: first frames of epoch %d" % epoch.index)
     return model
 
 

@@ -85,16 +85,18 @@ module roi_top
   // ---------------------------------------------------------------------------
   logic             rst;
   logic             rst_func;
+  logic             lane_settle;
   logic [LANES-1:0] lane_rst;
   logic             bist_hold;
 
   top_reset u_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .bist_hold (bist_hold),
-    .rst       (rst),
-    .rst_func  (rst_func),
-    .lane_rst  (lane_rst)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .bist_hold   (bist_hold),
+    .rst         (rst),
+    .rst_func    (rst_func),
+    .lane_settle (lane_settle),
+    .lane_rst    (lane_rst)
   );
 
   // ---------------------------------------------------------------------------
@@ -193,6 +195,7 @@ module roi_top
     .tbl_commit_slice   (tbl_commit_slice),
     .cfg_link_enable    (cfg_link_enable),
     .cfg_roi_bypass     (cfg_roi_bypass),
+    .lane_settle        (lane_settle),
     .lane_applied       (lane_applied),
     .error_take         (error_take),
     .downlink_error     (downlink_error)
@@ -420,6 +423,7 @@ module roi_top
   top_frame_build u_frame_build (
     .clk           (clk),
     .rst           (rst_func),
+    .lane_settle   (lane_settle),
     .lane_valid    (lane_valid),
     .lane_hit      (lane_hit),
     .lane_end      (lane_end),

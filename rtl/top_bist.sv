@@ -128,18 +128,17 @@ module top_bist
     end
   end
 
-  // results stay after the run ends and clear when the next one starts
+  // Results stay after the run ends and clear when the next one starts. The
+  // TAP sees done up to two tck edges after it falls and captures pass and
+  // fail with it, so rst clears done alone. A new run clears all three, since
+  // BIST_STATUS needs another instruction scan before its next capture.
   always_ff @(posedge clk) begin
     if (rst) begin
       fb_fail     <= '0;
       status_done <= 1'b0;
-      status_pass <= 1'b0;
-      status_fail <= '0;
     end else if (run && !run_started) begin
       fb_fail     <= '0;
       status_done <= 1'b0;
-      status_pass <= 1'b0;
-      status_fail <= '0;
     end else if (run) begin
       fb_fail <= fb_fail | fb_mismatch;
 
@@ -147,9 +146,17 @@ module top_bist
       // their flags are taken only once every engine is done.
       if (!status_done && all_done) begin
         status_done <= 1'b1;
-        status_fail <= {fb_fail, lane_fail};
-        status_pass <= ({fb_fail, lane_fail} == '0);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run && !run_started && !rst) begin
+      status_pass <= 1'b0;
+      status_fail <= '0;
+    end else if (run && !rst && !status_done && all_done) begin
+      status_fail <= {fb_fail, lane_fail};
+      status_pass <= ({fb_fail, lane_fail} == '0);
     end
   end
 

@@ -11,7 +11,8 @@ module top_frame_build
   input  logic                                clk,
   input  logic                                rst,
 
-  // lane transfers
+  // lane transfers, ignored while the lanes' reset settles
+  input  logic                                lane_settle,
   input  logic [LANES-1:0]                    lane_valid,
   input  logic [LANES-1:0]                    lane_hit,
   input  logic [LANES-1:0]                    lane_end,
@@ -121,7 +122,7 @@ module top_frame_build
   logic [WORD_DATA_W-1:0]  taken_word [LANES];
   logic [END_W-1:0]        taken_end_info [LANES];
 
-  assign queue_push = lane_valid & {LANES{!flush_block}};
+  assign queue_push = lane_valid & {LANES{!flush_block && !lane_settle}};
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_store
     entry_t                 store [QUEUE_DEPTH];

@@ -10,6 +10,7 @@ module top_reset
   input  logic             bist_hold,
   output logic             rst,
   output logic             rst_func,
+  output logic             lane_settle,
   output logic [LANES-1:0] lane_rst
 );
 
@@ -34,5 +35,18 @@ module top_reset
   always_ff @(posedge clk) begin
     lane_rst <= {LANES{rst}};
   end
+
+  // lane settling
+  // A lane's functional reset follows rst_func two cycles late, and until it
+  // acts the lane can still launch a transfer on a ready given before the
+  // top's reset or BIST hold. The top ignores the lanes for two cycles after
+  // its own reset or hold ends.
+  logic [1:0] func_history;
+
+  always_ff @(posedge clk) begin
+    func_history <= {func_history[0], rst_func};
+  end
+
+  assign lane_settle = |func_history;
 
 endmodule

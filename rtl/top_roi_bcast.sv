@@ -31,6 +31,7 @@ module top_roi_bcast
   output logic                      cfg_roi_bypass,
 
   // from the lanes
+  input  logic                      lane_settle,
   input  logic [LANES-1:0]          lane_applied,
 
   // downlink error flag for the next frame header
@@ -88,7 +89,7 @@ module top_roi_bcast
       applied_seen   <= '0;
       commit_pending <= 1'b0;
     end else begin
-      applied <= lane_applied;
+      applied <= lane_applied & {LANES{!lane_settle}};
       if (commit && !commit_pending) begin
         commit_pending <= 1'b1;
         applied_seen   <= '0;

@@ -115,8 +115,8 @@ module top_tap
   // ---------------------------------------------------------------------------
   // Data registers
   // ---------------------------------------------------------------------------
-  // Pass and fail only change while done is low, so they are read once the
-  // synchronized done is seen.
+  // Pass and fail hold while the synchronized done is high (top_bist.sv), so
+  // they are captured with it.
   sync_bit #(
     .STAGES (2)
   ) u_done_sync (

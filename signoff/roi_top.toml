@@ -131,7 +131,7 @@ reason = "the BIST_RUN level enters u_bist through a two-flop sync_bit, and the 
 scheme = "qualified"
 from   = ["u_bist.status_pass", "u_bist.status_fail"]
 to     = ["u_tap.dr_shift"]
-reason = "pass and fail change only while done is low, and the TAP captures them only once the synchronized done is high"
+reason = "the TAP captures pass and fail only while the synchronized done is high; rst_n clears done alone, and a new run clears them with done only while BIST_RUN, not BIST_STATUS, is the instruction"
 
 [[crossing]]
 scheme = "other"

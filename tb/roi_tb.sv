@@ -13,7 +13,7 @@ module roi_tb;
   localparam int STIM_DEPTH  = 65536;
   localparam int EXP_DEPTH   = 32768;
   localparam int MAX_FRAMES  = 4096;
-  localparam int MAX_EPOCHS  = 16;
+  localparam int MAX_EPOCHS  = 32;
   localparam int MAX_EVENTS  = 1024;
   localparam int MAX_TAP     = 64;
   localparam int MAX_TWINS   = 8;
@@ -41,6 +41,7 @@ module roi_tb;
   localparam logic [3:0] TAP_STATUS  = 4'h4;
   localparam logic [3:0] TAP_PAUSE   = 4'h5;
   localparam logic [3:0] TAP_THROUGH = 4'h6;
+  localparam logic [3:0] TAP_RACE    = 4'h7;
 
   localparam logic [7:0] EXP_EPOCH   = 8'h01;
   localparam logic [7:0] EXP_FRAME   = 8'h02;
@@ -519,6 +520,10 @@ module roi_tb;
             if (argument[0] == 1'b0 && scan_mode_loaded) begin
               fail("trst_n pulled with SCAN_MODE loaded and clk running");
             end
+            if (argument[15:8] != 8'd0 && (!bist_active || cycle - bist_start != int'(argument[15:8]))) begin
+              fail($sformatf("vector timing: trst_n falls %0d cycles after the BIST_RUN update, planned %0d",
+                             cycle - bist_start, argument[15:8]));
+            end
             if (argument[0] == 1'b0) begin
               scan_mode_loaded = 1'b0;
               tap_in_reset = 1'b1;
@@ -989,12 +994,24 @@ module roi_tb;
   // ---------------------------------------------------------------------------
   // TAP
   // ---------------------------------------------------------------------------
+  int capture_cycle;
+  bit capture_next;
+
+  initial begin
+    capture_cycle = 0;
+    capture_next = 1'b0;
+  end
+
   // one tck period from a falling edge to the next
   task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
     tms = tms_value;
     tdi = tdi_value;
     @(posedge tck);
     tdo_value = tdo;
+    if (capture_next) begin
+      capture_cycle = cycle;
+      capture_next = 1'b0;
+    end
     @(negedge tck);
   endtask
 
@@ -1080,6 +1097,9 @@ module roi_tb;
     data_out = '0;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
+
+    // the register captures on the rising edge that leaves Capture-DR
+    capture_next = 1'b1;
     tap_step(1'b0, 1'b0, unused);
     for (int i = 0; i < length; i++) begin
       tap_shift(i == length - 1, i == pause_at, data_in[i], data_out[i]);
@@ -1152,6 +1172,22 @@ module roi_tb;
     end
   endtask
 
+  // A capture that races the rst_n clearing of the status may see the status
+  // of the run or zeros, never a mixture of the two.
+  task automatic tap_status_race(input int gap, input logic [BIST_STATUS_W-1:0] run_status);
+    logic [63:0] value;
+    tap_scan_dr(BIST_STATUS_W, 64'h0, value);
+    if (capture_cycle - reset_fall != gap) begin
+      fail($sformatf("vector timing: BIST_STATUS captured %0d cycles after rst_n fell, planned %0d",
+                     capture_cycle - reset_fall, gap));
+    end else if (value[BIST_STATUS_W-1:0] != run_status && value[BIST_STATUS_W-1:0] != '0) begin
+      fail($sformatf("BIST status %05h captured %0d cycles after rst_n fell, expected %05h or 00000",
+                     value[BIST_STATUS_W-1:0], gap, run_status));
+    end else begin
+      $display("BENCH note: BIST status %05h captured %0d cycles after rst_n fell", value[BIST_STATUS_W-1:0], gap);
+    end
+  endtask
+
   task automatic tap_action(input logic [43:0] argument);
     logic [BIST_STATUS_W-1:0] status;
     case (argument[3:0])
@@ -1179,6 +1215,9 @@ module roi_tb;
       end
       TAP_THROUGH: begin
         tap_check_through(argument[7:4], argument[8 +: BIST_STATUS_W]);
+      end
+      TAP_RACE: begin
+        tap_status_race(int'(argument[35:28]), argument[8 +: BIST_STATUS_W]);
       end
       TAP_STATUS: begin
         tap_read_bist_status(status);

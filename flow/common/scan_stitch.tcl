@@ -16,18 +16,38 @@ set tie_master [$db findMaster sg13g2_tiehi]
 # Scan flops by clock branch
 # ------------------------------------------------------------------------------
 
-set branches [dict create]
+source $::env(FLOW_COMMON)/lockup.tcl
+
+# A level whose clock tree splits one clock net into branches by place
+# (SCAN_BRANCH_TCL) names each flop's coming branch, so that chains follow
+# the branches; the name is kept on the flop (property scan_branch) for the
+# tree step. Chains still cross branches where they must, and the tree step
+# puts a lockup latch there (scan_lockups.tcl).
+set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
     continue
   }
-  set clock [[$inst findITerm CLK] getNet]
-  dict lappend branches [$clock getName] $inst
+  lappend flops $inst
 }
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+set keys [lrepeat [llength $flops] ""]
+if {[info exists ::env(SCAN_BRANCH_TCL)]} {
+  source $::env(SCAN_BRANCH_TCL)
+  set keys [scan_branch_keys $flops]
+}
+set branches [dict create]
+set branch_nets [dict create]
+set net_sizes [dict create]
+foreach inst $flops key $keys {
+  set clock [[[$inst findITerm CLK] getNet] getName]
+  set branch $clock
+  if {$key ne ""} {
+    odb::dbStringProperty_create $inst scan_branch $key
+    set branch "$clock $key"
+  }
+  dict lappend branches $branch $inst
+  dict set branch_nets $branch $clock
+  dict incr net_sizes $clock
 }
 
 # boustrophedon over bins of about two flop spacings
@@ -56,11 +76,16 @@ proc snake_order {insts} {
   return $order
 }
 
-# largest branch first, so that small gated branches share chain ends
+# largest clock net first, so that small gated branches share chain ends;
+# nets of one size in the database's order, and a net's named branches in
+# the order of their names
 set sequence {}
 set sizes {}
-dict for {clock insts} $branches {
-  lappend sizes [list [llength $insts] $clock]
+dict for {branch insts} $branches {
+  lappend sizes [list [dict get $net_sizes [dict get $branch_nets $branch]] $branch]
+}
+if {[info exists ::env(SCAN_BRANCH_TCL)]} {
+  set sizes [lsort -index 1 $sizes]
 }
 foreach entry [lsort -integer -decreasing -index 0 $sizes] {
   lappend sequence {*}[snake_order [dict get $branches [lindex $entry 1]]]
@@ -76,31 +101,6 @@ proc port_net {block name} {
     error "scan_stitch.tcl: no port $name"
   }
   return [$bterm getNet]
-}
-
-# a lockup latch after the launching flop, open while its clock is low
-proc lockup {block master tie flop index {output ""} {place ""}} {
-  set name "scan_lockup_$index"
-  set latch [odb::dbInst_create $block $master $name]
-  lassign [centre $flop] x y
-  if {$place ne ""} {
-    lassign $place x y
-  }
-  $latch setLocation $x $y
-  $latch setPlacementStatus PLACED
-  [$latch findITerm D] connect [[$flop findITerm Q] getNet]
-  [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
-  set high [odb::dbInst_create $block $tie "${name}_tie"]
-  $high setLocation $x $y
-  $high setPlacementStatus PLACED
-  set high_net [odb::dbNet_create $block "${name}_reset_b"]
-  [$high findITerm L_HI] connect $high_net
-  [$latch findITerm RESET_B] connect $high_net
-  if {$output eq ""} {
-    set output [odb::dbNet_create $block "${name}_q"]
-  }
-  [$latch findITerm Q] connect $output
-  return $output
 }
 
 # a chain's last latch stands at its scan output pin, inside the core

@@ -89,3 +89,7 @@ puts "pre_cts: [llength $::lane_bank_clock_pins] bank clock pins set aside, cloc
 # ------------------------------------------------------------------------------
 
 source $::env(LANE_FLOW)/clock_tree.tcl
+
+# lockup latches where the branches split a chain
+source $::env(FLOW_COMMON)/scan_lockups.tcl
+global_connect

@@ -123,17 +123,13 @@ proc centre_x { iterm } {
   set box [[$iterm getInst] getBBox]
   expr { ([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDefUnits] }
 }
-set west_x1 [lindex [lindex [dict get $floorplan_regions west] 0] 2]
-set down_x0 [lindex [lindex [dict get $floorplan_regions downlink] 0] 0]
-set up_x0 [lindex [lindex [dict get $floorplan_regions uplink] 0] 0]
-set west_edge [expr { ($west_x1 + $down_x0) / 2.0 }]
+source $::env(TOP_FLOW)/cluster_sides.tcl
 set groups [dict create west {} down {} up {} memories {}]
 foreach iterm $others {
-  set x [centre_x $iterm]
   if { [[[$iterm getInst] getMaster] isBlock] } {
     dict lappend groups memories $iterm
   } else {
-    dict lappend groups [expr { $x < $west_edge ? "west" : ($x < $up_x0 ? "down" : "up") }] $iterm
+    dict lappend groups [cluster_side [centre_x $iterm] $floorplan_regions] $iterm
   }
 }
 set clusters [dict create west [dict get $groups west] memories [dict get $groups memories]]
@@ -143,6 +139,34 @@ foreach side {down up} {
   dict set clusters ${side}1 [lmap pair [lrange $sorted 0 [expr { $half - 1 }]] { lindex $pair 1 }]
   dict set clusters ${side}2 [lmap pair [lrange $sorted $half end] { lindex $pair 1 }]
 }
+
+# A scan flop hangs on the cluster that its chain was stitched for
+# (scan_branches.tcl), which differs from the rule above only near a median
+# where detailed placement moved it. Chains then change cluster only where
+# they were stitched to, and scan_lockups.tcl puts a latch there.
+set regrouped [dict create]
+dict for {name sinks} $clusters {
+  dict set regrouped $name {}
+}
+set moved 0
+dict for {name sinks} $clusters {
+  foreach iterm $sinks {
+    set stitched [odb::dbStringProperty_find [$iterm getInst] scan_branch]
+    set target $name
+    if { $stitched ne "NULL" } {
+      set target [$stitched getValue]
+      if { ![dict exists $regrouped $target] } {
+        error "clock_tree: [[$iterm getInst] getName] was stitched for cluster $target, which does not exist"
+      }
+    }
+    if { $target ne $name } {
+      incr moved
+    }
+    dict lappend regrouped $target $iterm
+  }
+}
+set clusters $regrouped
+puts "clock_tree: $moved scan flops hung on the cluster of their chain rather than of their place"
 
 set trunk_first [[[$block findInst clk_trunk_buf_1] findITerm X] getNet]
 set record [open $::env(OBJECTS_DIR)/clock_clusters.tcl w]

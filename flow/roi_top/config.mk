@@ -91,6 +91,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2500 150}
 # The TAP's flops hold SCAN_MODE and the instruction, so they stay out.
 export SCAN_CHAIN_BITS     = 32 33 34 35
 export SCAN_EXCLUDE        = u_tap/*
+# chains stitched cluster by cluster of the clock tree
+export SCAN_BRANCH_TCL     = $(TOP_FLOW)/scan_branches.tcl
 
 # -----------------------------------------------------------------------------
 # Clock tree

@@ -106,7 +106,7 @@ def run_session(args, level, mode, check):
                        WORST_ODB=inputs["odb"], WORST_SPEF=spef,
                        WORST_SDC=" ".join("{" + sdc + "}" for sdc in inputs["sdc"]),
                        WORST_VARS=" ".join(inputs["vars"]), WORST_ROOT=inputs["root"],
-                       WORST_SIDE=side, WORST_COUNT=str(COUNT),
+                       WORST_SIDE=side, WORST_COUNT=str(COUNT), WORST_FROM=args.start or "",
                        WORST_REPORT=str(Path(args.out) / f"{block}_{mode}_{check}.rpt"))
     log = Path(args.out) / f"{block}_{mode}_{check}.log"
     started = time.monotonic()
@@ -200,6 +200,7 @@ def main():
     parser.add_argument("--checks", nargs="+", default=list(CHECKS), choices=list(CHECKS))
     parser.add_argument("--signoff", default="build/signoff", help="sign-off's output, one folder a level")
     parser.add_argument("--spef", help="a SPEF in place of sign-off's, in every session (one level only)")
+    parser.add_argument("--from", dest="start", help="only paths from this port")
     parser.add_argument("--out", default="build/worst_paths")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -244,7 +245,8 @@ def main():
                     continue
                 session = results[(level, mode, check)]
                 corner = CHECKS[check][1]
-                print(f"\n{block} {mode} {check} at {corner}, {session['spef']}, {session['seconds']:.0f} s")
+                start = f" from {args.start}" if args.start else ""
+                print(f"\n{block} {mode} {check}{start} at {corner}, {session['spef']}, {session['seconds']:.0f} s")
                 for end in session["ends"]:
                     print("  " + end_line(mode, check, end))
     print()
@@ -253,7 +255,7 @@ def main():
         print("FAIL ", failure)
     if failures:
         sys.exit(1)
-    print("PASS  five worst endpoints of every mode listed")
+    print(f"PASS  five worst endpoints{' from ' + args.start if args.start else ''} of every mode listed")
 
 
 if __name__ == "__main__":

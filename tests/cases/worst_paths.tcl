@@ -131,9 +131,13 @@ proc ns {seconds} {
 # ------------------------------------------------------------------------------
 
 # The worst few of each path group, merged. An endpoint in two groups keeps
-# its worse path.
+# its worse path. WORST_FROM keeps the paths from one port.
+set from {}
+if {[info exists ::env(WORST_FROM)] && $::env(WORST_FROM) ne ""} {
+  set from [list -from [get_ports $::env(WORST_FROM)]]
+}
 set ends {}
-foreach end [sta::find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1] {
+foreach end [sta::find_timing_paths -path_delay $side {*}$from -group_path_count $count -endpoint_path_count 1] {
   lappend ends [list [$end slack] $end]
 }
 set kept {}
@@ -231,7 +235,7 @@ foreach row $rows {
   set endpoint [lindex $row 0]
   set slack [lindex $row 2]
   sta::redirect_string_begin
-  report_checks -path_delay $side -to $endpoint -format full_clock_expanded \
+  report_checks -path_delay $side {*}$from -to $endpoint -format full_clock_expanded \
     -fields {input_pins slew cap fanout} -digits 6
   set text [sta::redirect_string_end]
   if {$report_file ne ""} {
