@@ -8,7 +8,10 @@
 # whose clock is on another net, a lockup latch clocked by the launching
 # flop's net, open while that clock is low, goes between them beside the
 # launching flop. The tree builder then takes the latch as a sink of that
-# branch. Gated branches got their latches at stitching (scan_stitch.tcl).
+# branch. Placement repair may have buffered the link; the latch then drives
+# the far element directly, and the buffers that served only it are removed
+# for repair to buffer the new net. Gated branches got their latches at
+# stitching (scan_stitch.tcl).
 
 source $::env(FLOW_COMMON)/lockup.tcl
 
@@ -22,6 +25,66 @@ proc is_scan_flop {inst} {
 
 proc is_lockup {inst} {
   expr {[[$inst getMaster] getName] eq "sg13g2_dllrq_1" && [string match scan_lockup_* [$inst getName]]}
+}
+
+proc is_buffer {inst} {
+  regexp {^sg13g2_(buf|inv|dlygate|dlyb)} [[$inst getMaster] getName]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the flop whose Q reaches this net, through buffers only
+proc launching_flop {net} {
+  for {set depth 0} {$depth < 50} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[is_scan_flop $inst] && [[$driver getMTerm] getName] eq "Q"} {
+      return $inst
+    }
+    if {![is_buffer $inst]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  error "scan_lockups: more than 50 buffers before [$net getName]"
+}
+
+# buffers left without loads, back towards the launching flop
+proc remove_unloaded {block net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    set driver [net_driver $net]
+    if {$loads > 0 || $driver eq "" || ![is_buffer [$driver getInst]]} {
+      return
+    }
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    puts "scan_lockups: [$buffer getName] served only the moved element, removed"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    if {$input eq "NULL"} {
+      return
+    }
+    set net $input
+  }
 }
 
 # each chain element's data pin and clock pin
@@ -42,12 +105,7 @@ foreach element $elements {
   if {$data_net eq "NULL"} {
     error "scan_lockups: [$inst getName]/$data_pin is not connected"
   }
-  set launching ""
-  foreach iterm [$data_net getITerms] {
-    if {[$iterm isOutputSignal] && [is_scan_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "Q"} {
-      set launching [$iterm getInst]
-    }
-  }
+  set launching [launching_flop $data_net]
   if {$launching eq ""} {
     continue
   }
@@ -62,6 +120,7 @@ foreach element $elements {
   set output [lockup $block $latch_master $tie_master $launching "branch_[incr added]"]
   $data disconnect
   $data connect $output
+  remove_unloaded $block $data_net
   puts "scan_lockups: [$launching getName] ([$launch_clock getName]) to [$inst getName] ([$capture_clock getName])"
 }
 puts "scan_lockups: $added lockup latches where chains change clock branch"

@@ -154,7 +154,8 @@ dict for {name sinks} $clusters {
     set stitched [odb::dbStringProperty_find [$iterm getInst] scan_branch]
     set target $name
     if { $stitched ne "NULL" } {
-      set target [$stitched getValue]
+      # the stitch's name leads with its place from west to east
+      set target [string trimleft [$stitched getValue] 0123456789]
       if { ![dict exists $regrouped $target] } {
         error "clock_tree: [[$iterm getInst] getName] was stitched for cluster $target, which does not exist"
       }

@@ -7,7 +7,9 @@
 # west of the downlink side the west cluster, then the downlink and uplink
 # sides, each split at the median of its registers. The tree step hangs each
 # stitched flop on the cluster named here. Flops behind a clock gate keep
-# their gate's branch and get no name.
+# their gate's branch and get no name. The stitch takes a net's branches in
+# the order of their names, so each name leads with its place from west to
+# east (1west to 5up2).
 
 source $::env(OBJECTS_DIR)/floorplan_numbers.tcl
 source $::env(TOP_FLOW)/cluster_sides.tcl
@@ -44,9 +46,11 @@ proc scan_branch_keys {insts} {
       dict set half_of [lindex $entry 1] ${side}2
     }
   }
+  set order [dict create west 1 down1 2 down2 3 up1 4 up2 5]
   set named {}
   foreach inst $insts key $keys {
-    lappend named [expr {$key in {down up} ? [dict get $half_of [$inst getName]] : $key}]
+    set cluster [expr {$key in {down up} ? [dict get $half_of [$inst getName]] : $key}]
+    lappend named [expr {$cluster eq "" ? "" : "[dict get $order $cluster]$cluster"}]
   }
   return $named
 }

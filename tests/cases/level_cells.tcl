@@ -123,6 +123,42 @@ proc output_net {inst pin} {
   return [$iterm getNet]
 }
 
+# The clock branch of a clock pin: the first net above it, through the
+# tree's buffers and inverters, that is a tap or cluster net (clk_regs_*), a
+# clock gate's output or a net without a driving cell.
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "level_cells.tcl: [[$iterm getInst] getName] has no clock net"
+  }
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {[string match clk_regs_* [$net getName]]} {
+      return [$net getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *lgcp* $master]} {
+      return "gate:[$driver getName]"
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master]} {
+      return "driver:[$driver getName]"
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      error "level_cells.tcl: clock buffer [$driver getName] has no input net"
+    }
+  }
+  error "level_cells.tcl: no clock branch within 100 stages of [[$iterm getInst] getName]"
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL"} {
@@ -131,7 +167,9 @@ foreach inst [$block getInsts] {
 }
 puts "level: scan_flops $scan_flops"
 
-# one line per chain: its flops, latches and the blocks it passes, then its end
+# One line per chain: its flops, latches and the blocks it passes, then its
+# end. A flop followed by a flop or latch on another clock branch, with no
+# lockup latch between them, gives a crossing line.
 set index 0
 while {[set bterm [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
   set flops 0
@@ -139,6 +177,7 @@ while {[set bterm [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
   set passes {}
   set net [$bterm getNet]
   set end "none"
+  set launching ""
   while {$net ne "NULL"} {
     set loads [chain_loads $net]
     if {[llength $loads] != 1} {
@@ -153,13 +192,26 @@ while {[set bterm [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
       }
       flop {
         incr flops
-        set net [output_net [$block findInst $name] Q]
+        set inst [$block findInst $name]
+        set branch [clock_branch [$inst findITerm CLK]]
+        if {$launching ne "" && [lindex $launching 1] ne $branch} {
+          puts "level: crossing $index [lindex $launching 0] [lindex $launching 1] $name $branch"
+        }
+        set launching [list $name $branch]
+        set net [output_net $inst Q]
       }
       latch {
         incr latches
-        set net [output_net [$block findInst $name] Q]
+        set inst [$block findInst $name]
+        set branch [clock_branch [$inst findITerm GATE_N]]
+        if {$launching ne "" && [lindex $launching 1] ne $branch} {
+          puts "level: crossing $index [lindex $launching 0] [lindex $launching 1] $name $branch"
+        }
+        set launching ""
+        set net [output_net $inst Q]
       }
       block {
+        set launching ""
         lappend passes $name/$pin
         set net [output_net [$block findInst $name] [string map {scan_in scan_out} $pin]]
       }

@@ -49,7 +49,7 @@ def read_session(odb, log):
     if result.returncode != 0:
         raise Failure(f"openroad exited {result.returncode}, see {log}")
 
-    design = {"cells": [], "macros": [], "blockages": [], "masters": {}, "chains": []}
+    design = {"cells": [], "macros": [], "blockages": [], "masters": {}, "chains": [], "crossings": []}
     for line in result.stdout.splitlines():
         words = line.split()
         if not words:
@@ -78,6 +78,8 @@ def read_session(odb, log):
             passes = values[8].split(",") if len(values) > 8 else []
             design["chains"].append({"index": int(values[0]), "flops": int(values[2]),
                                      "latches": int(values[4]), "end": values[6], "passes": passes})
+        elif kind == "crossing":
+            design["crossings"].append(" ".join(values))
         elif kind == "end":
             design["end"] = True
         else:
@@ -161,6 +163,10 @@ def chains(level, design):
         raise Failure("no chain reaches its scan output: not stitched yet?")
     if sum(c["flops"] for c in own) != design["scan_flops"]:
         problems.append(f"chains hold {sum(c['flops'] for c in own)} of {design['scan_flops']} scan flops")
+    for crossing in design["crossings"]:
+        chain, launching, launch_branch, capturing, capture_branch = crossing.split()
+        problems.append(f"chain {chain} passes from {launching} ({launch_branch}) to {capturing} "
+                        f"({capture_branch}) without a lockup latch")
     if problems:
         more = f"; and {len(problems) - 4} more" if len(problems) > 4 else ""
         raise Failure("; ".join(problems[:4]) + more)
