@@ -84,10 +84,13 @@ set boundary_input_min      0.2
 set boundary_output_max     4.3
 set boundary_output_min     0.0
 
-# A chain ends in a lockup latch that opens at the falling edge, so a scan
-# output leaves the lane half a period later than the other outputs.
+# A chain ends in a lockup latch that opens at the falling edge. Sign-off
+# counts the scan outputs from that edge, as the top's scan_out ports do:
+# the top's 40% of the period plus 10% for its wire from the lane. The flow
+# keeps 3.0 ns from the rising edge, which is 3 ns tighter at 115 MHz.
 set scan_output_max         3.0
 set scan_output_min         0.0
+set scan_output_fall_max    [expr {0.50 * $clk_period}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -110,5 +113,10 @@ set scan_enable_max         [expr {$roi_mode eq "shift" ? 0.50 * $clk_period : $
 set_input_delay  {*}$outside -max $boundary_input_max $test_inputs
 set_input_delay  {*}$outside -max $scan_enable_max    [get_ports scan_en]
 set_input_delay  {*}$outside -min $boundary_input_min $test_inputs
-set_output_delay {*}$outside -max $scan_output_max    $test_outputs
-set_output_delay {*}$outside -min $scan_output_min    $test_outputs
+if {$roi_mode eq "flow"} {
+  set_output_delay {*}$outside -max $scan_output_max $test_outputs
+  set_output_delay {*}$outside -min $scan_output_min $test_outputs
+} else {
+  set_output_delay {*}$outside -clock_fall -max $scan_output_fall_max $test_outputs
+  set_output_delay {*}$outside -clock_fall -min $scan_output_min      $test_outputs
+}

@@ -145,8 +145,10 @@ proc clock_branch {iterm} {
       return [$net getName]
     }
     set master [[$driver getMaster] getName]
+    # The tree step's copies of a clock gate (clone_N_NAME) split one gated
+    # net, as leaf buffers split a tap's net, so they count as their gate.
     if {[string match *lgcp* $master]} {
-      return "gate:[$driver getName]"
+      return "gate:[regsub {^clone_[0-9]+_} [$driver getName] {}]"
     }
     if {![regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master]} {
       return "driver:[$driver getName]"

@@ -22,9 +22,10 @@ SRAMs in its middle. `runs/lane-20-routed.png` shows one lane alone.
 The RTL, constraints and scan flow changed after release 1.0: the top takes
 no lane transfer launched before a reset or BIST hold, `rst_n` clears the
 BIST done flag alone, `scan_en` is timed in shift mode, and lockup latches
-stand wherever a chain passes from one clock-tree branch to another. The
-layout run of this change (lane-21, top-25) has not finished, so every
-figure below is still that of release 1.0.
+stand wherever a chain passes from one clock-tree branch to another. Lane-21
+is laid out and signed off (SIGNOFF PASS roi_lane); top-25 is laid out and
+its sign-off has not finished, so every figure below is still that of
+release 1.0.
 
 The targets are the specification's. Sign-off figures are extracted, with 5%
 OCV, at the slow corner for setup and the fast corner for hold unless stated.
