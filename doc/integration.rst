@@ -263,14 +263,19 @@ Ports                        Clock   func, capture,     shift (40 ns)      Note
 ``scan_in``                  clk     not timed          in 0 to 16 ns      40% of the period
 ``scan_out``                 clk     out 0 to 3.478 ns  out 0 to 16 ns     40% of the period,
                              fall                                          falling edge
-``scan_en``                  clk     held low           held high          not timed
+``scan_en``                  clk     held low           in 0 to 16 ns      40% of the period
 ``rst_n``                    clk     8.695 ns at most   40 ns at most      no hold check
 ``trst_n``                   tck     8.695 ns at most   40 ns at most      no hold check
 ============================ ======= ================== ================== ==================
 
-``scan_en`` is a constant in every mode, so no mode times its change between
-shift and capture, and no view has an arc at it. The tester must let it
-settle before the next ``clk`` edge at the shift rate.
+Shift mode times ``scan_en`` as data, from the port to the scan enable of
+every scan flop in the top and the lanes. The tester changes it at most
+16 ns after a ``clk`` edge, and the next edge, of shift or capture, comes at
+least one shift period (40 ns) after the edge before the change. Sign-off of
+top-26 and lane-21 meets this. From ``scan_en`` the worst hold slack is
++0.242 ns at the top and +0.499 ns in the lane at the fast corner, and the
+lane's worst setup slack is +15.825 ns at the slow corner
+(``make worst-paths``).
 
 8. Test
 =======
@@ -281,16 +286,21 @@ settle before the next ``clk`` edge at the shift rate.
 Scan has 36 chains with the common enable ``scan_en`` and the shift clock
 ``clk``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, none inverts,
 and each ends in a lockup latch that opens on the falling edge of ``clk``.
-The chains are listed in the table below (handoff-02), 31,736 flops in all,
-and ``roi_top_scan.stil`` gives every chain's cells in shift order.
+A lockup latch also stands wherever a chain passes from one clock branch to
+another (specification section 11). The chains are listed in the table below
+(lane-21 and top-26), 31,736 flops in all, and ``roi_top_scan.stil`` gives
+every chain's cells in shift order.
 
 =================== =================== =========== ======= ==============
 Chain               Partition           Lanes       Flops   Lockup latches
 =================== =================== =========== ======= ==============
-8L                  lane L, chain 0     L = 0 to 3  896     1
-8L+1 to 8L+6        lane L, chain 1-6   L = 0 to 3  897     1
+8L                  lane L, chain 0     L = 0 to 3  896     3
+8L+1 to 8L+3        lane L, chain 1-3   L = 0 to 3  897     2
+8L+4                lane L, chain 4     L = 0 to 3  897     3
+8L+5, 8L+6          lane L, chain 5-6   L = 0 to 3  897     2
 8L+7                lane L, chain 7     L = 0 to 3  897     3
-32, 33, 34          top                 --          759     1
+32                  top                 --          759     4
+33, 34              top                 --          759     3
 35                  top                 --          759     2
 =================== =================== =========== ======= ==============
 

@@ -855,7 +855,9 @@ another and at its end. The branches are the clock gates' outputs, the three
 band taps of a lane and the five register clusters of the top. A lockup latch
 is clocked by the branch of the flop before it and is open while that clock
 is low. The top's chains are stitched cluster by cluster. Chain 8L+i is chain
-i of lane L, and chains 32 to 35 are the top's. TAP flops are not scanned.
+i of lane L, and chains 32 to 35 are the top's. TAP flops are not scanned,
+nor are the first stages of the top's two clk-domain synchronizers (``rst_n``
+and BIST_RUN), which must feed their second stage alone.
 
 Scan mode is entered by loading SCAN_MODE in the TAP. The tester then drives
 ``scan_en`` and ``clk``. ``scan_en`` changes no earlier than a ``clk`` edge

@@ -61,6 +61,9 @@ top-21    top     ECO to GDS, sign-off (d)       +0.168 ns    0         +0.059 n
 top-22    top     ECO to GDS, sign-off (d)       +0.162 ns    0         +0.058 ns (v)  --         pass  0.414 mm2
 top-23    top     ECO to GDS, sign-off (d)       +0.145 ns    0         +0.063 ns (v)  --         pass  0.414 mm2
 top-24    top     ECO to GDS, sign-off (d)       +0.161 ns    0         +0.060 ns (v)  --         pass  0.415 mm2
+lane-21   lane    make signoff, sign-off (d)     0 (w)        0         +0.017 ns (x)  0          pass  1.062 mm2
+top-25    top     sign-off stopped (crossings)   see record   --        see record     0          --    see record
+top-26    top     make top-eco, sign-off (d)     0 (w)        0         +0.017 ns (y)  0          pass  0.410 mm2
 ========= ======= ============================== ============ ========= ============== ========== ===== ==========
 
 (a) before the tree. (b) before hold repair. (c) at an extra iteration, when
@@ -92,6 +95,11 @@ from an empty build folder (runs/make-signoff-03.rst).
 (v) the worst over the corners, at the fast corner; SIGNOFF PASS roi_top;
 runs/top-21.rst. make signoff from an empty build folder rebuilt top-24
 with the same figures (runs/make-signoff-04.rst).
+(w) latches lending time to the chain-end latches show 0; the worst
+paths to registers, SRAM pins and ports have +0.099 ns (lane-21) and
++0.333 ns (top-26). (x) the worst over the corners, at the fast
+corner; runs/make-signoff-05.rst. (y) the worst over the corners, at the
+slow corner in shift; runs/make-signoff-05.rst.
 Lane-01 to lane-05 and top-01 to top-03 used earlier RTL, as their records say.
 
 2. Release and hand-off

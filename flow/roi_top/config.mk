@@ -88,9 +88,11 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2500 150}
 # Scan
 # -----------------------------------------------------------------------------
 
-# The TAP's flops hold SCAN_MODE and the instruction, so they stay out.
+# The TAP's flops hold SCAN_MODE and the instruction, so they stay out. So
+# do the first stages of the clk-domain synchronizers, which must feed their
+# second stage alone: a lockup latch after one would load it.
 export SCAN_CHAIN_BITS     = 32 33 34 35
-export SCAN_EXCLUDE        = u_tap/*
+export SCAN_EXCLUDE        = u_tap/* u_reset/u_sync/stage??0* u_bist/u_request_sync/stage??0*
 # chains stitched cluster by cluster of the clock tree
 export SCAN_BRANCH_TCL     = $(TOP_FLOW)/scan_branches.tcl
 
