@@ -112,8 +112,10 @@ Not done or not met
 
 The strict antenna check of the top's GDS with top-25's database found 8
 gates inside lane 0 with ratios of 200.1 to 200.5, over its limit of 200
-(the kit's deck passes them in both sign-offs). Its run on top-26 had not
-finished when this record was written.
+(the kit's deck passes them in both sign-offs). On top-26 it failed on the
+same 8 gates, with the same ratios. The first of them is an input of
+``u_sorter/_32175_`` (``sg13g2_o21ai_1``) in the lane; the cells of the other
+three locations were not identified.
 
 Flat timing over both levels (``tests/cases/flat_timing.py`` and
 ``clock_insertion.py``) passes in every mode: hold +0.017 ns at the slow

@@ -85,10 +85,11 @@ Open:
   the remaining steps run one by one (`runs/make-signoff-05.rst`). A fresh
   clone rebuilds both levels from the committed files; that run has not
   been made.
-- Miss: the strict antenna check of the merged GDS failed on top-25's
-  database with 8 gates inside lane 0 at antenna ratios of 200.1 to 200.5
-  against 200; the kit's deck in both sign-offs passes them. The check
-  on top-26's database had not finished when this was written.
+- Miss: the strict antenna check of the merged GDS
+  (`tests/cases/strict_antenna.py`) fails on top-26, as on top-25, with 8
+  gates inside lane 0 at antenna ratios of 200.1 to 200.5 against 200. The
+  kit's deck in both sign-offs passes them. Diodes at those gates need
+  another lane ECO round and a new top.
 - `make worst-paths` stopped on the top's shift setup session from
   `scan_en`: the report of the endpoint `u_lane3/scan_en` did not show the
   path of the slack that the search gave (18.83 ns). Sign-off meets setup
