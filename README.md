@@ -74,7 +74,7 @@ Closed:
   passes from one clock branch to another.
 - `make level-checks`, the netlist simulations, flat timing and `make
   handoff` pass on lane-21 and top-26. CI (`.ci/run`, empty home) passed on a clone of
-  74da5f9 in about 10 minutes beside the layout runs.
+  3a004cc in about 9 minutes.
 - `signoff/pending` holds one row, `handoff_check` (see Open).
 
 Open:
