@@ -74,6 +74,10 @@ foreach blockage [$block getBlockages] {
 # Chain cells reached from a net, through buffers and inverters that repair
 # may have put on the chain: scan flops by SCD, lockup latches by D, scan
 # inputs of blocks, and scan output ports.
+proc buffer_cell {master} {
+  regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master
+}
+
 proc chain_loads {net} {
   set found {}
   set nets [list $net]
@@ -103,7 +107,7 @@ proc chain_loads {net} {
         lappend found [list flop [$inst getName]]
       } elseif {[string match sg13g2_dllrq_* $master] && $pin eq "D"} {
         lappend found [list latch [$inst getName]]
-      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master]} {
+      } elseif {[buffer_cell $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -150,7 +154,7 @@ proc clock_branch {iterm} {
     if {[string match *lgcp* $master]} {
       return "gate:[regsub {^clone_[0-9]+_} [$driver getName] {}]"
     }
-    if {![regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master]} {
+    if {![buffer_cell $master]} {
       return "driver:[$driver getName]"
     }
     set net [[$driver findITerm A] getNet]
@@ -192,24 +196,20 @@ while {[set bterm [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
         set end $name
         break
       }
-      flop {
-        incr flops
-        set inst [$block findInst $name]
-        set branch [clock_branch [$inst findITerm CLK]]
-        if {$launching ne "" && [lindex $launching 1] ne $branch} {
-          puts "level: crossing $index [lindex $launching 0] [lindex $launching 1] $name $branch"
-        }
-        set launching [list $name $branch]
-        set net [output_net $inst Q]
-      }
+      flop -
       latch {
-        incr latches
         set inst [$block findInst $name]
-        set branch [clock_branch [$inst findITerm GATE_N]]
+        set branch [clock_branch [$inst findITerm [expr {$kind eq "flop" ? "CLK" : "GATE_N"}]]]
         if {$launching ne "" && [lindex $launching 1] ne $branch} {
           puts "level: crossing $index [lindex $launching 0] [lindex $launching 1] $name $branch"
         }
-        set launching ""
+        if {$kind eq "flop"} {
+          incr flops
+          set launching [list $name $branch]
+        } else {
+          incr latches
+          set launching ""
+        }
         set net [output_net $inst Q]
       }
       block {
