@@ -129,3 +129,13 @@ The steps after the top's layout were run one by one, not by ``make
 signoff``: the lane's sign-off, the netlist simulations, the level checks,
 the top's sign-off, flat timing, ``make handoff`` and the strict antenna
 check.
+
+``make handoff-check`` (not part of ``make signoff``) fails on top-26, as it
+did on top-24 at ``ul_valid``, and now also on the falling-edge ``scan_out``
+arcs, which leave out the time the lockup latches lend:
+
+::
+
+  handoff_views: FAIL func/slow against sign-off: ul_valid min: slack 1.857 ns in the view, 0.917 ns in sign-off
+  handoff_views: FAIL func/slow against sign-off: falling-edge outputs max: differences spread 2.289 ns, scan_out[0] to scan_out[34]
+  handoff_views: FAIL func/slow against sign-off: tdo min: slack 26.228 ns in the view, 26.200 ns in sign-off

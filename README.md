@@ -111,10 +111,11 @@ Open:
   mutant 7 in the lane alone. New bench phases reach the logic of each, and
   none changes an output that the block defines (specification, section
   11.2), so no test can catch them.
-- The hand-off views keep one arc per output, the latest, so they overstate
-  the hold slack at `ul_valid` (two paths, through `output_valid` and the
-  reset); `make handoff-check` fails on it (`doc/integration.rst`, section
-  9).
+- `make handoff-check` fails on top-26 (`signoff/pending`): the hand-off
+  views keep one arc per output, the latest, so they overstate the hold
+  slack at `ul_valid` (1.857 ns against sign-off's 0.917 ns at the slow
+  corner); their `scan_out` arcs leave out the time the lockup latches lend
+  (up to 2.289 ns apart from sign-off); `tdo` hold differs by 28 ps.
 - No SRAM input is held in scan mode, so the macros are written during shift
   and their outputs are unknown in capture (specification, section 11.1).
   The cells that drive only functional SRAM inputs are tested neither by
