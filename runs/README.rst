@@ -61,6 +61,7 @@ top-21    top     ECO to GDS, sign-off (d)       +0.168 ns    0         +0.059 n
 top-22    top     ECO to GDS, sign-off (d)       +0.162 ns    0         +0.058 ns (v)  --         pass  0.414 mm2
 top-23    top     ECO to GDS, sign-off (d)       +0.145 ns    0         +0.063 ns (v)  --         pass  0.414 mm2
 top-24    top     ECO to GDS, sign-off (d)       +0.161 ns    0         +0.060 ns (v)  --         pass  0.415 mm2
+lane-21a  lane    GDS and views; level checks    see record   --        see record     0          --    see record
 lane-21   lane    make signoff, sign-off (d)     0 (w)        0         +0.017 ns (x)  0          pass  1.062 mm2
 top-25    top     sign-off stopped (crossings)   see record   --        see record     0          --    see record
 top-26    top     make top-eco, sign-off (d)     0 (w)        0         +0.017 ns (y)  0          pass  0.410 mm2

@@ -40,7 +40,7 @@ The table lists the runs of this change in order.
 =================== ==================================================================
 Run                 Result
 =================== ==================================================================
-lane, first layout  The tree step added 4 latches. ``make level-checks`` then failed
+lane-21a            The tree step added 4 latches. ``make level-checks`` then failed
                     chains 0, 3, 4, 5 and 6: the link from the last flop to the
                     chain-end latch at the pin crossed from a band tap to the output
                     band's, through buffers that placement repair had put on it,
