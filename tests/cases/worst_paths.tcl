@@ -249,7 +249,10 @@ foreach row $rows {
     if {![regexp -line {^\s*(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $part -> reported]} {
       error "worst_paths.tcl: no slack in the report to [get_full_name $endpoint]"
     }
-    if {abs($reported - $slack) > 1.5e-6} {
+    # The report and the search can differ in the last digit (top-26's
+    # u_lane3/scan_en: 18.830647 ns in the report, 18.830645 ns found), so
+    # a path within 1e-5 ns of the listed slack is taken.
+    if {abs($reported - $slack) > 1e-5} {
       continue
     }
     set crpr 0
