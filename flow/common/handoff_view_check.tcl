@@ -10,7 +10,9 @@
 if {$::env(CHECK_STEP) eq "budgets"} {
   read_liberty $::env(CHECK_CELLS)
 }
-read_liberty $::env(CHECK_VIEW)
+# the view for max analysis, its early view for min
+read_liberty -max $::env(CHECK_VIEW)
+read_liberty -min $::env(CHECK_EARLY_VIEW)
 read_verilog $::env(CHECK_WRAPPER)
 link_design $::env(CHECK_TOP)
 

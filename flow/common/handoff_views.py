@@ -22,7 +22,7 @@ TOLERANCE    = 0.025
 CHAINS       = 36
 # probed ports beside the chains, with their clocks
 INPUTS       = {"dl_valid": "clk", "tdi": "tck"}
-OUTPUTS      = {"ul_valid": "clk", "tdo": "tck"}
+OUTPUTS      = {"ul_valid": "clk", "tdo": "tck", **{f"ul_data[{bit}]": "clk" for bit in range(64)}}
 # Sign-off reports the worst path of each endpoint. tdi's endpoints also
 # take paths inside the TAP, so its own is not always listed.
 NOT_COMPARED = {"tdi"}
@@ -34,9 +34,9 @@ class CheckError(Exception):
     pass
 
 
-def view_file(directory, mode, corner):
-    name = f"{DESIGN}_{corner}.lib" if mode == "func" else f"{DESIGN}_{mode}_{corner}.lib"
-    return Path(directory) / name
+def view_file(directory, mode, corner, early=False):
+    name = f"{DESIGN}_{corner}" if mode == "func" else f"{DESIGN}_{mode}_{corner}"
+    return Path(directory) / f"{name}{'_early' if early else ''}.lib"
 
 
 # ------------------------------------------------------------------------------
@@ -142,8 +142,10 @@ def probes(result):
 
 def run_session(directory, work, mode, corner):
     view = view_file(directory, mode, corner)
-    if not view.is_file():
-        raise CheckError(f"no view {view}")
+    early = view_file(directory, mode, corner, early=True)
+    for path in (view, early):
+        if not path.is_file():
+            raise CheckError(f"no view {path}")
     text = view.read_text()
     ports = liberty_ports(text)
     wrapper = work / f"{mode}_{corner}_wrapper.v"
@@ -159,6 +161,7 @@ def run_session(directory, work, mode, corner):
         os.environ,
         CHECK_STEP="arcs",
         CHECK_VIEW=str(view),
+        CHECK_EARLY_VIEW=str(early),
         CHECK_WRAPPER=str(wrapper),
         CHECK_TOP=f"{DESIGN}_check",
         CHECK_CLK_PERIOD=str(periods["clk"]),
@@ -237,6 +240,7 @@ def read_signoff(signoff, mode, corner):
 def run_budgets(directory, work, mode, corner, cells, signoff):
     """Slack of the view at sign-off's port budgets, and each port's budget edge."""
     view = view_file(directory, mode, corner)
+    early = view_file(directory, mode, corner, early=True)
     wrapper = work / f"{mode}_{corner}_wrapper.v"
     periods, _ = mode_constraints(directory, mode)
     ports = [port for port in list(INPUTS) + list(OUTPUTS) if port not in NOT_COMPARED]
@@ -260,6 +264,7 @@ def run_budgets(directory, work, mode, corner, cells, signoff):
         CHECK_STEP="budgets",
         CHECK_CELLS=str(cells),
         CHECK_VIEW=str(view),
+        CHECK_EARLY_VIEW=str(early),
         CHECK_WRAPPER=str(wrapper),
         CHECK_TOP=f"{DESIGN}_check",
         CHECK_CLK_PERIOD=str(periods["clk"]),
