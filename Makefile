@@ -183,9 +183,12 @@ $(LANE_ECO3)/results/6_1_fill.odb: $(LANE_ECO3)/objects/eco_placed.odb
 $(LANE_ECO3)/results/6_final.gds: $(LANE_ECO3)/results/6_1_fill.odb
 	$(call lane_eco_finish,$(LANE_ECO3))
 
-# Buffers beside far macro pins of the second round's lane (pin_buffers.txt)
-# and antenna diodes beside SRAM pins (pin_diodes.txt), with only their nets
-# routed again: the lane that the top takes.
+# Buffers beside far macro pins of the second round's lane (pin_buffers.txt),
+# antenna diodes beside SRAM pins (pin_diodes.txt) and beside every gate
+# within 5% of the antenna rule in check_antennas (ECO_ANTENNA_MARGIN), with
+# only their nets routed again: the lane that the top takes. The margin
+# covers the gate areas of the cells' abstracts, which lie up to about 0.5%
+# above those that the strict antenna check measures in the GDS.
 LANE_ECO_PINS = $(LANE_BUILD)/eco_pins
 LANE_ECO_PINS_INPUTS = flow/common/eco_pins.tcl flow/common/eco_lists.tcl flow/roi_lane/pin_buffers.txt \
                        flow/roi_lane/pin_diodes.txt
@@ -195,7 +198,7 @@ LANE_STAGE_INPUTS_ecopins   = $(LANE_ECO_PINS_INPUTS)
 $(LANE_ECO_PINS)/results/6_1_fill.odb: $(LANE_ECO2)/results/6_final.gds $(LANE_STAMPS)/ecopins.sha256
 	mkdir -p $(LANE_ECO_PINS)/results $(LANE_ECO_PINS)/reports $(LANE_ECO_PINS)/logs $(LANE_ECO_PINS)/objects
 	$(call lane_eco_orfs,$(LANE_ECO_PINS)) ECO_SOURCE=$(LANE_ECO2)/results ECO_RESULTS=$(LANE_ECO_PINS)/results \
-	  ECO_PIN_BUFFERS=flow/roi_lane/pin_buffers.txt ECO_PIN_DIODES=flow/roi_lane/pin_diodes.txt \
+	  ECO_PIN_BUFFERS=flow/roi_lane/pin_buffers.txt ECO_PIN_DIODES=flow/roi_lane/pin_diodes.txt ECO_ANTENNA_MARGIN=5 \
 	  RUN_LOG_NAME_STEM=eco_pins run RUN_SCRIPT=flow/common/eco_pins.tcl
 
 $(LANE_ECO_PINS)/results/6_final.gds: $(LANE_ECO_PINS)/results/6_1_fill.odb
@@ -615,12 +618,15 @@ bist-rtl:
 # levels reads the lane's run in $(SIGNOFF_OUT)/roi_lane, which a run empties
 # at its start; flat timing follows the top's sign-off, whose netlists and
 # extraction it reads. The netlist simulations, the hand-off views and the
-# strict antenna check of the GDS (about 40 minutes) run beside them.
+# strict antenna check of the GDS (about 40 minutes) run beside them. Last,
+# the hand-off views are compared with the top's sign-off, and the worst
+# paths of both levels are listed from sign-off's sessions.
 SIGNOFF_LANE_STEPS  = lane-gds lane-views-final
 SIGNOFF_TOP_STEPS   = top-gds top-eco
 SIGNOFF_SIDE_STEPS  = signoff-lane
 SIGNOFF_CHECK_STEPS = signoff-top flat-timing
 SIGNOFF_GDS_STEPS   = level-checks netlist-sims handoff strict-antenna
+SIGNOFF_LAST_STEPS  = handoff-check worst-paths
 SIDE_THREADS       ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 # $(1): steps, $(2): threads of each
@@ -640,6 +646,7 @@ signoff:
 	 ( $(call signoff_steps,$(SIGNOFF_SIDE_STEPS),$(SIDE_THREADS)) ) & wait
 	@( $(call signoff_steps,$(SIGNOFF_CHECK_STEPS),$(SIDE_THREADS)) ) & \
 	 ( $(call signoff_steps,$(SIGNOFF_GDS_STEPS),$(SIDE_THREADS)) ) & wait
+	@$(call signoff_steps,$(SIGNOFF_LAST_STEPS),$(THREADS))
 	@! grep -q FAIL $(SIGNOFF_OUT)/steps.txt
 
 # ==============================================================================

@@ -70,21 +70,83 @@ proc eco_diode_at {net x y name} {
 }
 
 # A diode beside each pin of a list, on the pin's net; returns the diodes.
-# An SRAM's input gate lies inside the macro, whose abstract has no antenna
-# values, so a long wire into its pin on a lower metal, joined to its driver
-# only through a higher one, passes check_antennas and breaks the rule in
-# the GDS (tests/cases/strict_antenna.py).
+# The kit's abstract of an SRAM gives one gate area for each input pin, that
+# of all its gates, and the gate that a lower metal joins first is smaller:
+# a long wire into the pin on a lower metal, joined to its driver only
+# through a higher one, can pass check_antennas and break the rule in the
+# GDS (tests/cases/strict_antenna.py). On lane-21, bank 1's A_ADDR[6] read
+# 144.7 in check_antennas and 200.5 in the strict check.
 proc eco_pin_diodes {path prefix what} {
-  set diodes {}
+  set pins {}
   foreach line [eco_list_lines $path 1 $what] {
-    set pin [eco_pins_of $line $what]
-    set iterm [sta::sta_to_db_pin $pin]
+    lappend pins {*}[eco_pins_of $line $what]
+  }
+  return [eco_diodes_beside [lmap pin $pins {sta::sta_to_db_pin $pin}] $prefix $what]
+}
+
+# A diode beside each pin (dbITerm) of a list, on the pin's net; returns the
+# diodes.
+proc eco_diodes_beside {iterms prefix what} {
+  set diodes {}
+  foreach iterm $iterms {
     set net [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
     if {!$found || $net eq "NULL"} {
-      error "$what: pin $line has no shape or no net"
+      error "$what: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape or no net"
     }
     lappend diodes [eco_diode_at $net $x $y ${prefix}_[llength $diodes]]
   }
   return $diodes
+}
+
+# The gate pins (dbITerm) whose antenna ratio on some layer lies within
+# margin percent of its limit, from check_antennas' full report. Like the
+# kit's deck in the strict check, check_antennas counts a diode only on the
+# layers that join it, so a gate near the limit there may have a diode on its
+# net already. It takes a gate's area from the cell's abstract, which lies
+# up to about 0.5% above the area that the deck measures in the GDS: on
+# lane-21 two gates read 199.63 and 199.43 in check_antennas and 200.3 and
+# 200.4 in the strict check.
+proc eco_antenna_margin_pins {margin report what} {
+  check_antennas -verbose -report_file $report
+  set block [ord::get_db_block]
+  set file [open $report]
+  set pins [dict create]
+  set pin ""
+  set ratio ""
+  set read 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[regexp {^\s*(Partial|Cumulative) area ratio:\s+([0-9.]+)\s*$} $line -> kind ratio]} {
+      continue
+    }
+    if {[regexp {^\s*Required ratio:\s+([0-9.]+) \((.*)\)\s*$} $line -> limit rule]} {
+      incr read
+      if {$ratio eq "" || $pin eq ""} {
+        close $file
+        error "$what: limit without a ratio or pin in $report: $line"
+      }
+      if {$limit > 0 && ![string match -nocase "*side*" $rule] && $ratio >= $limit * (1.0 - $margin / 100.0)} {
+        dict set pins $pin [list $ratio $limit $rule]
+      }
+      set ratio ""
+    }
+  }
+  close $file
+  if {$read == 0} {
+    error "$what: no antenna ratios read from $report"
+  }
+  set iterms {}
+  dict for {name figures} $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "$what: no pin $name from $report"
+    }
+    puts "$what: $name at [lindex $figures 0] of [lindex $figures 1] ([lindex $figures 2])"
+    lappend iterms $iterm
+  }
+  puts "$what: [llength $iterms] gate pins within $margin% of an antenna limit; $read ratios read"
+  return $iterms
 }

@@ -96,17 +96,20 @@ def read_report(report):
         rule = (item.findtext("category") or "").strip("'")
         if rule not in rules:
             raise Failure(f"marker of an unknown rule '{rule}' in {report}")
+        cell = item.findtext("cell") or ""
+        if not cell:
+            raise Failure(f"marker of rule '{rule}' without a cell in {report}")
         values = [value.text for value in item.iter("value") if value.text]
-        markers.append((rule, values))
+        markers.append((rule, cell, values))
     return markers
 
 
 def summary(markers):
     counts = {}
     gates = {}
-    for rule, values in markers:
+    for rule, cell, values in markers:
         counts[rule] = counts.get(rule, 0) + 1
-        polygon = values[0] if values else "?"
+        polygon = f"in {cell} " + (values[0] if values else "?")
         ratio = 0.0
         for value in values[1:]:
             name, _, number = value.partition(" float: ")
@@ -118,7 +121,8 @@ def summary(markers):
         print(f"strict_antenna: {rule}: {count} markers")
     for polygon, ratio in sorted(gates.items(), key=lambda item: -item[1])[:40]:
         print(f"strict_antenna:   gate {polygon} ratio {ratio:.1f}")
-    print(f"strict_antenna: {len(markers)} markers on {len(gates)} gates")
+    print(f"strict_antenna: {len(markers)} markers on {len(gates)} gates; a gate's place is given in the "
+          f"coordinates of the cell that holds it, and a marker in a cell stands for every copy of it")
 
 
 # ------------------------------------------------------------------------------
