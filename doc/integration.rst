@@ -35,10 +35,12 @@ File                            Contents
 ``roi_top.lef``                 Abstract with pins, antenna areas and
                                 obstructions
 ``roi_top_CORNER.lib``          Timing views of functional mode, CORNER slow,
-                                typ or fast
+                                typ or fast, for max (setup) analysis
 ``roi_top_shift_CORNER.lib``    Timing views of scan shift, CORNER slow or fast
 ``roi_top_capture_CORNER.lib``  Timing views of scan capture, CORNER slow or
                                 fast
+``roi_top_*_early.lib``         The early view of each of the above, for min
+                                (hold) analysis
 ``roi_top_MODE.sdc``            Constraints of each mode (func, shift,
                                 capture, bist, tap), clocks propagated
 ``roi_top.v``                   Netlist without fill cells
@@ -217,29 +219,48 @@ instance (``u_lane0`` to ``u_lane3``) with ``roi_lane.v``, as the flat timing
 check does (``tests/cases/flat_timing.py``).
 
 ``write_timing_model`` leaves the on-chip-variation derates out, so every
-view is nominal. A chip analysis that derates the block's arcs by the same 5%
-reproduces sign-off's output slack within 25 ps (at ``ul_data``, ``tdo`` and
-``ul_valid`` setup, and ``scan_out`` relative to each other). Setup and hold
+view is nominal. A chip analysis that derates the block's clock-to-output
+arcs by the same 5%, with each view and its early view loaded, reproduces
+sign-off's output slack within 25 ps at every output (``ul_data``,
+``ul_valid``, ``tdo`` and ``scan_out`` relative to each other), in every
+view (top-27 with lane-22, ``make handoff-check`` in
+``runs/make-signoff-06.rst``). Setup and hold
 arcs at the inputs hold the block's clock tree and input paths without their
 derates, so at every input the views show more setup and more hold slack
 than sign-off, up to 0.306 ns at the slow corner, 0.155 ns at the typical and
 0.142 ns at the fast one (handoff-02). Chip timing through the views must
 keep that margin at the block's inputs.
 
-A view holds one clock-to-output arc for each output, which is its latest
-path. ``ul_valid`` is also driven through the reset register, so its earliest
-change comes 0.83 ns (slow) to 0.42 ns (fast) before the view's arc says, and
-the views overstate its hold slack by that much. For hold at ``ul_valid`` the
-chip uses the output budget of section 7, which sign-off holds. The other
-probed outputs (``ul_data``, ``tdo``, ``scan_out``) have a single path.
+Each view comes with an early view of the same mode and corner, which
+differs only in its clock-to-output arcs. ``write_timing_model`` keeps one
+arc per output and clock edge, and leaves out paths that go on through an
+open latch: the lockup latch ahead of each chain-end latch lends it time, so
+``scan_out`` can change later than the chain-end latch's own edge says. And
+``ul_valid`` is also driven through the reset register, so its earliest
+change comes well before its latest. The flow therefore measures each
+output's latest and earliest arrival on the netlist in the same session,
+behind the constraints' driving cells and loads and from the clock's arrival
+at its port, and moves the tables: a view's arc is raised to the latest
+path where that is later, and an early view's arc is lowered to the earliest
+path where that is earlier, each by the difference at the constraints' load
+(``flow/common/handoff_timing.tcl``). The early view is a library of its own
+name (``roi_top_early``, ``roi_top_shift_slow_early`` and so on) with the
+cell ``roi_top``. A chip session loads the view for max analysis and the
+early view for min analysis (``read_liberty -max`` and ``-min`` in OpenSTA,
+``set_min_library`` in other tools). Loaded alone, a view is no kinder than
+sign-off for setup, but it is for hold wherever its early view lies lower:
+at ``ul_valid``, whose early arcs in top-27's functional views lie 0.28 ns
+(rise) and 0.48 ns (fall) below the view's own at the slow corner, and 0.15
+and 0.22 ns at the fast one, at the constraints' load.
 
 ``make handoff`` reads every view back in an sta session of its own with only
-that view loaded (``flow/common/handoff_views.py``). It fails unless the
+that view and its early view loaded (``flow/common/handoff_views.py``). It fails unless the
 library's voltage and temperature are those of its corner, the clock tree
 paths are ordered, the shift views and only they time every ``scan_in``, every
 ``scan_out`` has its arcs, and every arc is longer at a slower corner.
 ``make handoff-check`` also compares the views with the top's sign-off reports
-of the same databases (``runs/handoff-02.rst``).
+of the same databases (``runs/handoff-02.rst`` for its method,
+``runs/make-signoff-06.rst`` for its result on top-27).
 
 7. Port budgets by mode
 =======================
@@ -442,14 +463,17 @@ a word written in shift.
 
 - Sign-off does not judge antennas on the top's nets into the lanes, because
   the lane's abstract has no antenna areas. The strict antenna check of the
-  merged GDS (``tests/cases/strict_antenna.py``) covers them and passes on
-  top-24.
+  merged GDS (``tests/cases/strict_antenna.py``) covers them. On top-27 with
+  lane-22 it finds no gate over the limit in the lanes and one in the top, at
+  a ratio of 202.1 against 200, inside the frame buffer's first SRAM
+  (``u_frame_buf/g_half[0].u_sram/u_macro``, an input pin's gate at 2463.93,
+  211.1 um in the top). The kit's deck in sign-off passes it.
 - There are no views of the bist and tap modes. Their constraints equal the
   functional ones, and so do their arcs. The test-mode views have no typical
   corner.
-- The views are nominal, and their setup and hold arcs leave out the
-  block's own derates (section 6). The views overstate the hold slack of
-  ``ul_valid`` by up to 0.83 ns, and ``make handoff-check`` fails on it
-  (``runs/handoff-02.rst``).
+- The views are nominal, and their setup and hold arcs at the inputs leave
+  out the block's own derates (section 6). Hold at the outputs needs the
+  early views; a view loaded alone overstates the hold slack of
+  ``ul_valid`` by up to 0.48 ns at the slow corner (top-27).
 - The views and the parasitics rest on the kit's nominal extraction rules,
   with sign-off's capacitance scaling as the only corner spread.
