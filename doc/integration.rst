@@ -466,8 +466,8 @@ a word written in shift.
   merged GDS (``tests/cases/strict_antenna.py``) covers them. On top-27 with
   lane-22 it finds no gate over the limit in the lanes and one in the top, at
   a ratio of 202.1 against 200, inside the frame buffer's first SRAM
-  (``u_frame_buf/g_half[0].u_sram/u_macro``, an input pin's gate at 2463.93,
-  211.1 um in the top). The kit's deck in sign-off passes it.
+  (the gate of ``A_DIN[7]`` of ``u_frame_buf/g_half[0].u_sram/u_macro``, at
+  2463.93, 211.1 um in the top). The kit's deck in sign-off passes it.
 - There are no views of the bist and tap modes. Their constraints equal the
   functional ones, and so do their arcs. The test-mode views have no typical
   corner.

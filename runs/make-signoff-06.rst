@@ -82,7 +82,8 @@ corner, every mode: ``u_frame_build/write_data[39]`` to the frame buffer's
 second SRAM (``A_DIN[7]``); the same path's margin in top-26 was +0.017 ns at
 the slow corner. (d) Gate polygons at (2463.93, 211.055 to 213.64) um in
 ``roi_top``, inside ``u_frame_buf/g_half[0].u_sram/u_macro``; 10 markers on
-Metal3 to TopMetal2. Not traced to its pin.
+Metal3 to TopMetal2. Traced in the SRAM's layout to the gate of its
+``A_DIN[7]`` input (135.45, 13.69 and 15.29 um in the macro).
 
 ``make handoff-check`` passed in every view: the largest differences from
 sign-off at the outputs were 20 ps at ``tdo`` setup (slow), 8 ps at
@@ -96,7 +97,7 @@ Not done or not met
 -------------------
 
 - The strict antenna check fails at the top (d). It needs a diode at that
-  SRAM pin in the top's ECO list (``flow/roi_top/eco_diodes.txt``) and a new
+  pin (``u_frame_buf/g_half[0].u_sram/u_macro/A_DIN[7]``) in the top's ECO list (``flow/roi_top/eco_diodes.txt``) and a new
   top run; not done in this session.
 - Top hold at the fast corner is +1.5 ps, inside the target but with no
   margin.

@@ -90,8 +90,8 @@ Open:
 - Miss (`signoff/pending`): the strict antenna check of the merged GDS
   (`tests/cases/strict_antenna.py`) fails on one gate of the top at a ratio
   of 202.1 against 200, inside the frame buffer's first SRAM
-  (`u_frame_buf/g_half[0].u_sram/u_macro`, gate at 2463.93, 211.1 um; its pin
-  not traced). The kit's deck in sign-off passes it. A diode at that pin in
+  (the gate of `A_DIN[7]` of `u_frame_buf/g_half[0].u_sram/u_macro`, at
+  2463.93, 211.1 um, traced in the SRAM's layout). The kit's deck in sign-off passes it. A diode at that pin in
   the top's ECO list and a new top run are needed.
 - Top hold at the fast corner is +0.0015 ns (frame buffer SRAM `A_DIN[7]`),
   met with no margin.
