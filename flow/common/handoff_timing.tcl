@@ -221,9 +221,8 @@ proc table_at {index values load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-# The worst path to a port's rising or falling transition on one side:
-# its arrival and launching edge, and the delay of the clock port's driving
-# cell at that edge, which the path report gives on the port's line.
+# The worst path to a port's rising or falling transition on one side: its
+# launching clock and edge, and its arrival.
 proc port_path {port transition side} {
   set ends [sta::find_timing_paths -path_delay $side -${transition}_to [get_ports $port] \
     -group_path_count 1 -endpoint_path_count 1]
@@ -234,7 +233,13 @@ proc port_path {port transition side} {
   if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [[$end path] tag] -> clock mark]} {
     error "handoff_timing: no launching clock edge read for $port"
   }
-  set arrival [$end data_arrival_time]
+  return [list $clock $mark [$end data_arrival_time]]
+}
+
+# The delay of a clock port's driving cell at the edge that launches the
+# worst path to a port, which the path's report gives on the clock port's
+# line. It is the same for every path of that clock, edge and side.
+proc clock_port_drive {port transition side clock} {
   sta::redirect_string_begin
   report_checks -path_delay $side -${transition}_to [get_ports $port] -format full_clock_expanded -fields {} -digits 6
   set text [sta::redirect_string_end]
@@ -242,7 +247,7 @@ proc port_path {port transition side} {
   if {![regexp -line "^\\s+(-?\[0-9.\]+)\\s+-?\[0-9.\]+ \[v^\] [string map {\[ \\\[ \] \\\]} $source] \\(in\\)$" $text -> drive]} {
     error "handoff_timing: no line of the clock port $source in the report to $port:\n$text"
   }
-  return [list $clock $mark $arrival [expr {$drive * 1e-9}]]
+  return [expr {$drive * 1e-9}]
 }
 
 # a table's values line with every value moved by a shift
@@ -367,12 +372,14 @@ foreach arc $arcs {
   set_output_delay 0 -clock [get_clocks $clock] {*}[expr {$edge eq "fall" ? "-clock_fall" : ""}] [get_ports $pin]
   foreach transition {rise fall} {
     foreach side {max min} {
-      lassign [port_path $pin $transition $side] launch_clock mark arrival drive
+      lassign [port_path $pin $transition $side] launch_clock mark arrival
       if {$launch_clock ne $clock} {
         error "handoff_timing: $pin $side $transition launched by $launch_clock, its arc by $clock"
       }
       set launch_edge [expr {$mark eq "^" ? "rise" : "fall"}]
-      dict set drives [list $clock $launch_edge $side] $drive
+      if {![dict exists $drives [list $clock $launch_edge $side]]} {
+        dict set drives [list $clock $launch_edge $side] [clock_port_drive $pin $transition $side $clock]
+      }
       lappend found [list $arc $edge $transition $side $launch_edge $arrival]
     }
   }
