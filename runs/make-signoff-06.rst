@@ -13,6 +13,37 @@ both ECO rounds have the same MD5 sums as lane-21's. The last round
 (``eco_pins``) now adds diodes (below), so its result is lane-22. The top
 (top-27) was built at 6 threads beside the lane's sign-off.
 
+Trials before the run
+---------------------
+
+Each trial ran the lane's last ECO round on lane-21's second round, in a
+folder of its own at 12 threads, and the strict antenna check on the lane's
+GDS alone.
+
+=================== ==================================================================
+Trial               Result
+=================== ==================================================================
+eco_pins, one       The nine gates within 5% of a limit got diodes and their nets were
+reroute             routed again. Two nets came out at 404 and 328 in
+                    ``check_antennas``; the strict check failed on those two
+                    (405.0 and 328.4, 5 gate polygons) and passed the other seven and bank 1's
+                    ``A_ADDR[6]``.
+eco_pins, wires     The same diodes with the nets' wires kept: the ratios did not move,
+kept                and the strict check failed on the binner gates as before (200.1
+                    to 200.4). An earlier version that ran ``repair_antennas`` with a
+                    5% margin instead found no violation on the global routes and was
+                    stopped.
+eco_pins, rounds    As the first, with up to two more rounds for gates still within
+                    the margin: the second round cleared the two nets. Strict check
+                    of the lane: 0 markers. This is the committed flow.
+hand-off views      The new view step on top-26 with lane-21, in a folder of its own:
+                    all seven views within 25 ps of top-26's sign-off at every output
+                    (the old views failed at ``ul_valid`` hold, 0.94 ns, ``tdo`` hold,
+                    28 ps, and the ``scan_out`` arcs, 2.289 ns). An intermediate
+                    version that read the tables at the constraints' load without the
+                    pin's own capacitance missed ``ul_data`` hold by up to 74 ps.
+=================== ==================================================================
+
 Steps
 -----
 
@@ -85,7 +116,8 @@ the slow corner. (d) Gate polygons at (2463.93, 211.055 to 213.64) um in
 Metal3 to TopMetal2. Traced in the SRAM's layout to the gate of its
 ``A_DIN[7]`` input (135.45, 13.69 and 15.29 um in the macro).
 
-``make handoff-check`` passed in every view: the largest differences from
+The layout picture is ``runs/top-27-lanes.png``. ``make handoff-check``
+passed in every view: the largest differences from
 sign-off at the outputs were 20 ps at ``tdo`` setup (slow), 8 ps at
 ``ul_data``, 6 ps at ``ul_valid`` setup and 3 ps at its hold, and a spread
 of 16 ps over the falling-edge ``scan_out`` arcs (slow). At the inputs the
@@ -102,4 +134,3 @@ Not done or not met
 - Top hold at the fast corner is +1.5 ps, inside the target but with no
   margin.
 - No release run (``signoff run --release``) of this change.
-- The layout picture in the README is still top-26's.

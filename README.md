@@ -9,13 +9,13 @@ uplink. A 16-bit downlink carries configuration and ROI requests. It is built
 in IHP SG13G2 at 115 MHz as four identical lane partitions (`roi_lane`) under a
 shared top (`roi_top`), with 18 SRAMs, full scan, memory BIST and a JTAG TAP.
 
-![Routed top with its four lanes, top-26 with lane-21](runs/top-26-lanes.png)
+![Routed top with its four lanes, top-27 with lane-22](runs/top-27-lanes.png)
 
-The picture is the routed top-26 with four copies of lane-21, drawn from the
-merged GDS (`flow/common/layout_picture.py`; cell and power layers left out);
-the signed-off top-27 and lane-22 were not drawn. The lanes stand side by
-side along the north edge, each with its two bank pairs. The top's band runs
-along the south edge, with the frame buffer's two SRAMs in its middle.
+The picture is the signed-off top-27 with four copies of lane-22, drawn from
+the merged GDS (`flow/common/layout_picture.py`; cell and power layers left
+out). The lanes stand side by side along the north edge, each with its two
+bank pairs. The top's band runs along the south edge, with the frame
+buffer's two SRAMs in its middle.
 
 ## Targets and results
 
@@ -98,8 +98,7 @@ Open:
 - Setup slack reads 0 at both levels, because the lockup latches before
   the chain-end latches open on the falling edge and lend time to those
   latches.
-- This change has had no release run (`signoff run --release`). The
-  layout picture is top-26's.
+- This change has had no release run (`signoff run --release`).
 - Specification section 7.2 (size by unit) and the netlist tables of
   section 11.1 give lane-20 and top-24; integration sections 3 to 6 give
   handoff-02 and top-24 figures where they name them.
