@@ -159,3 +159,62 @@ foreach name $pins {
   delay_ahead $name sg13g2_buf_2 eco_addr_buffer $index SIGNAL ""
   incr index
 }
+
+# A buffer beside every other signal input of the frame buffer's SRAMs whose
+# net spans more than 100 um (sram_span; half the perimeter of its pins'
+# box). The kit's abstract of an SRAM gives each input pin the gate area of
+# all its gates, and the gate that a lower metal joins first inside the
+# macro is smaller, so check_antennas reads such a pin below the kit's deck:
+# the first half's A_DIN[7] on top-27 read 181.4 there and 202.1 in the
+# strict check (316.8 um from its driver), bank 1's A_ADDR[6] on lane-21
+# 144.7 and 200.5. A_DIN's gate area is 0.2 um2, so 100 um of Metal3 at
+# 0.2 um gives about 100 in check_antennas and, read 1.4 times higher,
+# under 150 in the GDS. A buf_4 (input gate 0.31 um2) takes the long wire,
+# and the rounds after the route (eco.tcl) judge its input correctly. Clock
+# pins are left to the tree. Every path into these pins had 3.0 ns or more
+# of setup slack at the slow corner on top-27 (flat timing of sign-off's
+# netlists and extraction); a buffer adds about 0.2 ns.
+set sram_span 100.0
+set span_limit [expr {$sram_span * [$block getDefUnits]}]
+set far {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set port [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"
+        || [regexp {^[AB]_(BIST_)?ADDR\[\d+\]$} $port]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      lassign [$other getAvgXY] found x y
+      if {!$found} {
+        error "eco_edit: pin [[$other getInst] getName]/[[$other getMTerm] getName] has no shape"
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $span_limit} {
+      lappend far "[string map {\\ ""} [$inst getName]]/$port"
+    }
+  }
+}
+set index 0
+foreach name $far {
+  delay_ahead $name sg13g2_buf_4 eco_sram_buffer $index SIGNAL ""
+  incr index
+}
+puts "eco_edit: [llength $far] SRAM inputs spanning over $sram_span um buffered"
