@@ -201,7 +201,7 @@ INSERTED = [
     ("Scan latches and port buffers", re.compile(r"scan_lockup_(branch_)?\d+|scan_port_buffer_\S+")),
     ("Hold buffers",                  re.compile(r"hold\d+|eco_hold_\d+")),
     ("Clock tree",                    re.compile(r"clkbuf_\S+|clkload\d+|clk_\S+|eco_clock_delay_\d+|clone_\d+_\S+")),
-    ("ECO buffers",                   re.compile(r"channel_(driver|repeater)_\d+|pin_buffer\d*|eco_(addr_)?buffer_\d+")),
+    ("ECO buffers",                   re.compile(r"channel_(driver|repeater)_\d+|pin_buffer\d*|eco_(addr_|sram_)?buffer_\d+")),
     ("Repair buffers",                re.compile(r"(place|input|output|fanout|wire|rebuffer|load_slew|max_cap|split)\d+")),
 ]
 
