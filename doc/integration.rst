@@ -63,7 +63,7 @@ File                            Contents
 
 The block is 6048.00 x 2419.20 um. The abstract obstructs every layer up to
 TopMetal2 over the whole block, so chip wiring must not cross it. The signal
-pins of the abstract (handoff-02) are grouped as in the table below, with
+pins of the abstract (top-28) are grouped as in the table below, with
 spans measured between pin centres from the southwest corner (x on the north
 and south edges, y on the west edge).
 
@@ -115,14 +115,14 @@ VSS     south   1013.0 to 1313.0, 3029.0 to 3329.0, 5045.0 to 5345.0
 VSS     north   781.2 to 1256.8, 2747.7 to 3299.9, 4790.8 to 5266.4
 ======= ======= ================================================
 
-The block draws 395.2 mW in the full-rate workload and 382.9 mW in an
-all-bank BIST run at the typical corner (top-24), which is about 330 mA at
-1.2 V in each rail, or 55 mA a tap if a rail's six taps share it equally (an
-estimate). The block's own static drop is 0.57% on VDD and 0.55% on VSS at
-the top, and 0.09% on each rail in a lane (top-24, lane-20), against the
-specification's shares of 1.0% and 0.6%. Added over both levels at 1.25
-times the workload it is 0.835% on VDD and 0.795% on VSS (specification,
-section 10.1). The chip's drop up to the taps comes on top.
+The block draws 394.8 mW in the full-rate workload at the typical corner
+(top-28) and drew 382.9 mW in an all-bank BIST run (top-24), which is about
+330 mA at 1.2 V in each rail, or 55 mA a tap if a rail's six taps share it
+equally (an estimate). The block's own static drop is 0.57% on VDD and 0.55%
+on VSS at the top, and 0.09% on each rail in a lane (top-28, lane-22),
+against the specification's shares of 1.0% and 0.6%. Added over both levels
+at 1.25 times the workload it is 0.829% on VDD and 0.793% on VSS
+(specification, section 10.1). The chip's drop up to the taps comes on top.
 
 5. Clocks
 =========
@@ -136,25 +136,28 @@ the pin are given in the table below. They are the same in every mode.
 =============================================== =========== ========== ==========
 Figure                                          Slow        Typical    Fast
 =============================================== =========== ========== ==========
-Mean arrival at the top's registers (top-24)    4.016 ns    2.583 ns   1.792 ns
-Largest insertion over both levels (flat)       4.456 ns    not run    2.060 ns
-Skew over both levels (flat)                    0.422 ns    not run    0.310 ns
-Clock tree paths in the views, min to max       3.760 to    2.391 to   1.632 to
-(handoff-02)                                    4.237 ns    2.853 ns   2.040 ns
+Mean arrival in sign-off's port skew (top-28)   4.038 ns    2.608 ns   1.813 ns
+Largest insertion over both levels (flat)       4.489 ns    not run    2.089 ns
+Skew over both levels (flat)                    0.414 ns    not run    0.325 ns
+Clock tree paths in the views, min to max       3.800 to    2.423 to   1.645 to
+(top-28)                                        4.268 ns    2.883 ns   2.069 ns
 =============================================== =========== ========== ==========
 
-The flat figures are those of ``tests/cases/clock_insertion.py`` on top-24
-with lane-20, with 5% derates, the same in func and shift mode (repeated in
-handoff-02). Its sessions cover the slow and fast corners only. The views'
+The flat figures are those of ``tests/cases/clock_insertion.py`` on top-28
+with lane-22, with 5% derates, the same in every mode. Its sessions cover
+the slow and fast corners only. The views'
 clock tree paths span every sink of both levels (the lanes' through their
 own views), rise and fall, without derates.
 
 The timing views count this latency into their arcs, so a chip-level analysis
 with the views at ``clk`` needs no latency of its own for the block. Every
-port register's arrival lies within 0.171 ns of the mean (top-24), and the
-port budgets of the specification count from that mean. The top's own
-registers lie between 3.871 and 4.187 ns at the slow corner and between 1.652
-and 1.858 ns at the fast one (mean of early and late, sign-off of top-24).
+port register's arrival lies within 0.103 ns of the mean in the functional
+modes and within 0.177 ns in shift, where the scan flops at the ports count
+too (sign-off of top-28), and the port budgets of the specification count
+from that mean. Sign-off's earliest and latest register arrivals at the top
+run from 3.861 to 4.260 ns at the slow corner, 2.456 to 2.759 ns at the
+typical and 1.664 to 1.900 ns at the fast one (top-28, as ``make
+handoff-check`` reads them).
 
 6. Timing views and constraints
 ===============================
@@ -177,24 +180,24 @@ Setup and hold arcs at the inputs and clock-to-output arcs at the outputs
 include the clock tree, so input hold requirements are large at the slow
 corner and outputs change late. The arcs at the scan ports are listed in the
 table below, as read back from the views with propagated clocks
-(handoff-02). Setup and hold are the worst over the 36 ``scan_in`` ports,
+(top-28). Setup and hold are the worst over the 36 ``scan_in`` ports,
 and the clock-to-output times run from the falling ``clk`` edge into the
 10 fF load of the constraints.
 
 =========== ======= ============== ============= ==================== ====================
 View        Corner  scan_in setup  scan_in hold  scan_out latest      scan_out earliest
 =========== ======= ============== ============= ==================== ====================
-shift       slow    -0.486 ns      2.929 ns      7.087 ns             4.692 ns
-shift       fast    -0.118 ns      1.449 ns      3.136 ns             2.118 ns
-capture     slow    no arc         no arc        7.087 ns             4.692 ns
-capture     fast    no arc         no arc        3.136 ns             2.118 ns
+shift       slow    -0.905 ns      3.084 ns      7.551 ns             4.626 ns
+shift       fast    -0.415 ns      1.520 ns      3.308 ns             2.079 ns
+capture     slow    no arc         no arc        7.551 ns             4.626 ns
+capture     fast    no arc         no arc        3.308 ns             2.079 ns
 =========== ======= ============== ============= ==================== ====================
 
 The clock tree paths of ``clk`` in each view are the latency over every sink
 of both levels, without derates, as ``write_timing_model`` writes them for
 ``tck``. ``write_timing_model`` itself gave ``clk`` a largest path of the
-lanes' clock pins alone (2.351 ns at the slow corner), below its smallest
-(3.760 ns), so the flow replaces both with the figures of
+lanes' clock pins alone (2.351 ns at the slow corner of handoff-02), below
+its smallest (3.760 ns there), so the flow replaces both with the figures of
 ``report_clock_latency -include_internal_latency`` in the same session. A
 chip analysis with ideal clocks takes these paths off the block's arcs, as
 for any macro.
@@ -223,12 +226,12 @@ view is nominal. A chip analysis that derates the block's clock-to-output
 arcs by the same 5%, with each view and its early view loaded, reproduces
 sign-off's output slack within 25 ps at every output (``ul_data``,
 ``ul_valid``, ``tdo`` and ``scan_out`` relative to each other), in every
-view (top-27 with lane-22, ``make handoff-check`` in
-``runs/make-signoff-06.rst``). Setup and hold
+view (top-28 with lane-22, ``make handoff-check`` in
+``runs/make-signoff-07.rst``). Setup and hold
 arcs at the inputs hold the block's clock tree and input paths without their
 derates, so at every input the views show more setup and more hold slack
-than sign-off, up to 0.306 ns at the slow corner, 0.155 ns at the typical and
-0.142 ns at the fast one (handoff-02). Chip timing through the views must
+than sign-off, up to 0.287 ns at the slow corner, 0.153 ns at the typical and
+0.132 ns at the fast one (top-28). Chip timing through the views must
 keep that margin at the block's inputs.
 
 Each view comes with an early view of the same mode and corner, which
@@ -249,7 +252,7 @@ cell ``roi_top``. A chip session loads the view for max analysis and the
 early view for min analysis (``read_liberty -max`` and ``-min`` in OpenSTA,
 ``set_min_library`` in other tools). Loaded alone, a view is no kinder than
 sign-off for setup, but it is for hold wherever its early view lies lower:
-at ``ul_valid``, whose early arcs in top-27's functional views lie 0.28 ns
+at ``ul_valid``, whose early arcs in top-28's functional views lie 0.28 ns
 (rise) and 0.48 ns (fall) below the view's own at the slow corner, and 0.15
 and 0.22 ns at the fast one, at the constraints' load.
 
@@ -260,7 +263,7 @@ paths are ordered, the shift views and only they time every ``scan_in``, every
 ``scan_out`` has its arcs, and every arc is longer at a slower corner.
 ``make handoff-check`` also compares the views with the top's sign-off reports
 of the same databases (``runs/handoff-02.rst`` for its method,
-``runs/make-signoff-06.rst`` for its result on top-27).
+``runs/make-signoff-07.rst`` for its result on top-28).
 
 7. Port budgets by mode
 =======================
@@ -293,10 +296,10 @@ Shift mode times ``scan_en`` as data, from the port to the scan enable of
 every scan flop in the top and the lanes. The tester changes it at most
 16 ns after a ``clk`` edge, and the next edge, of shift or capture, comes at
 least one shift period (40 ns) after the edge before the change. Sign-off of
-top-26 and lane-21 meets this. From ``scan_en`` the worst hold slack is
-+0.242 ns at the top and +0.499 ns in the lane at the fast corner, and the
-lane's worst setup slack is +15.825 ns at the slow corner
-(``make worst-paths``).
+top-28 and lane-22 meets this. From ``scan_en`` the worst hold slack is
++0.166 ns at the top and +0.500 ns in the lane at the fast corner, and the
+worst setup slack is +18.539 ns at the top (``u_lane3/scan_en``) and
++15.797 ns in the lane at the slow corner (``make worst-paths``).
 
 8. Test
 =======
@@ -309,7 +312,7 @@ Scan has 36 chains with the common enable ``scan_en`` and the shift clock
 and each ends in a lockup latch that opens on the falling edge of ``clk``.
 A lockup latch also stands wherever a chain passes from one clock branch to
 another (specification section 11). The chains are listed in the table below
-(lane-21 and top-26), 31,736 flops in all, and ``roi_top_scan.stil`` gives
+(lane-22 and top-28), 31,736 flops in all, and ``roi_top_scan.stil`` gives
 every chain's cells in shift order.
 
 =================== =================== =========== ======= ==============
@@ -397,9 +400,9 @@ that, on the falling edge of ``tck``, is set while the controller is in
 Shift-IR or Shift-DR and cleared in every other state, and is cleared by
 ``trst_n``. The enable then changes on the same edge as ``tdo``. A chip that
 chains this TAP behind others selects its ``tdo`` only in those states. The
-clock-to-output of ``tdo`` from the falling edge is 1.18 ns at the slow
-corner, 0.76 ns at the typical and 0.52 ns at the fast one (handoff-02
-views, 20 fF).
+clock-to-output of ``tdo`` from the falling edge is 1.15 ns at the slow
+corner, 0.71 ns at the typical and 0.48 ns at the fast one (top-28 views,
+20 fF).
 
 8.5 SRAMs in test modes
 -----------------------
@@ -449,10 +452,10 @@ in shift is therefore under a tenth of that in BIST. This is an estimate from
 access counts, not a power analysis.
 
 The figures come from the scan shift simulations of the lane and of the top
-(``tests/cases/scan_shift.py``, seed 1) on the final netlists of lane-20 and
-top-24, with one capture edge between load and unload. In the top run the
-banks were accessed on 384 to 441 of the 1,057 unload edges, 9 of the 18
-macros were accessed at the capture edge, and 512 of the 1,088 read data
+(``tests/cases/scan_shift.py``, seed 1) on the final netlists of lane-22 and
+top-28, with one capture edge between load and unload. In the top run the
+banks were accessed on 387 to 498 of the 1,057 unload edges, 5 of the 18
+macros were accessed at the capture edge, and 896 of the 1,088 read data
 flops captured an unknown value, against none of the other 30,648 scan flops.
 The simulation models the SRAM contents as unknown until written, so a read
 data flop holds a known value only where the macro's last read in shift found
@@ -463,17 +466,15 @@ a word written in shift.
 
 - Sign-off does not judge antennas on the top's nets into the lanes, because
   the lane's abstract has no antenna areas. The strict antenna check of the
-  merged GDS (``tests/cases/strict_antenna.py``) covers them. On top-27 with
-  lane-22 it finds no gate over the limit in the lanes and one in the top, at
-  a ratio of 202.1 against 200, inside the frame buffer's first SRAM
-  (the gate of ``A_DIN[7]`` of ``u_frame_buf/g_half[0].u_sram/u_macro``, at
-  2463.93, 211.1 um in the top). The kit's deck in sign-off passes it.
+  merged GDS (``tests/cases/strict_antenna.py``) covers them, and the SRAMs'
+  inputs as well, whose abstract gives each pin the gate area of all its
+  gates. On top-28 with lane-22 it finds no gate over the limit.
 - There are no views of the bist and tap modes. Their constraints equal the
   functional ones, and so do their arcs. The test-mode views have no typical
   corner.
 - The views are nominal, and their setup and hold arcs at the inputs leave
   out the block's own derates (section 6). Hold at the outputs needs the
   early views; a view loaded alone overstates the hold slack of
-  ``ul_valid`` by up to 0.48 ns at the slow corner (top-27).
+  ``ul_valid`` by up to 0.48 ns at the slow corner (top-28).
 - The views and the parasitics rest on the kit's nominal extraction rules,
   with sign-off's capacitance scaling as the only corner spread.

@@ -541,10 +541,10 @@ End queue                 4         slice ends waiting for a frame, per lane
 
 The design was planned at about 84,000 placed cells, from a first estimate of
 18,000 cells per lane and 12,000 at the top. Built with ``ROI_WINDOWS`` at 8,
-it has 220,967 placed cells of logic, buffers and clock tree, which is 2.6
+it has 221,022 placed cells of logic, buffers and clock tree, which is 2.6
 times the plan. The lane places at 2.9 times its estimate, and the top
-synthesizes to its own. The figures are those of runs lane-20 and top-24 on
-the RTL of fd8ca6b, printed by ``flow/common/unit_sizes.py`` from the
+synthesizes to its own. The figures are those of runs lane-22 and top-28 on
+the RTL of 934a8ad, printed by ``flow/common/unit_sizes.py`` from the
 synthesized netlists and the final databases. Areas are the Liberty cell areas
 of the typical corner.
 
@@ -562,18 +562,18 @@ buffer and clock cells of the unit in the final database.
 ====================== ====== ====== ===== ========== ====== =========== ======
 Unit                    Cells  Logic Flops Area (um2)  Share SRAMs (um2) Placed
 ====================== ====== ====== ===== ========== ====== =========== ======
-Ingest                  5,031  4,434 1,529    124,124  15.4%              5,168
-Binner                  6,819  5,361   973    116,887  14.5%              6,367
-SECDED                  1,413  1,218     0     17,407   2.2%                703
-Banks                     309    300   256     13,499   1.7% 4 (600,410)  1,166
-Readout                 4,907  4,265   738     82,647  10.3%              5,071
-ROI match and tables    9,040  7,727 1,366    146,334  18.2%              8,597
-Sorter                 18,982 16,019 1,982    278,959  34.7%             18,556
-Output                    241    221    71      5,538   0.7%                300
-BIST                      538    515    32      6,845   0.9%                567
+Ingest                  5,031  4,434 1,529    124,124  15.4%              5,169
+Binner                  6,819  5,361   973    116,887  14.5%              6,372
+SECDED                  1,413  1,218     0     17,407   2.2%                704
+Banks                     309    300   256     13,499   1.7% 4 (600,410)  1,184
+Readout                 4,907  4,265   738     82,647  10.3%              5,046
+ROI match and tables    9,040  7,727 1,366    146,334  18.2%              8,608
+Sorter                 18,982 16,019 1,982    278,959  34.7%             18,576
+Output                    241    221    71      5,538   0.7%                288
+BIST                      538    515    32      6,845   0.9%                570
 Pin registers             244    234   228     11,296   1.4%                234
-Inserted outside units      0      0     0          0   0.0%              4,584
-Total                  47,524 40,294 7,175    803,537 100.0% 4 (600,410) 51,313
+Inserted outside units      0      0     0          0   0.0%              4,598
+Total                  47,524 40,294 7,175    803,537 100.0% 4 (600,410) 51,349
 ====================== ====== ====== ===== ========== ====== =========== ======
 
 The top's units are listed in the table below, with the four lanes as one row
@@ -583,19 +583,19 @@ design.
 ========================= ======= ======= ====== ========== ====== ============== =======
 Unit                        Cells   Logic  Flops Area (um2)  Share    SRAMs (um2)  Placed
 ========================= ======= ======= ====== ========== ====== ============== =======
-Reset                          12       7      5        296   0.0%                      9
-Time base                     493     449     60      7,493   0.2%                    484
-Downlink                      465     359    137     10,493   0.3%                    389
-ROI broadcast                 210     203    138      7,619   0.2%                    215
-Frame build                 6,147   5,305  1,931    159,494   4.6%                  6,159
-Frame buffer                   71      66     64      3,190   0.1%    2 (301,300)     394
-Uplink                      3,890   3,416    627     71,095   2.0%                  3,710
-TAP                           271     256     61      4,877   0.1%                    314
-BIST                          501     470     74      7,794   0.2%                    530
+Reset                          15      10      7        403   0.0%                     10
+Time base                     493     449     60      7,493   0.2%                    487
+Downlink                      465     359    137     10,493   0.3%                    384
+ROI broadcast                 210     204    138      7,617   0.2%                    214
+Frame build                 6,127   5,291  1,931    160,231   4.6%                  6,097
+Frame buffer                   71      66     64      3,190   0.1%    2 (301,300)     473
+Uplink                      3,929   3,472    627     71,385   2.0%                  3,775
+TAP                           271     256     61      4,877   0.1%                    292
+BIST                          498     467     74      7,696   0.2%                    517
 Top level                       6       0      0         44   0.0%
-Inserted outside units          0       0      0          0   0.0%                  3,511
-Four lanes (4 x roi_lane) 190,096 161,176 28,700  3,214,147  92.2% 16 (2,401,638) 205,252
-Total                     202,162 171,707 31,797  3,486,542 100.0% 18 (2,702,939) 220,967
+Inserted outside units          0       0      0          0   0.0%                  3,377
+Four lanes (4 x roi_lane) 190,096 161,176 28,700  3,214,147  92.2% 16 (2,401,638) 205,396
+Total                     202,181 171,750 31,799  3,487,575 100.0% 18 (2,702,939) 221,022
 ========================= ======= ======= ====== ========== ====== ============== =======
 
 The placed instances of the final databases are listed by kind in the table
@@ -604,19 +604,19 @@ below. The flow places no tap cells for this kit, and the fill holds no decap.
 ============================= ======= ========== ======= ========= ============= ===================
 Kind                             Lane Lane (um2)     Top Top (um2) 4 lanes + top 4 lanes + top (um2)
 ============================= ======= ========== ======= ========= ============= ===================
-Synthesized logic              39,766    826,476  10,530   306,128       169,594           3,612,033
-Repair buffers                  7,890     66,973   3,978    42,094        35,538             309,987
-ECO buffers                     1,747     33,447      73       668         7,061             134,454
-Clock tree                      1,641     66,217     660    26,951         7,224             291,817
-Hold buffers                      243      3,968     461     7,521         1,433              23,393
-Scan latches and port buffers      26        435      13       218           117               1,960
-Tie cells                       7,706     55,927   3,452    25,053        34,276             248,761
-Antenna diodes                  1,372      7,468   1,375     7,484         6,863              37,357
+Synthesized logic              39,766    826,484  10,573   306,673       169,637           3,612,608
+Repair buffers                  7,899     66,970   3,825    38,717        35,421             306,595
+ECO buffers                     1,777     34,098     162     1,960         7,270             138,352
+Clock tree                      1,627     66,100     652    27,212         7,160             291,614
+Hold buffers                      245      4,001     394     6,425         1,374              22,428
+Scan latches and port buffers      35        697      20       421           160               3,208
+Tie cells                       7,715     55,992   3,461    25,119        34,321             249,088
+Antenna diodes                  1,451      7,898   1,251     6,809         7,055              38,402
 Taps                                0          0       0         0             0                   0
 Decap                               0          0       0         0             0                   0
-Fill                           73,620    543,451 129,048 1,661,869       423,528           3,835,672
+Fill                           73,570    542,130 128,793 1,664,607       423,073           3,833,127
 SRAM macros                         4    600,410       2   301,300            18           2,702,939
-Total                         134,015  2,204,772 149,592 2,379,286       685,652          11,198,373
+Total                         134,089  2,204,779 149,133 2,379,244       685,489          11,198,360
 ============================= ======= ========== ======= ========= ============= ===================
 
 Repair buffers are inserted by the resizer at placement and after the clock
@@ -637,10 +637,10 @@ The counts are compared with the plan in the table below.
 Count                                   Lane     Top 4 lanes + top Of plan
 ==================================== ======= ======= ============= =======
 Plan, first estimate                  18,000  12,000        84,000    1.00
-Synthesized, no SRAMs                 47,524  12,066       202,162    2.41
-Placed logic, buffers and clock tree  51,313  15,715       220,967    2.63
-Placed standard cells, no fill        60,391  20,542       262,106    3.12
-All placed instances                 134,015 149,592       685,652    8.16
+Synthesized, no SRAMs                 47,524  12,085       202,181    2.41
+Placed logic, buffers and clock tree  51,349  15,626       221,022    2.63
+Placed standard cells, no fill        60,515  20,338       262,398    3.12
+All placed instances                 134,089 149,133       685,489    8.16
 ==================================== ======= ======= ============= =======
 
 The difference lies in the lane. The sorter and the ROI match with its tables
@@ -827,19 +827,20 @@ analysis is linear in the load currents, the drop at 1.25 times the load is
 1.25 times the drop at the load, and the factor is applied to the sum.
 
 The full-rate workload is the heavier load at both levels (top 395.2 mW
-against 382.9 mW for the all-bank BIST run, lane 88.0 mW against 74.5 mW), and
-it also gives the larger drop on each rail. The figures are listed in the
-table below.
+against 382.9 mW for the all-bank BIST run, lane 88.0 mW against 74.5 mW, on
+top-24 and lane-20), and it also gave the larger drop on each rail. The
+figures are listed in the table below.
 
 ======= ============== ============== ============ =============== ======
 Rail    Top, workload  Lane, workload Sum          Sum x 1.25      Limit
 ======= ============== ============== ============ =============== ======
-VDD     0.573%         0.094%         0.668%       0.835%          2%
-VSS     0.549%         0.087%         0.636%       0.795%          2%
+VDD     0.574%         0.089%         0.663%       0.829%          2%
+VSS     0.550%         0.085%         0.634%       0.793%          2%
 ======= ============== ============== ============ =============== ======
 
-The top's figures are of run top-24 and the lane's of run lane-20, both from
-``signoff run`` on the signed-off databases. The all-bank BIST run
+The top's figures are of run top-28 (394.8 mW) and the lane's of run lane-22
+(88.0 mW), both from ``signoff run`` on the signed-off databases. The
+all-bank BIST run, last made on top-24 and lane-20
 (``signoff run --only power,ir -D power_run=bist_traffic``) dropped 0.558% on
 VDD and 0.535% on VSS at the top, where each lane still counts at its
 workload power, and 0.092% and 0.083% in the lane.
@@ -937,8 +938,8 @@ capture ``A_DOUT`` and ``B_DOUT``, which hold the word of the macro's last
 read in shift, so their captured values are unknown to a pattern generator.
 
 The figures below come from the scan shift simulation
-(``tests/cases/scan_shift.py``, seed 1) on the final netlists of lane-20 and
-top-24. Each run loads the chains, applies one capture edge and unloads them.
+(``tests/cases/scan_shift.py``, seed 1) on the final netlists of lane-22 and
+top-28. Each run loads the chains, applies one capture edge and unloads them.
 The access counts are taken over the 1,057 unload edges, because the load
 starts from unknown flop values.
 
@@ -946,23 +947,24 @@ starts from unknown flop values.
 Figure                                          Lane alone          Top with four lanes
 =============================================== =================== ===================
 Shift edges, load and unload                    2,114               2,114
-Bank accesses in 1,057 unload edges             524 to 540          384 to 441
-Bank writes in 1,057 unload edges               362 to 379          264 to 331
-Frame buffer writes (A) and reads (B), unload                       306 and 132
-``BIST_EN`` changes of a lane's banks           559                 536 to 586
-``BIST_EN`` changes of the frame buffer                             629, and 1 at capture
-Macros accessed at the capture edge             1 of 4              9 of 18
-Read data flops that captured an unknown value  192 of 256          512 of 1,088
+Bank accesses in 1,057 unload edges             524 to 540          387 to 498
+Bank writes in 1,057 unload edges               362 to 379          292 to 386
+Frame buffer writes (A) and reads (B), unload                       332 and 168
+``BIST_EN`` changes of a lane's banks           559                 531 to 584
+``BIST_EN`` changes of the frame buffer                             680, and 1 at capture
+Macros accessed at the capture edge             1 of 4              5 of 18
+Read data flops that captured an unknown value  192 of 256          896 of 1,088
 Other flops that captured an unknown value      0                   0
-SRAM model messages on ``BIST_EN``              2,052               9,152
+SRAM model messages on ``BIST_EN``              2,052               9,287
 =============================================== =================== ===================
 
 Each model message is accepted only from a macro whose ``BIST_EN`` is driven
 by a scan flop, at the edge after that flop changed by shift or by capture.
 The flop's values are predicted from the pattern and from the unloaded chain
 data, and any other message fails the run. In the lane run all 2,052
-messages follow a shift edge. In the top run 9,150 follow a shift edge and 2
-follow the capture edge, which changed the frame buffer's ``BIST_EN``.
+messages follow a shift edge. In the top run 9,282 follow a shift edge and 5
+follow the capture edge, which changed the ``BIST_EN`` of the frame buffer and
+of lane 1.
 
 11.2 Surviving mutants
 ----------------------

@@ -67,6 +67,7 @@ top-25    top     sign-off stopped (crossings)   see record   --        see reco
 top-26    top     make top-eco, sign-off (d)     0 (w)        0         +0.017 ns (y)  0          pass  0.410 mm2
 lane-22   lane    make signoff, fresh clone      0 (w)        0         +0.017 ns (x)  0          pass  1.062 mm2
 top-27    top     make signoff, fresh clone      0 (w)        0         +0.0015 ns (z) 0          pass  0.411 mm2
+top-28    top     make signoff, fresh clone      0 (w)        0         +0.058 ns (aa) 0          pass  0.412 mm2
 ========= ======= ============================== ============ ========= ============== ========== ===== ==========
 
 (a) before the tree. (b) before hold repair. (c) at an extra iteration, when
@@ -104,7 +105,10 @@ paths to registers, SRAM pins and ports have +0.099 ns (lane-21) and
 corner; runs/make-signoff-05.rst. (y) the worst over the corners, at the
 slow corner in shift; runs/make-signoff-05.rst. (z) the worst over the
 corners, at the fast corner in every mode (frame buffer SRAM ``A_DIN[7]``);
-lane-22 and top-27 in runs/make-signoff-06.rst.
+lane-22 and top-27 in runs/make-signoff-06.rst. (aa) the worst over the
+corners, at the fast corner in every mode (frame buffer SRAM ``A_MEN``);
+top-27's routes with the ECO's SRAM input buffers, in
+runs/make-signoff-07.rst.
 Lane-01 to lane-05 and top-01 to top-03 used earlier RTL, as their records say.
 
 2. Release and hand-off
@@ -121,6 +125,10 @@ release-01.rst      ``signoff run --release`` on lane-20 and top-24: SIGNOFF PAS
                     SIGNOFF PASS with the same figures
 handoff-01.rst      ``make handoff`` on top-24 with lane-20: every view written and
                     checked
+make-signoff-07.rst top-28 with lane-22 from one ``make signoff`` in a fresh clone:
+                    buffers beside the frame buffer SRAMs' far inputs; SIGNOFF PASS
+                    at both levels, every step passing, the strict antenna check
+                    included, and ``signoff run --release`` passing on both levels
 make-signoff-06.rst lane-22 and top-27 from one ``make signoff`` in a fresh clone:
                     SIGNOFF PASS at both levels, hand-off views with early views
                     passing ``make handoff-check``; the strict antenna check fails

@@ -9,9 +9,9 @@ uplink. A 16-bit downlink carries configuration and ROI requests. It is built
 in IHP SG13G2 at 115 MHz as four identical lane partitions (`roi_lane`) under a
 shared top (`roi_top`), with 18 SRAMs, full scan, memory BIST and a JTAG TAP.
 
-![Routed top with its four lanes, top-27 with lane-22](runs/top-27-lanes.png)
+![Routed top with its four lanes, top-28 with lane-22](runs/top-28-lanes.png)
 
-The picture is the signed-off top-27 with four copies of lane-22, drawn from
+The picture is the signed-off top-28 with four copies of lane-22, drawn from
 the merged GDS (`flow/common/layout_picture.py`; cell and power layers left
 out). The lanes stand side by side along the north edge, each with its two
 bank pairs. The top's band runs along the south edge, with the frame
@@ -23,8 +23,8 @@ The RTL, constraints and scan flow changed after release 1.0: the top takes
 no lane transfer launched before a reset or BIST hold, `rst_n` clears the
 BIST done flag alone, `scan_en` is timed in shift mode, and lockup latches
 stand wherever a chain passes from one clock-tree branch to another. The
-figures below are of lane-22 and top-27, built and judged by one `make
-signoff THREADS=12` in a fresh clone of 6b4833e (`runs/make-signoff-06.rst`);
+figures below are of lane-22 and top-28, built and judged by one `make
+signoff THREADS=12` in a fresh clone of 57d4a8f (`runs/make-signoff-07.rst`);
 rows marked (r) are still those of release 1.0 (lane-20, top-24).
 
 The targets are the specification's. Sign-off figures are extracted, with 5%
@@ -32,90 +32,95 @@ OCV, at the slow corner for setup and the fast corner for hold unless stated.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clocks | `clk` 115 MHz (8.695 ns), 25 MHz in shift; `tck` 20 MHz | constrained as such in every mode at both levels | lane-22, top-27 |
-| Setup, every mode, at the slow, typical and fast corners | 0 ns (the target is the slow corner) | 0 ns at both levels in every mode and corner, at the data pins of lockup latches that borrow time | lane-22, top-27 |
-| Hold, every mode, at the slow, typical and fast corners | 0 ns | lane +0.214, +0.081, +0.017 ns (`scan_out[1]`, from the falling edge); top +0.074, +0.021, +0.0015 ns (frame buffer SRAM `A_DIN[7]` at the fast corner) | lane-22, top-27 |
-| `scan_en` in shift, from the port to every scan enable | tester changes it 0 to 16 ns after a `clk` edge; next edge 40 ns after | lane setup +15.797 ns (slow), hold +0.500 ns (fast); top setup +18.534 ns (slow, `u_lane3/scan_en`), hold +0.166 ns (fast) | lane-22, top-27, `make worst-paths` |
-| Lockup latches where a chain passes from one clock branch to another | every crossing | lane 19 (8 chains), top 12 (4 chains); `make level-checks` finds no crossing without one | lane-22, top-27 |
-| Uncertainty and OCV | setup 0.26 ns, hold 0.05 ns, 5% OCV | applied in every mode and corner | lane-22, top-27 |
-| Port budgets | links 3.1 ns in; downlink and uplink 4.3 ns in and out; TAP 40% of `tck` | met in every mode (sign-off); port registers within 0.204 ns of the mean clock arrival on top-26 (limit 0.5 ns), not read again | top-27 (r: top-26) |
-| Insertion delay and skew over both levels, every mode | 5.1 ns, 0.6 ns | 4.488 ns, 0.414 ns at the slow corner; 2.089 ns, 0.325 ns at the fast | top-27 with lane-22, `tests/cases/clock_insertion.py` |
-| Flat timing over both levels | 0 ns | setup 0 ns (the lending latches, as above); hold +0.074 ns at the slow corner, +0.002 ns at the fast, every mode | top-27 with lane-22, `tests/cases/flat_timing.py` |
-| Chain balance | within 2% at each level | lane 8 chains of 896 to 897 flops (0.11%); top 4 of 759 (0%) | lane-22, top-27 |
-| Hold-buffer area | under 10% of cell area | lane 0.38%, top 1.56% | lane-22, top-27 |
-| Static IR drop per rail at 1.25 times the heavier load, both levels added | 2% per rail | VDD: top 0.574%, lane 0.089% (top-27, lane-22); VSS of top-26 and lane-21: 0.549%, 0.085%; sum times 1.25 on top-26 and lane-21: VDD 0.829%, VSS 0.793%, the static drop scaled linearly (spec section 10.1) | top-27, lane-22 (VSS: top-26, lane-21) |
-| Throughput | 1 hit per cycle per lane | 1,000 hits per kcycle per lane, 0 lost | bench `workload`, top-27 |
-| Placed cells against the plan | about 84,000 | 220,932 logic, buffer and clock cells (2.63 times; 262,304 with ties and diodes); spec section 7.2 gives the table of lane-20 and top-24 | lane-22, top-27 |
-| Outline | 5:2, fixed at RTL freeze: top 14,632,000 um2, lane 2,957,000 um2 | top 6048.00 x 2419.20 um (14,631,322 um2); lane 1473.12 x 2007.18 um (2,956,817 um2); the sign-off goal passes at both levels | top-27, lane-22 |
-| Utilization | 52% at floorplan | (r) lane 51.9%, top regions 52.0% at floorplan; after the tree and repairs lane 66.2% (bands 65.5% to 76.0% on lane-21), top regions 61.5% to 64.6% on top-26 | lane-22, top-26, `make level-checks` |
-| Channels between partitions | at most 40 um | 39.84 um between each pair of lanes | top-27 (same floorplan as top-26) |
-| Scan shift, reset and BIST simulations on the final netlists | pass | every chain shifts, captures and unloads at both levels; no control output unknown after reset; BIST through the TAP passes clean and finds five faulty macros (`make netlist-sims` passed; the message counts of top-26 were 2,052 lane, 9,272 top) | top-27 with lane-22, `tests/cases/scan_shift.py`, `reset_x.py`, `bist_tap.py` |
-| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of mutants, 70% of control mutants | 12 of 12 runs; top 99.5% and 98.3%, lane 99.2% and 97.9%; top 100% and 85%, lane 96.7% and 100% (RTL unchanged since) | top-26, lane-21 |
-| Sign-off | SIGNOFF PASS at each level | **SIGNOFF PASS roi_lane** (29 checks), **SIGNOFF PASS roi_top** (30 checks), in one `make signoff` from a fresh clone; not run with `--release` | lane-22, top-27 |
+| Clocks | `clk` 115 MHz (8.695 ns), 25 MHz in shift; `tck` 20 MHz | constrained as such in every mode at both levels | lane-22, top-28 |
+| Setup, every mode, at the slow, typical and fast corners | 0 ns (the target is the slow corner) | 0 ns at both levels in every mode and corner, at the data pins of lockup latches that borrow time | lane-22, top-28 |
+| Hold, every mode, at the slow, typical and fast corners | 0 ns | lane +0.214, +0.081, +0.017 ns (`scan_out[1]`, from the falling edge); top +0.171, +0.107, +0.058 ns (frame buffer SRAM `A_MEN` from `u_frame_build/write_enable`) | lane-22, top-28 |
+| `scan_en` in shift, from the port to every scan enable | tester changes it 0 to 16 ns after a `clk` edge; next edge 40 ns after | lane setup +15.797 ns (slow), hold +0.500 ns (fast); top setup +18.539 ns (slow, `u_lane3/scan_en`), hold +0.166 ns (fast) | lane-22, top-28, `make worst-paths` |
+| Lockup latches where a chain passes from one clock branch to another | every crossing | lane 19 (8 chains), top 12 (4 chains); `make level-checks` finds no crossing without one | lane-22, top-28 |
+| Uncertainty and OCV | setup 0.26 ns, hold 0.05 ns, 5% OCV | applied in every mode and corner | lane-22, top-28 |
+| Port budgets | links 3.1 ns in; downlink and uplink 4.3 ns in and out; TAP 40% of `tck` | met in every mode (sign-off); port registers within 0.103 ns of the mean clock arrival (limit 0.5 ns), and within 0.177 ns in shift with the scan ports' flops (limit 1.2 ns) | top-28 |
+| Insertion delay and skew over both levels, every mode | 5.1 ns, 0.6 ns | 4.489 ns, 0.414 ns at the slow corner; 2.089 ns, 0.325 ns at the fast | top-28 with lane-22, `tests/cases/clock_insertion.py` |
+| Flat timing over both levels | 0 ns | setup 0 ns (the lending latches, as above); hold +0.171 ns at the slow corner, +0.058 ns at the fast, every mode | top-28 with lane-22, `tests/cases/flat_timing.py` |
+| Chain balance | within 2% at each level | lane 8 chains of 896 to 897 flops (0.11%); top 4 of 759 (0%) | lane-22, top-28 |
+| Hold-buffer area | under 10% of cell area | lane 0.38%, top 1.56% | lane-22, top-28 |
+| Static IR drop per rail at 1.25 times the heavier load, both levels added | 2% per rail | top 0.574% VDD, 0.550% VSS; lane 0.089% VDD, 0.085% VSS; sum times 1.25: VDD 0.829%, VSS 0.793%, the static drop scaled linearly (spec section 10.1) | top-28, lane-22 |
+| Throughput | 1 hit per cycle per lane | 1,000 hits per kcycle per lane, 0 lost | bench `workload`, top-28 |
+| Placed cells against the plan | about 84,000 | 221,022 logic, buffer and clock cells (2.63 times; 262,398 with ties and diodes); spec section 7.2 gives the tables | lane-22, top-28 |
+| Outline | 5:2, fixed at RTL freeze: top 14,632,000 um2, lane 2,957,000 um2 | top 6048.00 x 2419.20 um (14,631,322 um2); lane 1473.12 x 2007.18 um (2,956,817 um2); the sign-off goal passes at both levels | top-28, lane-22 |
+| Utilization | 52% at floorplan | (r) lane 51.9%, top regions 52.0% at floorplan; after the tree and repairs lane 66.2% (bands 65.5% to 76.5%), top regions 61.3% to 65.4% | lane-22, top-28, `make level-checks` |
+| Channels between partitions | at most 40 um | 39.84 um between each pair of lanes | top-28 (same floorplan as top-26) |
+| Scan shift, reset and BIST simulations on the final netlists | pass | every chain shifts, captures and unloads at both levels; no control output unknown after reset; BIST through the TAP passes clean and finds five faulty macros (`make netlist-sims`; SRAM model messages 2,052 lane, 9,287 top, each after a change of its `BIST_EN` flop) | top-28 with lane-22, `tests/cases/scan_shift.py`, `reset_x.py`, `bist_tap.py` |
+| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of mutants, 70% of control mutants | 12 of 12 runs; top 99.5% and 98.3%, lane 99.2% and 97.9%; top 100% and 85%, lane 93.3% and 100% (the lane's figure reads 90% to 96.7% with the machine's load, `runs/release-02.rst`) | top-28, lane-22 |
+| Sign-off | SIGNOFF PASS at each level | **SIGNOFF PASS roi_lane** (29 checks), **SIGNOFF PASS roi_top** (30 checks), in one `make signoff` from a fresh clone, and again with `--release` | lane-22, top-28 |
 
 ## Release
 
 Release 1.0 is commit 9433d81 (lane-20, top-24). A fresh clone of it rebuilt
 both levels with `make signoff THREADS=14` in 2 hours 34 minutes, and
-`signoff run --release` passed on both levels (`runs/release-02.rst`). The
-RTL and flow of this change have not been through a release run.
+`signoff run --release` passed on both levels (`runs/release-02.rst`).
+
+The RTL and flow of this change (lane-22, top-28) passed `signoff run
+--release` on both levels, on the databases of one `make signoff
+THREADS=12` in a fresh clone of 57d4a8f, from a clone of a84f6b6, which
+differs from it only by the removal of `signoff/pending`
+(`runs/make-signoff-07.rst`).
 
 ## Status
 
-Figures are of commit 6b4833e (the run) and the documents of the commit
+Figures are of commit 57d4a8f (the run) and the documents of the commit
 that records them.
 
 Closed:
 
-- Both levels are signed off within the frozen outline (lane-22, top-27),
+- Both levels are signed off within the frozen outline (lane-22, top-28),
   built and judged by one `make signoff THREADS=12` in a fresh clone of
-  6b4833e (`runs/make-signoff-06.rst`). The lane's layout at 12 threads
-  repeats lane-21's up to its last ECO round.
+  57d4a8f (`runs/make-signoff-07.rst`), in which every step passed, and
+  `signoff run --release` passed on both levels. The layout at 12 threads
+  repeats that of the previous runs bit for bit where its inputs did not
+  change.
 - The top takes no lane transfer launched before its reset or BIST hold, a
   BIST_STATUS capture racing `rst_n` reads the status or zeros (bench
   `resets`), `scan_en` is timed in shift at both levels, and every chain has
   a lockup latch wherever it passes from one clock branch to another.
-- The lane's last ECO gives a diode to every gate within 5% of an antenna
-  limit; the strict antenna check finds no gate over the limit in the lanes.
+- Antennas: the strict antenna check of the merged GDS
+  (`tests/cases/strict_antenna.py`) finds no gate over the limit. The lane's
+  last ECO gives a diode to every gate within 5% of an antenna limit, and the
+  top's ECO puts a buffer beside every frame buffer SRAM input whose net
+  spans over 100 um, since the SRAM's abstract understates such a pin's
+  antenna ratio (`flow/roi_top/eco_edit.tcl`).
 - The hand-off views time every output from the netlist's latest path, and
   an early view per mode and corner from its earliest, for hold. `make
   handoff-check` passes in every view (within 25 ps of sign-off at every
   output).
 - `make level-checks`, the netlist simulations, flat timing, `make handoff`
   and `make worst-paths` pass in the same run. CI (`.ci/run`, empty home)
-  passed on a clone of 6b4833e in about 16 minutes, run beside the layout.
+  passed on a clone of 57d4a8f in about 12 minutes, run beside the layout.
 
 Open:
 
-- Miss (`signoff/pending`): the strict antenna check of the merged GDS
-  (`tests/cases/strict_antenna.py`) fails on one gate of the top at a ratio
-  of 202.1 against 200, inside the frame buffer's first SRAM
-  (the gate of `A_DIN[7]` of `u_frame_buf/g_half[0].u_sram/u_macro`, at
-  2463.93, 211.1 um, traced in the SRAM's layout). The kit's deck in sign-off passes it. A diode at that pin in
-  the top's ECO list and a new top run are needed.
-- Top hold at the fast corner is +0.0015 ns (frame buffer SRAM `A_DIN[7]`),
-  met with no margin.
 - Setup slack reads 0 at both levels, because the lockup latches before
   the chain-end latches open on the falling edge and lend time to those
   latches.
-- This change has had no release run (`signoff run --release`).
-- Specification section 7.2 (size by unit) and the netlist tables of
-  section 11.1 give lane-20 and top-24; integration sections 3 to 6 give
-  handoff-02 and top-24 figures where they name them.
 - At the inputs the views keep more setup and hold slack than sign-off, up
   to 0.287 ns (`scan_in[35]`, shift, slow), so chip timing must keep that
   margin (integration notes, section 6).
-- Sign-off's equivalence checks are not full proofs: at the top 50 of
-  11,388 compare points (`u_uplink.header_part`), and in the lane's
-  comparison of its final netlist with the RTL 121 of 22,744
-  (`u_binner.write_word`), rest on 20,000 random cycles (figures of the
-  previous change).
+- Sign-off's equivalence checks are not full proofs: at the top 43 of
+  11,479 compare points (`u_uplink.header_part`), and in the lane 121 of
+  22,744 (`u_binner.write_word`), rest on 20,000 random cycles (release
+  run of this change).
 - Sign-off does not judge antennas at the lanes' inputs, for want of
-  antenna values in the lane's abstract; the strict check covers them.
+  antenna values in the lane's abstract, nor the SRAMs' inner gates, whose
+  abstract gives each input one gate area for all of them; the strict check
+  covers both. In the lane the SRAM inputs are protected by listed buffers
+  and diodes (`flow/roi_lane/pin_buffers.txt`, `pin_diodes.txt`) and the
+  5% margin rule, not by a rule like the top's span rule.
 - Control mutants 95, 96 and 99 survive at the top (85% against 70%), and
-  mutant 7 in the lane alone. New bench phases reach the logic of each, and
-  none changes an output that the block defines (specification, section
-  11.2), so no test can catch them.
+  mutant 7 in the lane, with mutant 20 or 31 or both whenever their proofs
+  do not finish within sign-off's time limits (93.3% in this run, 90% to
+  96.7% in others, against 85%).
+  New bench phases reach the logic of each, and none changes an output that
+  the block defines (specification, section 11.2), so no test can catch
+  them.
 - No SRAM input is held in scan mode, so the macros are written during shift
   and their outputs are unknown in capture (specification, section 11.1).
   The cells that drive only functional SRAM inputs are tested neither by
@@ -142,7 +147,7 @@ a link to a folder under `/var/cache` and is not committed.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command (`.ci/run`): sign-off of the RTL bench, coverage and mutants, the lane through global placement with its checks, and the early sign-off of both levels, side by side (logs in `build/ci`) |
-| `make signoff THREADS=12` | Every level from a clean checkout to GDS, ECOs included, then `signoff` on both levels with `--record` (`runs/signoff.csv`), the project's own checks, the hand-off views and their comparison with sign-off, and the worst paths, with the time and a pass or FAIL line per step in `build/signoff/steps.txt` (3 hours 14 minutes in `runs/make-signoff-06.rst`). The layout depends on the thread count; lane-21 and lane-22 were made at 12 |
+| `make signoff THREADS=12` | Every level from a clean checkout to GDS, ECOs included, then `signoff` on both levels with `--record` (`runs/signoff.csv`), the project's own checks, the hand-off views and their comparison with sign-off, and the worst paths, with the time and a pass or FAIL line per step in `build/signoff/steps.txt` (3 hours 24 minutes in `runs/make-signoff-07.rst`). The layout depends on the thread count; lane-21, lane-22 and top-28 were made at 12 (the top at 6, its ECO at 4) |
 | `make lane`, `make top` | A level from RTL to GDS |
 | `make lane-eco`, `make lane-eco2`, `make lane-eco-pins` | The repairs of the routed lane on sign-off's extraction; `lane-eco-pins` writes the final lane (`build/roi_lane/eco_pins`) |
 | `make top-eco` | The top's own work on its routed database, finished to GDS in `build/roi_top/eco` |
