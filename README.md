@@ -51,7 +51,7 @@ OCV, at the slow corner for setup and the fast corner for hold unless stated.
 | Channels between partitions | at most 40 um | 39.84 um between each pair of lanes | top-28 (same floorplan as top-26) |
 | Scan shift, reset and BIST simulations on the final netlists | pass | every chain shifts, captures and unloads at both levels; no control output unknown after reset; BIST through the TAP passes clean and finds five faulty macros (`make netlist-sims`; SRAM model messages 2,052 lane, 9,287 top, each after a change of its `BIST_EN` flop) | top-28 with lane-22, `tests/cases/scan_shift.py`, `reset_x.py`, `bist_tap.py` |
 | Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of mutants, 70% of control mutants | 12 of 12 runs; top 99.5% and 98.3%, lane 99.2% and 97.9%; top 100% and 85%, lane 93.3% and 100% (the lane's figure reads 90% to 96.7% with the machine's load, `runs/release-02.rst`) | top-28, lane-22 |
-| Sign-off | SIGNOFF PASS at each level | **SIGNOFF PASS roi_lane** (29 checks), **SIGNOFF PASS roi_top** (30 checks), in one `make signoff` from a fresh clone, and again with `--release` | lane-22, top-28 |
+| Sign-off | SIGNOFF PASS at each level | **SIGNOFF PASS roi_lane** (29 checks), **SIGNOFF PASS roi_top** (30 checks), in one `make signoff` from a fresh clone; again with `--release` (30 and 31 checks) | lane-22, top-28 |
 
 ## Release
 
