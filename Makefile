@@ -43,7 +43,7 @@ LANE_STAMPS   = $(LANE_BUILD)/stamps
 TOOLS        := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
 STAMP         = $(PYTHON) flow/common/stamp.py
 # command-line settings that change no stage's result
-NOT_STAGE_SETTINGS = THREADS=% SIDE_THREADS=% PYTHON=% SIGNOFF=% LANE_VIEW_SOURCE=% TOP_ROUTE=% TOP_REPORT_MODE=% \
+NOT_STAGE_SETTINGS = THREADS=% SIDE_THREADS=% CHECK_THREADS=% GDS_THREADS=% PYTHON=% SIGNOFF=% LANE_VIEW_SOURCE=% TOP_ROUTE=% TOP_REPORT_MODE=% \
                      SIGNOFF_OUT=% SIGNOFF_RECORD=% FLAT_OUT=% LEVELS_OUT=% CI_OUT=% TOP_ECO_ANTENNA_ROUNDS=% TOP_ECO_ROUTE_ANTENNA_ROUNDS=% \
                      TOP_ECO_THREADS=% HANDOFF=%
 
@@ -617,10 +617,12 @@ bist-rtl:
 # of the threads. The top's sign-off waits for the lane's, since its check
 # levels reads the lane's run in $(SIGNOFF_OUT)/roi_lane, which a run empties
 # at its start; flat timing follows the top's sign-off, whose netlists and
-# extraction it reads. The netlist simulations, the hand-off views and the
-# strict antenna check of the GDS (about 40 minutes) run beside them. Last,
-# the hand-off views are compared with the top's sign-off, and the worst
-# paths of both levels are listed from sign-off's sessions.
+# extraction it reads. The top's sign-off is the longest step (the kit's
+# extra rules on the whole die), so it and flat timing take three quarters
+# of the threads, and the netlist simulations, the hand-off views and the
+# strict antenna check of the GDS run beside them with the rest. Last, the
+# hand-off views are compared with the top's sign-off, and the worst paths of
+# both levels are listed from sign-off's sessions.
 SIGNOFF_LANE_STEPS  = lane-gds lane-views-final
 SIGNOFF_TOP_STEPS   = top-gds top-eco
 SIGNOFF_SIDE_STEPS  = signoff-lane
@@ -628,6 +630,8 @@ SIGNOFF_CHECK_STEPS = signoff-top flat-timing
 SIGNOFF_GDS_STEPS   = level-checks netlist-sims handoff strict-antenna
 SIGNOFF_LAST_STEPS  = handoff-check worst-paths
 SIDE_THREADS       ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+CHECK_THREADS      ?= $(shell echo $$(( ($(THREADS) * 3 + 3) / 4 )))
+GDS_THREADS        ?= $(shell echo $$(( $(THREADS) - $(CHECK_THREADS) > 0 ? $(THREADS) - $(CHECK_THREADS) : 1 )))
 
 # $(1): steps, $(2): threads of each
 define signoff_steps
@@ -644,8 +648,8 @@ signoff:
 	@$(call signoff_steps,$(SIGNOFF_LANE_STEPS),$(THREADS))
 	@( $(call signoff_steps,$(SIGNOFF_TOP_STEPS),$(SIDE_THREADS)) ) & \
 	 ( $(call signoff_steps,$(SIGNOFF_SIDE_STEPS),$(SIDE_THREADS)) ) & wait
-	@( $(call signoff_steps,$(SIGNOFF_CHECK_STEPS),$(SIDE_THREADS)) ) & \
-	 ( $(call signoff_steps,$(SIGNOFF_GDS_STEPS),$(SIDE_THREADS)) ) & wait
+	@( $(call signoff_steps,$(SIGNOFF_CHECK_STEPS),$(CHECK_THREADS)) ) & \
+	 ( $(call signoff_steps,$(SIGNOFF_GDS_STEPS),$(GDS_THREADS)) ) & wait
 	@$(call signoff_steps,$(SIGNOFF_LAST_STEPS),$(THREADS))
 	@! grep -q FAIL $(SIGNOFF_OUT)/steps.txt
 

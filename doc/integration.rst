@@ -102,9 +102,10 @@ own antenna ratio with margin.
 
 ``VDD`` and ``VSS`` each enter at six taps on TopMetal2, three on the north
 edge and three on the south, as listed in the table below. A south tap is a
-finger 300 um wide from the die edge up to its rail's bus in the south band,
-335.56 um in. A north tap is the group of its rail's straps that end at the
-north edge within the given span.
+finger over 300 um of the edge, from the die edge up to its rail's bus in the
+south band, 335.56 um in: ten strips 25.5 um wide and 5 um apart, since
+TopMetal2 wider than 30 um needs slits. A north tap is the group of its
+rail's straps that end at the north edge within the given span.
 
 ======= ======= ================================================
 Rail    Edge    Tap spans in x (um)

@@ -810,9 +810,11 @@ both rails across the die; the two highest are the buses under the lanes.
 VSS straps run into the upper bus. VDD straps stop 5 um short of it and reach
 the lower bus by a 10 um TopMetal1 jumper under it. TopMetal1 stripes under
 every second pin pair of the lanes join the standard-cell rails to the bars
-and, in the north strip, to the straps. A south tap is a 300 um finger from
-the die edge to its rail's bus; a north tap is the ends of its rail's straps
-within 300 um of the tap point. A grid of horizontal TopMetal2 pairs and
+and, in the north strip, to the straps. A south tap is a finger over 300 um
+of the edge, from the die edge to its rail's bus, drawn as ten strips 25.5 um
+wide and 5 um apart so that no TopMetal2 is wider than the 30 um above which
+the kit's rules ask for slits (bars are 28 um for the same reason); a north
+tap is the ends of its rail's straps within 300 um of the tap point. A grid of horizontal TopMetal2 pairs and
 single 10 um taps, the first plan, dropped 14.7% (run top-04).
 
 10.1 Static IR drop per rail

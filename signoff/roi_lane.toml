@@ -98,6 +98,14 @@ workload = "test=$power_run"
 mode     = "func"
 
 # ==============================================================
+# Layout decks
+# ==============================================================
+
+# The kit's extra rules run at every sign-off of this level, a release too.
+[decks]
+extra_rules = true
+
+# ==============================================================
 # Allowed structures
 # ==============================================================
 

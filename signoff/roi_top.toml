@@ -168,11 +168,12 @@ mode     = "func"
 # Layout decks
 # ==============================================================
 
-# The kit's extra rules are left out, as at a release of a design over
-# 10,000 cells: on the top with its four lanes they took over two hours
-# on their own, and each lane's own run checks them on its GDS.
+# The kit's extra rules run at every sign-off of this level, a release too:
+# among them are the slit rules (Slt.c), which TopMetal2 wider than 30 um
+# breaks, and TopMetal2 is drawn at this level alone. They take this level's
+# drc well over an hour.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # ==============================================================
 # Allowed structures

@@ -128,6 +128,21 @@ def snap_up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
 
 
+def finger_strips(x0, x1):
+    """Spans of the strips that make up a south tap finger from x0 to x1: as
+    few as can be, each at most BAR_WIDTH wide and TM2_GAP from the next, since
+    TopMetal2 wider than 30 um needs slits (the kit's rule Slt.c.TM2)."""
+    count = math.ceil((x1 - x0 + TM2_GAP) / (BAR_WIDTH + TM2_GAP))
+    width = snap_down((x1 - x0 - (count - 1) * TM2_GAP) / count, 0.01)
+    strips = []
+    for i in range(count):
+        s0 = round(x0 + i * (width + TM2_GAP), 3)
+        strips.append([s0, round(x1, 3) if i == count - 1 else round(s0 + width, 3)])
+    if max(s1 - s0 for s0, s1 in strips) > BAR_WIDTH:
+        raise ValueError(f"finger strips from {x0} to {x1} um come out wider than {BAR_WIDTH} um")
+    return strips
+
+
 def box(x0, y0, x1, y1):
     return [round(x0, 3), round(y0, 3), round(x1, 3), round(y1, 3)]
 
@@ -320,10 +335,10 @@ def plan(args):
         for net in ("VDD", "VSS"):
             taps.append({"net": net, "edge": "north", "x0": round(x - TAP_HALF_WIDTH, 3),
                          "x1": round(x + TAP_HALF_WIDTH, 3)})
-        taps.append({"net": "VDD", "edge": "south", "x0": round(x - TAP_SPLIT / 2 - TAP_HALF_WIDTH, 3),
-                     "x1": round(x - TAP_SPLIT / 2, 3)})
-        taps.append({"net": "VSS", "edge": "south", "x0": round(x + TAP_SPLIT / 2, 3),
-                     "x1": round(x + TAP_SPLIT / 2 + TAP_HALF_WIDTH, 3)})
+        for net, x0 in (("VDD", x - TAP_SPLIT / 2 - TAP_HALF_WIDTH), ("VSS", x + TAP_SPLIT / 2)):
+            x0 = round(x0, 3)
+            x1 = round(x0 + TAP_HALF_WIDTH, 3)
+            taps.append({"net": net, "edge": "south", "x0": x0, "x1": x1, "strips": finger_strips(x0, x1)})
 
     placeable_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in placeable)
     region_area = {

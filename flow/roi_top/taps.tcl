@@ -5,8 +5,10 @@
 # Each tap is a window of the die edge that belongs to one rail. At the south
 # edge a finger as wide as the window runs from the edge to the rail's bus
 # under the lanes, and the other rail's bars that it crosses are cut back
-# around it. At the north edge the rail's straps reach the edge, and the tap is the
-# ends of those straps inside the window.
+# around it. The finger is a row of strips (floorplan.py), each no wider than
+# a bar, since TopMetal2 wider than 30 um needs slits; the bars of its own
+# rail join them. At the north edge the rail's straps reach the edge, and the
+# tap is the ends of those straps inside the window.
 
 source $::env(OBJECTS_DIR)/floorplan_numbers.tcl
 set block [ord::get_db_block]
@@ -109,8 +111,18 @@ foreach tap [dict get $floorplan_supply taps] {
       cut_around $sbox [expr { $x0 - $clearance }] [expr { $x1 + $clearance }]
     }
   }
-  odb::dbSBox_create [$lowest getSWire] $tm2 $x0 0 $x1 $y1 STRIPE
-  tap_pin $net [list [list $x0 0 $x1 $y1]]
-  puts [format "taps: %s south, finger %.2f to %.2f um" [$net getName] [dict get $tap x0] [dict get $tap x1]]
+  set boxes {}
+  foreach strip [dict get $tap strips] {
+    lassign $strip s0 s1
+    set box [list [expr { round($s0 * $dbu) }] 0 [expr { round($s1 * $dbu) }] $y1]
+    odb::dbSBox_create [$lowest getSWire] $tm2 {*}$box STRIPE
+    lappend boxes $box
+  }
+  if { [lindex $boxes 0 0] != $x0 || [lindex $boxes end 2] != $x1 } {
+    error "taps: [$net getName] south strips do not span [dict get $tap x0] to [dict get $tap x1] um"
+  }
+  tap_pin $net $boxes
+  puts [format "taps: %s south, finger of %d strips %.2f to %.2f um" [$net getName] [llength $boxes] \
+    [dict get $tap x0] [dict get $tap x1]]
 }
 source $::env(TOP_FLOW)/tap_clearance.tcl

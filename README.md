@@ -98,6 +98,13 @@ Closed:
 
 Open:
 
+- top-28 breaks the kit's slit rule Slt.c.TM2 (TopMetal2 wider than 30 um
+  needs slits) at its six south supply taps, each a solid finger 300 um
+  wide. Its sign-off did not show it: the top's sign-off left out the kit's
+  extra rules, which hold the slit rules. The flow now draws each south
+  finger as ten strips of 25.5 um, 5 um apart (`flow/roi_top/floorplan.py`,
+  `taps.tcl`), and both levels' sign-off runs the extra rules; the top has
+  not yet been rebuilt and signed off with them.
 - Setup slack reads 0 at both levels, because the lockup latches before
   the chain-end latches open on the falling edge and lend time to those
   latches.
