@@ -20,10 +20,10 @@ roi_top,core_area_um2,1.45029e+07
 roi_top,die_area_um2,1.46313e+07
 roi_top,excepted_endpoints,954
 roi_top,exceptions,12
-roi_top,hold_slack_ns,0.057699
+roi_top,hold_slack_ns,0.057703
 roi_top,max_delays_ns,48.695
 roi_top,period_ns,8.695
-roi_top,power_mw,394.812
+roi_top,power_mw,394.811
 roi_top,setup_slack_ns,0
 roi_top,synth_cells,12085
 roi_top,timed_endpoints,42401

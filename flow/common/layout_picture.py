@@ -3,10 +3,17 @@
 # ==============================================================================
 
 # klayout -zz -r flow/common/layout_picture.py -rd gds=X.gds -rd lyp=sg13g2.lyp -rd png=X.png -rd width=1200
+#   [-rd show=TopMetal2,TopMetal1] [-rd window=X0,Y0,X1,Y1]
+# show: only these layers (by name as in the .lyp), in place of the usual set;
+# window: a part of the die, in um, in place of the whole.
 
 import pya
 
 width = int(globals().get("width", "1200"))
+only = [name for name in globals().get("show", "").split(",") if name]
+window = [float(value) for value in globals().get("window", "").split(",") if value]
+if window and len(window) != 4:
+    raise RuntimeError("layout_picture.py: window needs X0,Y0,X1,Y1 in um")
 hidden = ("Activ", "GatPoly", "Cont", "pSD", "nSD", "NWell", "PWell", "ThickGateOx", "Substrate", "EXTBlock",
           "prBoundary", "Metal1", "Via1", "TopMetal", "TopVia")
 
@@ -22,7 +29,10 @@ shown = 0
 properties = view.begin_layers()
 while not properties.at_end():
     layer = properties.current()
-    visible = layer.source_layer >= 0 and not any(layer.name.startswith(word) for word in hidden)
+    if only:
+        visible = layer.source_layer >= 0 and (layer.name in only or layer.name.split(".")[0] in only)
+    else:
+        visible = layer.source_layer >= 0 and not any(layer.name.startswith(word) for word in hidden)
     layer.visible = visible
     shown += 1 if visible else 0
     view.set_layer_properties(properties, layer)
@@ -34,7 +44,7 @@ if shown == 0:
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-box = view.active_cellview().cell.dbbox()
+box = pya.DBox(*window) if window else view.active_cellview().cell.dbbox()
 height = max(1, round(width * box.height() / box.width()))
 view.resize(width, height)
 view.zoom_box(box)
