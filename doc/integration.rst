@@ -15,7 +15,12 @@ feeds its supply at its taps, clocks it at ``clk`` and ``tck``, and reaches
 its scan chains and memory BIST through its ports and TAP. The ports, registers
 and TAP sequences are given in the Pantino-ROI interface description, and
 sizes, floorplan, clocking, power and test in the Pantino-ROI specification.
-The figures here name the run that measured them (``runs/``).
+The figures here name the run that measured them (``runs/``). The signed-off
+top is top-29, which differs from top-28 only in the TopMetal2 of its south
+supply taps (section 4). Its sign-off, flat timing, clock insertion, hand-off
+check, level checks and worst paths printed top-28's figures but for the VSS
+drop of section 4 and differences below 0.001 ns and 0.001 mW; figures
+named top-28 here are therefore also top-29's.
 
 2. Hand-off views
 =================
@@ -117,12 +122,12 @@ VSS     north   781.2 to 1256.8, 2747.7 to 3299.9, 4790.8 to 5266.4
 ======= ======= ================================================
 
 The block draws 394.8 mW in the full-rate workload at the typical corner
-(top-28) and drew 382.9 mW in an all-bank BIST run (top-24), which is about
+(top-29) and drew 382.9 mW in an all-bank BIST run (top-24), which is about
 330 mA at 1.2 V in each rail, or 55 mA a tap if a rail's six taps share it
 equally (an estimate). The block's own static drop is 0.57% on VDD and 0.55%
-on VSS at the top, and 0.09% on each rail in a lane (top-28, lane-22),
+on VSS at the top, and 0.09% on each rail in a lane (top-29, lane-22),
 against the specification's shares of 1.0% and 0.6%. Added over both levels
-at 1.25 times the workload it is 0.829% on VDD and 0.793% on VSS
+at 1.25 times the workload it is 0.829% on VDD and 0.792% on VSS
 (specification, section 10.1). The chip's drop up to the taps comes on top.
 
 5. Clocks

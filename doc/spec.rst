@@ -544,7 +544,8 @@ The design was planned at about 84,000 placed cells, from a first estimate of
 it has 221,022 placed cells of logic, buffers and clock tree, which is 2.6
 times the plan. The lane places at 2.9 times its estimate, and the top
 synthesizes to its own. The figures are those of runs lane-22 and top-28 on
-the RTL of 934a8ad, printed by ``flow/common/unit_sizes.py`` from the
+the RTL of 934a8ad (top-29, which differs from top-28 only in the TopMetal2
+of its south supply taps, gives the same counts), printed by ``flow/common/unit_sizes.py`` from the
 synthesized netlists and the final databases. Areas are the Liberty cell areas
 of the typical corner.
 
@@ -837,10 +838,10 @@ figures are listed in the table below.
 Rail    Top, workload  Lane, workload Sum          Sum x 1.25      Limit
 ======= ============== ============== ============ =============== ======
 VDD     0.574%         0.089%         0.663%       0.829%          2%
-VSS     0.550%         0.085%         0.634%       0.793%          2%
+VSS     0.549%         0.085%         0.634%       0.792%          2%
 ======= ============== ============== ============ =============== ======
 
-The top's figures are of run top-28 (394.8 mW) and the lane's of run lane-22
+The top's figures are of run top-29 (394.8 mW) and the lane's of run lane-22
 (88.0 mW), both from ``signoff run`` on the signed-off databases. The
 all-bank BIST run, last made on top-24 and lane-20
 (``signoff run --only power,ir -D power_run=bist_traffic``) dropped 0.558% on

@@ -67,7 +67,8 @@ top-25    top     sign-off stopped (crossings)   see record   --        see reco
 top-26    top     make top-eco, sign-off (d)     0 (w)        0         +0.017 ns (y)  0          pass  0.410 mm2
 lane-22   lane    make signoff, fresh clone      0 (w)        0         +0.017 ns (x)  0          pass  1.062 mm2
 top-27    top     make signoff, fresh clone      0 (w)        0         +0.0015 ns (z) 0          pass  0.411 mm2
-top-28    top     make signoff, fresh clone      0 (w)        0         +0.058 ns (aa) 0          pass  0.412 mm2
+top-28    top     make signoff, fresh clone      0 (w)        0         +0.058 ns (aa) 0          (ab)  0.412 mm2
+top-29    top     make signoff, empty build      0 (w)        0         +0.058 ns (aa) 0          pass  0.412 mm2
 ========= ======= ============================== ============ ========= ============== ========== ===== ==========
 
 (a) before the tree. (b) before hold repair. (c) at an extra iteration, when
@@ -108,7 +109,14 @@ corners, at the fast corner in every mode (frame buffer SRAM ``A_DIN[7]``);
 lane-22 and top-27 in runs/make-signoff-06.rst. (aa) the worst over the
 corners, at the fast corner in every mode (frame buffer SRAM ``A_MEN``);
 top-27's routes with the ECO's SRAM input buffers, in
-runs/make-signoff-07.rst.
+runs/make-signoff-07.rst; top-29 gives +0.057703 ns against top-28's
++0.057699 ns. (ab) sign-off passed without the kit's extra rules, as on
+every top before top-29; its GDS breaks the slit rule Slt.c.TM2 at the six
+south supply taps, each a solid TopMetal2 finger 300 um wide. The tops
+since the TopMetal2 grid ran north-south over the lanes drew the same taps
+(read from the flow's history; their GDS were not checked again). top-29
+draws each as ten strips and is judged with the extra rules
+(runs/make-signoff-08.rst).
 Lane-01 to lane-05 and top-01 to top-03 used earlier RTL, as their records say.
 
 2. Release and hand-off
@@ -125,6 +133,10 @@ release-01.rst      ``signoff run --release`` on lane-20 and top-24: SIGNOFF PAS
                     SIGNOFF PASS with the same figures
 handoff-01.rst      ``make handoff`` on top-24 with lane-20: every view written and
                     checked
+make-signoff-08.rst top-29 with lane-22 from one ``make signoff`` from an empty build
+                    folder: south supply taps as TopMetal2 strips, sign-off with the
+                    kit's extra rules at both levels; SIGNOFF PASS at both levels,
+                    every step passing
 make-signoff-07.rst top-28 with lane-22 from one ``make signoff`` in a fresh clone:
                     buffers beside the frame buffer SRAMs' far inputs; SIGNOFF PASS
                     at both levels, every step passing, the strict antenna check
