@@ -29,7 +29,8 @@ hold the slit rules; the lane's sign-off ran them.
   square fits, which is what the rule's sizing (-3, -12 and +15 um) looks for.
 - ``signoff/roi_top.toml`` and ``signoff/roi_lane.toml`` set
   ``extra_rules = true``: the extra rules run at every sign-off of both
-  levels, a release too.
+  levels. A ``--release`` run leaves them out all the same, as it does for
+  every design of over 10,000 cells (below).
 - ``make signoff`` gives the top's sign-off and flat timing three quarters of
   the threads (9 of 12) and the netlist simulations, hand-off views and
   strict antenna check the rest, since the extra rules make the top's
@@ -115,7 +116,27 @@ first window (``flow/common/layout_picture.py`` with ``show`` and
 Release bars and CI
 -------------------
 
-``signoff run --release`` has not yet been run on these databases.
+``signoff run --release`` ran on these databases from the same checkout
+(29248a3, whose flow and configuration are those of 10aa2c3 but for
+comments), each level with its own ``--out`` and 6 threads, from 00:29 to
+00:51, after the run:
+
+======== ============================================= ==================================
+Level    Verdict                                       Checks
+======== ============================================= ==================================
+roi_lane SIGNOFF PASS roi_lane                         30 passed; frozen, rebuilt, levels
+                                                       and faults not applicable
+roi_top  SIGNOFF PASS roi_top                          31 passed; frozen, rebuilt and
+                                                       faults not applicable
+======== ============================================= ==================================
+
+Its drc ran 590 rules at each level and noted that the kit's extra rules
+were not run, this being a release of over 10,000 cells, although the
+configuration asks for them: at a release the tool leaves them out on a
+design of this size. They are judged in the sign-off runs of ``make
+signoff`` above. Density was not checked. Lane mutants read 90% (27 of 30)
+in this run, against 93.3% in the sign-off run, as the load on the machine
+moves it (``runs/release-02.rst``); top 100% and 85%.
 
 CI (``.ci/run`` with an empty home) passed on a clone of 10aa2c3 in about 9
 minutes, beside the run.

@@ -101,7 +101,9 @@ mode     = "func"
 # Layout decks
 # ==============================================================
 
-# The kit's extra rules run at every sign-off of this level, a release too.
+# The kit's extra rules run at every sign-off of this level; a --release run
+# leaves them out all the same, as it does for every design of over 10,000
+# cells.
 [decks]
 extra_rules = true
 

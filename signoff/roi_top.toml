@@ -168,10 +168,11 @@ mode     = "func"
 # Layout decks
 # ==============================================================
 
-# The kit's extra rules run at every sign-off of this level, a release too:
-# among them are the slit rules (Slt.c), which TopMetal2 wider than 30 um
-# breaks, and TopMetal2 is drawn at this level alone. They take this level's
-# drc well over an hour.
+# The kit's extra rules run at every sign-off of this level: among them are
+# the slit rules (Slt.c), which TopMetal2 wider than 30 um breaks, and
+# TopMetal2 is drawn at this level alone. With them this level's drc took 39
+# minutes (run make-signoff-08). A --release run leaves them out all the
+# same, as it does for every design of over 10,000 cells.
 [decks]
 extra_rules = true
 

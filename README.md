@@ -53,7 +53,7 @@ OCV, at the slow corner for setup and the fast corner for hold unless stated.
 | Channels between partitions | at most 40 um | 39.84 um between each pair of lanes | top-29 (same floorplan as top-26 but for the south taps) |
 | Scan shift, reset and BIST simulations on the final netlists | pass | every chain shifts, captures and unloads at both levels; no control output unknown after reset; BIST through the TAP passes clean and finds five faulty macros (`make netlist-sims`; SRAM model messages 2,052 lane, 9,287 top, each after a change of its `BIST_EN` flop) | top-29 with lane-22, `tests/cases/scan_shift.py`, `reset_x.py`, `bist_tap.py` |
 | Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of mutants, 70% of control mutants | 12 of 12 runs; top 99.5% and 98.3%, lane 99.2% and 97.9%; top 100% and 85%, lane 93.3% and 100% (the lane's figure reads 90% to 96.7% with the machine's load, `runs/release-02.rst`) | top-29, lane-22 |
-| Sign-off | SIGNOFF PASS at each level | **SIGNOFF PASS roi_lane** (29 checks), **SIGNOFF PASS roi_top** (30 checks), in one `make signoff` from an empty build folder, the kit's DRC deck with its extra rules (862 rules) finding no marker at either level | lane-22, top-29 |
+| Sign-off | SIGNOFF PASS at each level | **SIGNOFF PASS roi_lane** (29 checks), **SIGNOFF PASS roi_top** (30 checks), in one `make signoff` from an empty build folder, the kit's DRC deck with its extra rules (862 rules) finding no marker at either level; again with `--release` (30 and 31 checks, which leaves out the extra rules) | lane-22, top-29 |
 
 ## Release
 
@@ -66,10 +66,11 @@ slit rule Slt.c.TM2, as found on top-28's GDS; the top's sign-off then left
 out the kit's extra rules, which hold that rule. The release's GDS itself
 was not checked again.
 
-The RTL of this change with lane-22 and top-28 passed `signoff run
---release` on both levels (`runs/make-signoff-07.rst`), then without the
-kit's extra rules. top-29, with them, has not yet been through `signoff run
---release`.
+The RTL of this change with lane-22 and top-29 passed `signoff run
+--release` on both levels (30 and 31 checks) on the databases of
+`runs/make-signoff-08.rst`. A release run of a design over 10,000 cells
+leaves out the kit's extra DRC rules whatever the configuration asks; they
+are judged, and pass, in the sign-off runs of `make signoff`.
 
 ## Status
 
@@ -81,13 +82,14 @@ Closed:
 - Both levels are signed off within the frozen outline (lane-22, top-29),
   built and judged by one `make signoff THREADS=12` from an empty build
   folder at 10aa2c3 (`runs/make-signoff-08.rst`), in which every step
-  passed; `signoff run --release` has not yet been run on it. The lane came out with lane-22's sign-off figures
-  in every digit, and the top with top-28's but for its fast hold (+0.057703
-  against +0.057699 ns), power (394.811 against 394.812 mW) and VSS drop
-  (0.549% against 0.550%).
+  passed, and `signoff run --release` passed on both levels. The lane came
+  out with lane-22's sign-off figures in every digit, and the top with
+  top-28's but for its fast hold (+0.057703 against +0.057699 ns), power
+  (394.811 against 394.812 mW) and VSS drop (0.549% against 0.550%).
 - DRC: both levels' sign-off runs the kit's deck with its extra rules
   (`sg13g2_maximal.drc`, which holds the slit rules), 862 rules, and finds
-  no marker. The top's six south supply taps are drawn as ten TopMetal2
+  no marker (a `--release` run leaves the extra rules out on a design of
+  this size). The top's six south supply taps are drawn as ten TopMetal2
   strips each, 25.5 um wide and 5 um apart, since TopMetal2 wider than
   30 um needs slits (kit rule Slt.c.TM2). The kit's main and extra rules,
   run by hand on three windows of 660 x 420 um cut from top-29's GDS around
