@@ -617,8 +617,8 @@ bist-rtl:
 # of the threads. The top's sign-off waits for the lane's, since its check
 # levels reads the lane's run in $(SIGNOFF_OUT)/roi_lane, which a run empties
 # at its start; flat timing follows the top's sign-off, whose netlists and
-# extraction it reads. The top's sign-off is the longest step (the kit's
-# extra rules on the whole die), so it and flat timing take three quarters
+# extraction it reads. The top's sign-off is the longest step (it runs the
+# kit's extra DRC rules), so it and flat timing take three quarters
 # of the threads, and the netlist simulations, the hand-off views and the
 # strict antenna check of the GDS run beside them with the rest. Last, the
 # hand-off views are compared with the top's sign-off, and the worst paths of

@@ -139,7 +139,7 @@ in this run, against 93.3% in the sign-off run, as the load on the machine
 moves it (``runs/release-02.rst``); top 100% and 85%.
 
 CI (``.ci/run`` with an empty home) passed on a clone of 10aa2c3 in about 9
-minutes, beside the run.
+minutes, beside the run, and again on a clone of 3079b91 after it.
 
 Not done
 --------

@@ -110,7 +110,8 @@ Closed:
   output).
 - `make level-checks`, the netlist simulations, flat timing, `make handoff`
   and `make worst-paths` pass in the same run. CI (`.ci/run`, empty home)
-  passed on a clone of 10aa2c3 in about 9 minutes, run beside the layout.
+  passed on clones of 10aa2c3 (beside the layout) and 3079b91, in about 9
+  minutes each.
 
 Open:
 
