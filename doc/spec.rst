@@ -545,8 +545,9 @@ it has 221,022 placed cells of logic, buffers and clock tree, which is 2.6
 times the plan. The lane places at 2.9 times its estimate, and the top
 synthesizes to its own. The figures are those of runs lane-22 and top-28 on
 the RTL of 934a8ad (top-29, which differs from top-28 only in the TopMetal2
-of its south supply taps, gives the same counts), printed by ``flow/common/unit_sizes.py`` from the
-synthesized netlists and the final databases. Areas are the Liberty cell areas
+of its south supply taps, gives the same counts), printed by
+``flow/common/unit_sizes.py`` from the synthesized netlists and the final
+databases. Areas are the Liberty cell areas
 of the typical corner.
 
 Synthesis keeps the hierarchy, so the cells of a unit are those of its module
@@ -815,8 +816,8 @@ and, in the north strip, to the straps. A south tap is a finger over 300 um
 of the edge, from the die edge to its rail's bus, drawn as ten strips 25.5 um
 wide and 5 um apart so that no TopMetal2 is wider than the 30 um above which
 the kit's rules ask for slits (bars are 28 um for the same reason); a north
-tap is the ends of its rail's straps within 300 um of the tap point. A grid of horizontal TopMetal2 pairs and
-single 10 um taps, the first plan, dropped 14.7% (run top-04).
+tap is the ends of its rail's straps within 300 um of the tap point. A grid
+of horizontal TopMetal2 pairs and single 10 um taps, the first plan, dropped 14.7% (run top-04).
 
 10.1 Static IR drop per rail
 ----------------------------

@@ -8,7 +8,11 @@ top-29 with lane-22: one ``make signoff`` from an empty build folder
 ``make signoff THREADS=12`` ran at commit 10aa2c3 in a checkout with an empty
 build folder, from 21:05 on 25 December to 00:23 on 26 December (3 hours 18
 minutes, with CI and three hand DRC runs beside it for part of the time).
-Every step passed.
+Every step passed. Two earlier starts of the lane's build in the same folder
+(from 20:57) were stopped and their lane folder deleted before this run: a
+second make of the same Makefile had run the lane's stages beside the first
+at another thread count, so the first's database could not be trusted. They
+decided nothing.
 
 The change
 ----------
